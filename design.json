@@ -1,0 +1,50 @@
+{
+  "top": "trowel_mrb",
+  "files": [
+    "rtl/mrb_pkg.sv",
+    "rtl/mrb_sram_256x128.sv",
+    "rtl/mrb_sram_256x64.sv",
+    "rtl/mrb_clock_gate.sv",
+    "rtl/mrb_clock_mux.sv",
+    "rtl/mrb_sync.sv",
+    "rtl/mrb_reset_sync.sv",
+    "rtl/mrb_shift_clock.sv",
+    "rtl/mrb_ingress.sv",
+    "rtl/mrb_line_alloc.sv",
+    "rtl/mrb_refcount.sv",
+    "rtl/mrb_replica_queue.sv",
+    "rtl/mrb_fanout_sched.sv",
+    "rtl/mrb_payload_buffer.sv",
+    "rtl/mrb_descriptor_store.sv",
+    "rtl/mrb_crossbar.sv",
+    "rtl/mrb_egress_port.sv",
+    "rtl/mrb_completion.sv",
+    "rtl/mrb_ring_node.sv",
+    "rtl/mrb_csr.sv",
+    "rtl/trowel_mrb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.94117, "target_ns": 0.94117},
+    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0},
+    {"port": "test_clk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "trowel_mrb_tb",
+    "files": ["tb/mrb_ref_model.sv", "tb/trowel_mrb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=broadcast"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/mrb_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_broadcast_flits_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
