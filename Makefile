@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+TOP := trowel_mrb
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+BUILD := build
+THREADS ?= 4
+PLACED_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.odb
+
+export TMPDIR := /tmp
+
+include $(wildcard mk/*.mk)
+
+.PHONY: help ci ci-signoff ci-early bench mutants coverage signoff clean
+
+help:
+	@echo "make ci          checks run on every landing (bench, mutants, flow to placement, early sign-off, floorplan check)"
+	@echo "make bench       signoff lock, design and bench"
+	@echo "make model       Murphi protocol models"
+	@echo "make xcheck      four-state reset simulation"
+	@echo "make synth | floorplan | place"
+	@echo "make signoff     full rebuild and sign-off"
+
+$(BUILD):
+	mkdir -p $(BUILD)
+
+bench: | $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+mutants: | $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-mutants
+
+coverage: | $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff-coverage
+
+ci-signoff: | $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff-early
+
+ci: ci-signoff xcheck place check-floorplan check-floorplan-bad ci-early
+	@echo "ci: all steps passed"
+
+clean:
+	rm -rf $(BUILD)/*
