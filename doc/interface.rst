@@ -5,8 +5,8 @@ Trowel-MRB is seen from outside through seven groups of ports: the ingress
 channel and the completion channel toward the local network-on-chip, four
 egress ports toward the die-to-die adapters, the register ring, and the test
 and clock ports. This manual gives everything that is visible at those ports
-and in the registers. The internal pipeline is described in the specification
-(doc/spec.rst), and nothing here depends on it except the latency figures.
+and in the registers. The internal pipeline is described in the specification, and nothing here
+depends on it except the latency figures.
 
 All ports of the core interfaces are synchronous to the rising edge of
 ``core_clk``. The ring ports are synchronous to ``ring_clk``. The scan ports are
@@ -241,8 +241,10 @@ is one beat with ``ing_last`` high, and its ``ing_data`` is ignored. Beats of
 one message need not be in consecutive cycles.
 
 ``ing_ready`` is driven from a register and does not depend on any input in
-the same cycle. It is low while the core is in reset and for the two cycles
-after the core reset ends, and it falls when the one-entry skid register is
+the same cycle. It is low while the core is in reset, and after ``core_rst_n``
+rises at the pin it stays low for four or five core cycles (two or three for
+the synchronizer and two more while the allocator fills its prefetch
+registers), and it falls when the one-entry skid register is
 occupied. A header that cannot be issued is held inside the block (see
 Holds), and the beats behind it fill the skid register, so ``ing_ready``
 falls one cycle later.
@@ -528,7 +530,7 @@ master sends no byte until three ring cycles after ``ring_rst_n`` rises.
    * - reset
      - effect
    * - core_rst_n low
-     - ing_ready, cpl_valid and every egN_valid are low within three core cycles and stay low until two cycles after release; credits and acknowledgments are ignored; every line, tag, queue, credit counter and register is cleared; a ring request to the block is answered with ERR
+     - ing_ready, cpl_valid and every egN_valid are low from at most three core cycles after core_rst_n falls at the pin until at least four core cycles after it rises; credits and acknowledgments are ignored; every line, tag, queue, credit counter and register is cleared; a ring request to the block is answered with ERR
    * - ring_rst_n low
      - the ring node drops any frame in progress and ring_tx_valid is low within three ring cycles; an access already passed to the core completes or is not performed, and no other access is performed; the core and its registers keep running
    * - both

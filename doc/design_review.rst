@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed twice by working concrete cases through it, step by
+step. Each row gives a failing case, its severity, the fix now in the
+specification or the reason for none, and the test or run that covers it.
+Rows O, L and B are the first review (ordinary operation, limits and mode
+changes, budgets), and rows R are the second. Decisions D1 to D7 are listed
+in the specification, section Decisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - The descriptor output had no register. With writes to lines 0 and 2 back to back, the header write of line 2 changes the output of descriptor 0 before line 0 leaves, and in an idle bridge the macro model drives X while it is not enabled.
+     - serious
+     - A 64-bit read register per descriptor macro, loaded in c4.
+     - broadcast run (first message into an idle bridge) and mixed run, header checked on every beat
+   * - O2
+     - With find-first-free over all lines, a snoop and the next flit 0 can share a bank and descriptor macro, so a full-rate alternation of snoops and writes loses a cycle per pair.
+     - serious
+     - Lines are handed out with alternating parity from an even and an odd prefetch register.
+     - mixed run, rate measured
+   * - O3
+     - A read that lost its bank to a write was granted again and charged a second credit, so each collision lost one credit until the port hung.
+     - serious
+     - The scheduler leaves out the bank that ingress writes in the same SRAM cycle (pipeline rule 1).
+     - credits taken equal beats sent on every port, in the mixed and random runs
+   * - O4
+     - The 64 tags, not the queue depth, limit how far a destination lags, so depths above 64 add entries that never fill.
+     - serious
+     - Depth chosen within 32 to 64 at the first synthesis. At 64 the queue-full hold is unreachable, and at most 64 of the 512 lines are in use.
+     - slow_destination run, which reaches the hold that binds at the chosen depth
+   * - O5
+     - A header with the tag of a snoop still in the ingress register passed the tag check.
+     - minor
+     - Holds are checked in c1, as for L3.
+     - tag_reuse run
+   * - L1
+     - A framing error on flit 1 is seen after commit. Dropping flit 1 leaves four ports in mid-message, and storing it completes the tag twice.
+     - serious
+     - Only header-beat errors are never stored. A write without ing_last on flit 1 is delivered whole, later beats up to ing_last are dropped and counted, and its one completion carries cpl_error.
+     - malformed run
+   * - L2
+     - A core reset alone in mid-traffic left the credit counters wrong whatever their reset value, because the adapters kept running.
+     - serious
+     - The top resets the network-on-chip port and the adapters with the core, and no neighbour sends until three cycles after release (likewise for the ring). Credits restart from zero and are loaded by decision D3.
+     - core_reset run with the adapter models reset alongside
+   * - L3
+     - The tag hold was decided at accept, before the previous header's commit had set the tag, so two snoops with one tag in consecutive cycles shared one completion.
+     - serious
+     - Holds are checked in c1 on the registered header, and a skid register keeps ing_ready registered.
+     - tag_reuse run, headers in consecutive cycles
+   * - L4
+     - A core reset during a ring read cleared the held read data before the ring side sampled it, and the frame returned 0 as a good read.
+     - serious
+     - The core side's read-data hold register has no reset.
+     - core_reset run, reset in each cycle of a ring read
+   * - L5
+     - The shift clock phase was undefined when shift started, so the first edge could clock any group and a four-state simulation stayed X.
+     - serious
+     - A two-bit phase counter cleared asynchronously while scan_mode is low, kept out of scan replacement and regrouping by name.
+     - shift run and scan shift simulation
+   * - B1
+     - The stacked descriptor pair stood between banks 1 and 2 with its pins facing a macro, and the row fitted only if the cell area came within 6% of its estimate.
+     - serious
+     - The pair sits at the east end, mirrored to face a 15 um channel, and channels have no halo. The row then fits for cell areas above about 5,700 um2.
+     - floorplan and scan check (macro orientation, pins facing a channel)
+   * - B2
+     - ing_ready taken from ing_hdr in the same cycle needed about 257 ps at SS against 161 ps.
+     - serious
+     - Fixed with L3.
+     - placed timing on the west ports
+   * - B3
+     - VDD and VSS bumps in a checkerboard put bumps of one rail 70.7 um apart, about 2.8 times the drop of a grid per rail, which misses 2.4% at about 1.3 W/mm2.
+     - serious
+     - Each rail on its own 50 um grid, VSS offset by 25 um, 16 um pads, and the M8 and M9 mesh sized from a drop estimate.
+     - ir check of sign-off and the shift-mode drop script
+   * - B4
+     - Group clock muxes at the south edge put the east port registers 55 ps and the west ones 52 ps from the mean arrival, against a window of 47 ps.
+     - serious
+     - The four muxes sit together at the centre on one trunk, with subtree latencies matched within 20 ps at SS and FF.
+     - clocks check of sign-off and the post-tree latency report per group
+   * - B5
+     - The farthest crossbar path is about 340 um, not 250 um.
+     - minor
+     - Corrected. The path still fits with about 446 ps of slack (estimate).
+     - placed timing to the east and north egress registers
+   * - B6
+     - Hold buffers on about 1,250 SRAM inputs and on the scan stitches came close to the limit of 8% of cell area.
+     - minor
+     - The budget is kept by source, and SRAM clock pins hang on their bank's register subtree.
+     - hold-buffer area script
+   * - B7
+     - The register estimate was about 11% low.
+     - minor
+     - Re-estimated, now about 12,300 at depth 64 with the decisions, and the synthesized cell count is compared with 50,000.
+     - size check of sign-off and the run records
+   * - R1
+     - A line taken from the prefetch at accept leaks when the header proves malformed in c1, since no count is set and it never frees. Malformed messages between valid ones all take lines of one parity, so after 256 of them that parity is gone and ingress hangs.
+     - serious
+     - Decision D1: a line is taken only at the commit of a header that is not malformed.
+     - malformed run, more than 512 malformed messages followed by normal traffic
+   * - R2
+     - After one credit stall, port 0 wants a different line from ports 1 to 3. Snoops then need one write and two reads on the two flit-0 banks, so the rate stays near two beats in three cycles, and write broadcasts on four different lines need five accesses on four banks.
+     - serious
+     - Decision D2: each bank serves the oldest (line, flit), so the lagging port catches up and the streams merge.
+     - stagger run
+   * - R3
+     - With counters restarting from the depth register's reset value, a configured depth can never reach them, because software can write only after the reset. An adapter shallower than the reset value overflows.
+     - serious
+     - Decision D3: counters are zero after reset and are loaded by the first EGN_DEPTH write.
+     - ring run with a depth other than the default, and every run loads the depths after reset
+   * - R4
+     - An acknowledgment from before a core reset can complete a new transaction that reuses its tag.
+     - serious
+     - Decision D4 and the integration rule that adapters discard acknowledgments from before the reset. A stale acknowledgment that arrives after the new copy has left remains a stated limitation.
+     - core_reset run with remote models that answer late
+   * - R5
+     - The shift phase depends on an untimed release of scan_mode and cannot be seen at the boundary.
+     - serious
+     - Decision D5: the scan_phase port, and test_clk stopped for 10 ns on each side of a scan_mode change.
+     - shift run and scan shift simulation

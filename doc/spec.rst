@@ -1,0 +1,958 @@
+Trowel-MRB specification
+========================
+
+Trowel-MRB is the multicast replication bridge of one compute die. It takes
+write and snoop messages from the local network-on-chip on the west edge,
+stores each payload once in a banked SRAM buffer, and sends one copy to every
+die in the message's destination mask through four credit-based egress ports
+on the east and north edges. The acknowledgments of the copies are merged
+into one completion per transaction. The bridge accepts one flit per cycle
+and sends it on all four ports in the same cycle when credits allow, so a
+64-byte broadcast leaves every two cycles.
+
+The block is the single flat level ``trowel_mrb`` in ASAP7, with about 50,000
+standard cells and ten SRAM macros, clocked at 1.0625 GHz. Everything that is
+visible at the ports and in the registers is defined in the interface manual,
+and this specification does not repeat it. Decisions D1 to D7 below are part
+of the design and are cited where they apply.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - unit
+     - module
+     - contents
+   * - ingress
+     - mrb_ingress
+     - skid and ingress registers, header checks, tag and queue holds, commit, write commands
+   * - allocator
+     - mrb_line_alloc
+     - 512-bit free-line bitmap and two prefetch registers, one even line and one odd line
+   * - payload buffer
+     - mrb_payload_buffer
+     - four banks of two 256x128 macros (bits 127:0 and 255:128), bank command registers, four 256-bit read registers
+   * - descriptor store
+     - mrb_descriptor_store
+     - two 256x64 macros, one per line parity, command registers and two 64-bit read registers
+   * - reference counts
+     - mrb_refcount
+     - 512 three-bit counts in flops, one set and up to four decrements per cycle
+   * - replica queues
+     - mrb_replica_queue (four)
+     - FIFO of (line, last flit, sequence number), REPLICA_QUEUE_DEPTH entries
+   * - scheduler
+     - mrb_fanout_sched
+     - read-once fan-out, per-bank grant, credit counters
+   * - crossbar
+     - mrb_crossbar
+     - 4x4 selection of bank and descriptor read data
+   * - egress
+     - mrb_egress_port (four)
+     - grant pipeline, egress registers, credit and acknowledgment input registers
+   * - completions
+     - mrb_completion
+     - 64-entry table of busy, pending, sent and error bits, completion output
+   * - register ring
+     - mrb_ring_node, mrb_csr
+     - ring node on ring_clk, registers and counters on core_clk, handshake crossing
+   * - test clocks
+     - mrb_shift_clock
+     - phase counter on test_clk and four shift clock gates
+   * - wrappers
+     - mrb_sram_256x128, mrb_sram_256x64, mrb_clock_gate, mrb_clock_mux, mrb_sync, mrb_reset_sync
+     - one wrapper for every kind of macro, clock cell and synchronizer
+
+Data flow
+~~~~~~~~~
+
+A header beat enters the ingress register and is checked and committed in
+the next cycle. Commit takes a line from the allocator, sets the line's
+reference count to the number of ports in the mask, pushes one queue entry
+for each of those ports and opens the tag's entry in the completion table.
+The flits are written into the payload buffer and the header into the
+descriptor store. The scheduler reads each (line, flit) once for every port
+whose queue head wants it, and the crossbar steers the registered read data
+to the egress registers. When the last beat of a copy leaves a port, the
+line's count is decremented and the tag's sent bit for that port is set. The
+line returns to the bitmap when its count reaches zero, and the transaction
+completes when every port in its mask has acknowledged.
+
+Pipeline
+--------
+
+The table follows flit 0 of a message accepted in cycle c0. Flit 1 follows
+one cycle behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - cycle
+     - stage
+     - action
+   * - c0
+     - accept
+     - handshake, beat into the ingress register (or the skid register behind it)
+   * - c1
+     - issue
+     - holds checked on the registered header, commit (line from the prefetch register, queue pushes, count set, completion entry, sequence number), write command into the bank and descriptor command registers
+   * - c2
+     - write
+     - SRAM write edge at the end of c2, queue head visible, the scheduler may grant the read of flit 0
+   * - c3
+     - read
+     - read command in the bank command register, SRAM read edge at the end of c3
+   * - c4
+     - bank register
+     - SRAM output into the bank read register and the descriptor read register
+   * - c5
+     - crossbar
+     - selected data into the egress register
+   * - c6
+     - egress
+     - beat valid on the port for one cycle
+
+A grant in cycle t therefore gives a beat on the port in cycle t + 4. An
+uncontended beat leaves six cycles after it was accepted, and seven after one
+lost bank arbitration. The limit is eight.
+
+These rules hold the pipeline together:
+
+1. A bank and its descriptor macro take one access per cycle, and a write
+   always has them. The scheduler leaves out the bank that the beat in the
+   ingress register would write in the same SRAM cycle (slot_bank, taken from
+   registers only), so a grant is never overruled and a credit is never
+   taken twice. Because consecutive write slots alternate between banks, a
+   read stream that slips one cycle behind the write stream no longer meets
+   it.
+2. Flit 1 of a line that ingress is still filling is not granted before its
+   write command has been issued.
+3. For each bank, the scheduler grants the oldest (line, flit) among the
+   ports whose queue head wants that bank, and every port whose head is the
+   same (line, flit) is granted with it (decision D2). Age is the 7-bit
+   ingress sequence number held in each queue entry, compared modulo 128. A
+   port is granted only with a credit, which is taken at grant, so the egress
+   register never waits.
+4. A port decrements the count of a line when the line's last beat leaves
+   the port. A line whose count reaches zero can be allocated again in the
+   next cycle.
+5. A port pops its queue when it is granted the line's last flit.
+
+Round-robin would not recover from a stall. Once a port has been held back
+by a credit stall, it wants a different line from the other ports, and
+round-robin can keep the two read streams apart indefinitely.
+Oldest-first gives the lagging port the contested bank, which holds the
+leading ports until the streams meet on one (line, flit) and are read once
+again, so full rate returns. The modulo comparison is exact because every
+message in a queue holds one of the 64 tags, so two queue heads are never
+more than 63 messages apart.
+
+Bank and descriptor mapping
+---------------------------
+
+Line L, flit f is stored in bank {L[0], f} at word L[8:1]. Flit 0 is always
+in an even bank and flit 1 in an odd bank. The header of line L is stored in
+descriptor macro L[0] at word L[8:1], written with flit 0 and read with flit
+0, so descriptor macro 0 follows bank 0 and descriptor macro 1 follows bank 2
+and needs no arbitration of its own. A snoop uses the flit 0 slot of its line
+for the header alone. The egress register keeps the header of flit 0 and
+repeats it on flit 1.
+
+Line allocator
+--------------
+
+The bitmap marks all 512 lines free after reset. Find-first-free over the 256
+lines of one parity fills that parity's prefetch register and clears the
+line's bit. Commits take lines with alternating parity, so two consecutive
+write slots never use the same bank or descriptor macro, whatever the mix of
+writes and snoops. With find-first-free over all lines a snoop could be
+followed by a flit 0 in the same bank, and each such pair cost a cycle that a
+full-rate mix never recovers.
+
+A line is taken only when a header that is not malformed commits in c1, never
+at accept (decision D1). Taking it at accept lost one line for every
+malformed message, because no count is ever set for it and the line never
+returns. The emptied prefetch register refills in the following cycle, which
+is always soon enough since the parity alternates. A header would also be
+held while its parity's prefetch register is empty, but that cannot happen in
+operation, because at most 64 lines hold data at once and each parity has
+256.
+
+Replica queues and depth
+------------------------
+
+Each port has a FIFO of (line, last flit, sequence number) with
+REPLICA_QUEUE_DEPTH entries. Commit pushes one entry into the queue of each
+port in the mask, the head is visible in the next cycle, and a push and a pop
+may happen in the same cycle. A header is held while any queue of its mask is
+full.
+
+Every queue entry belongs to a message whose tag is outstanding, since a tag
+is freed only after all its acknowledgments, and those follow the sends. No
+queue can therefore hold more than 64 entries, and no more than 64 lines hold
+data. At a depth of 64 the tag hold always binds first and the queue-full
+hold is unreachable. Depths above 64 would add entries that never fill.
+
+REPLICA_QUEUE_DEPTH is chosen within 32 to 64 from the first synthesis, as the
+value that brings the synthesized cell count nearest 50,000. It is set at the
+first synthesis and recorded in the run records. Each entry of depth costs 68
+registers over the four queues. The depth sets how far a slow destination can
+lag before ingress stalls and does not change the peak rate. Below 64 the
+queue-full hold binds before the tag hold for a destination that withholds
+credits.
+
+Scheduler and credits
+---------------------
+
+A port wants a read when its queue head is valid, its credit counter is not
+zero, and the head is not flit 1 of the line still being filled. The bank it
+wants is {line[0], flit position}, where the flit position is 0 after a pop
+and 1 after the grant of a write's flit 0. Wanted banks equal to slot_bank
+are left out, and the grants then follow rule 3. Each granted bank gets a
+read command with the word of the granted line, and the grant travels with
+the beat down the egress port's pipeline to select the crossbar input in c5.
+
+Each port has an 8-bit credit counter that is zero after a core reset. The
+first write of EGN_DEPTH after the core reset loads the counter with the
+written value, and later writes change only the register (decision D3). A
+returned credit and a grant in the same cycle both take effect. If the
+counter restarted from the depth register's reset value, a configured depth
+could never reach it, because software can write only after the reset has
+ended. An adapter shallower than the reset value would then overflow. The
+adapters return no credit for beats sent before a core reset, as the
+interface manual states in section Credits.
+
+Reference counts
+----------------
+
+Each line has a 3-bit count. Commit sets it to the number of ports in the
+mask. Each egress port can decrement one count per cycle, in the cycle in
+which the last beat of a copy is in its egress register, and all four
+decrements are applied in that cycle even when they hit the same line. The
+release of a line to the bitmap is decoded in the same cycle from the count
+and the decrements, so the line is free in the next cycle. A set and a
+decrement never meet on one line, because a line is set only while it is
+free.
+
+Tags and completions
+--------------------
+
+The completion table has one entry per tag with a busy bit, four pending
+bits, four sent bits and an error bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - event
+     - effect on the tag's entry
+   * - commit
+     - busy, pending = mask, sent = 0, error = 0
+   * - malformed header issued
+     - busy, pending = 0, error = 1
+   * - second beat of a write without ing_last
+     - error = 1
+   * - last beat of the copy leaves port p
+     - sent[p] = 1
+   * - acknowledgment on port p taken
+     - pending[p] = 0
+   * - completion accepted (cpl_valid and cpl_ready)
+     - busy = 0, the tag is free in the next cycle
+
+An acknowledgment on port p is taken only if the tag is busy and both
+pending[p] and sent[p] are set (decision D4). Every other acknowledgment is
+spurious. It is counted in the port's spurious counter and has no other
+effect. Duplicates, unknown tags, ports outside the mask and acknowledgments
+that arrive before the copy has left are all spurious by this rule. A busy
+entry with no pending bit is complete. The completion output holds one
+complete tag at a time in registers until it is accepted, and a tag is never
+presented twice.
+
+The sent bits reject an acknowledgment from before a core reset that arrives
+after the tag has been reused but before the new copy has left. An old
+acknowledgment arriving after the new copy has left cannot be told apart.
+That window is closed only by an integration rule. The top resets the
+adapters with the core, and an adapter discards acknowledgments for copies
+sent before the reset. The window is a stated limitation of the block.
+
+Error handling
+--------------
+
+The malformed kinds and their visible handling are defined in the interface
+manual, section Malformed messages. Inside the block a malformed header is
+held by the tag hold like any other (decision D6). When its tag is free it is
+issued as a bad entry in the completion table, MALFORMED_COUNT is counted,
+and ingress drops its remaining beats up to ing_last. It takes no line, no
+queue entry and no count (decision D1), so it completes as soon as it is
+issued.
+
+A write whose second beat lacks ing_last has been committed before this is
+seen. Its two beats are stored and delivered as usual, the tag's error bit is
+set, and ingress drops and counts every further beat up to the next ing_last.
+The only other error is a spurious acknowledgment, described above.
+
+Register ring crossing
+----------------------
+
+The ring node forwards frames cut-through with one register stage and
+consumes requests whose HOP field is 0 (decision D7). The frame format and
+the register map are in the interface manual, section Register ring.
+
+The node passes an access to the core through a four-phase handshake. The
+ring side raises csr_req and holds csr_write, csr_addr and csr_wdata stable.
+The core side takes csr_req through a two-flop synchronizer, performs the
+access once, captures the read data and the error flag into hold registers
+and raises csr_ack. The ring side takes csr_ack through its own
+synchronizer, samples the held data and drops csr_req, and the core side then
+drops csr_ack. The held address and data need no synchronizer because they
+are stable for the whole handshake.
+
+A second synchronizer brings the core reset into the ring domain. While it
+shows the core in reset the ring side answers with ERR without starting a
+handshake, and when it falls during an access the ring side aborts that
+access with ERR. Either side's reset returns the handshake to idle without a
+spurious access.
+
+The core side's read-data hold register has no reset. If it had one, a core
+reset during a ring read could clear the data after csr_ack had risen and
+before the ring side sampled it, and the frame would return 0 as a good read.
+Without a reset, the frame returns either the captured data or ERR. The
+register is unknown after power-up until the first access, and only a read
+response shows it.
+
+Decisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 58 36
+
+   * - id
+     - decision
+     - section
+   * - D1
+     - A line is taken only at the commit of a header that is not malformed, in c1.
+     - Line allocator
+   * - D2
+     - Each bank serves the oldest (line, flit) wanted by any port, by sequence number modulo 128.
+     - Pipeline, rule 3
+   * - D3
+     - Credit counters are zero after a core reset and are loaded by the first EGN_DEPTH write.
+     - Scheduler and credits
+   * - D4
+     - An acknowledgment is taken only after the copy's last beat has left its port.
+     - Tags and completions
+   * - D5
+     - scan_phase shows the phase counter, and test_clk is stopped around each scan_mode change.
+     - Scan
+   * - D6
+     - The tag hold applies to malformed messages.
+     - Error handling
+   * - D7
+     - The ring node forwards cut-through with one register stage and consumes requests with HOP 0.
+     - Register ring crossing
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - clock
+     - source
+     - period
+     - use
+   * - core_clk
+     - port, south edge
+     - 941.17 ps
+     - func
+   * - ring_clk
+     - port, south edge
+     - 5.0 ns, asynchronous to core_clk
+     - func
+   * - test_clk
+     - port, south edge
+     - 2.5 ns
+     - shift
+   * - shift_clk0 to shift_clk3
+     - clock gates in mrb_shift_clock
+     - 10 ns, shift_clk g rises on test_clk edges 4k + g
+     - shift
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. Timing
+is signed off at SS (0.63 V, 100 C) and at FF, with 5% derates on cells and
+nets and 10% on the SRAMs, whose Liberty is typical only. Figures that rest
+on the SRAM views are estimates.
+
+Two modes are signed off. In func the group clock muxes pass core_clk and
+ring_clk. In shift (scan_mode and scan_en high) every register is clocked by
+one of the four shift clocks, and the functional clock gates are held open by
+scan_en. scan_mode and scan_en are constant within a mode.
+
+Resets
+~~~~~~
+
+core_rst_n and ring_rst_n are asynchronous at the ports. Each passes through
+its own domain's two-flop synchronizer, and every register has a synchronous
+reset, because no ASAP7 scan flop has an asynchronous one. The exceptions are
+the read-data hold register, which has no reset, and the phase counter of
+mrb_shift_clock, which is cleared while scan_mode is low. Both clocks run
+during a reset. The visible effects of each reset are tabulated in the
+interface manual, section Resets.
+
+A core reset clears every line, tag, queue, count, credit counter and
+register. ing_ready is low in reset and for two cycles after it, no egress or
+completion output is valid, and credits and acknowledgments are ignored, so
+no port accepts a transfer while the logic behind it is in reset. The top
+resets the network-on-chip port and the four adapters with core_rst_n, and
+none of them sends anything until three core cycles after release. The ring
+node keeps forwarding during a core reset and answers frames addressed to it
+with ERR.
+
+A ring reset alone drops the ring node's frame in progress and returns the
+ring side of the handshake to idle. The core, its registers and its traffic
+keep running. The ring's master sends nothing until three ring cycles after
+release. When both resets are asserted together, both effects apply and no
+register access is performed.
+
+Each reset must be held low for at least 40 ns, which is eight ring_clk
+cycles and 42 whole core_clk cycles (42 x 0.941 = 39.5 ns). The longest chain
+that a reset must clear is the handshake, shown here for the worst starting
+cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 22 18
+
+   * - step
+     - cycles
+     - ns
+   * - core reset sampled and synchronized in the ring domain
+     - 3 ring
+     - 15.0
+   * - ring side aborts the access and drops csr_req
+     - 1 ring
+     - 5.0
+   * - csr_req low through the core-side synchronizer
+     - 3 core
+     - 2.8
+   * - total for a core reset
+     -
+     - 22.8
+   * - ring reset synchronized and csr_req cleared
+     - 3 ring
+     - 15.0
+   * - core side sees csr_req low and drops csr_ack
+     - 4 core
+     - 3.8
+   * - csr_ack low through the ring-side synchronizer
+     - 3 ring
+     - 15.0
+   * - total for a ring reset
+     -
+     - 33.8
+
+Both totals are within 40 ns, and the core pipeline needs only one cycle of
+its synchronized reset. The testbench applies every reset at exactly 40 ns.
+
+Scan
+----
+
+Full scan applies throughout. Registers are replaced by SDFH scan flops of
+the same drive and stitched into 32 chains, eight per group, chain c in
+group c / 8.
+
+The four groups are regions of equal register count, formed after global
+placement. The project's scan script connects each register and each clock
+gate to its group's clock root, clones a clock gate whose registers fall in
+two groups, replaces the registers by scan flops and stitches eight
+placement-ordered chains per group. Chain lengths are within 1% of each
+other (at about 12,300 registers, about 384 per chain and a spread of at most
+three). A lockup latch (DLLx1, transparent while the launching clock is low)
+is inserted wherever a chain passes between the core and ring trees of its
+group. Scan ports are present in the RTL with scan_out tied low until the
+scan script connects them.
+
+Each group has one clock mux at the root of its core_clk subtree and one at
+the root of its ring_clk subtree, selecting the group's shift clock while
+scan_mode is high. The four core muxes sit together at the centre of the
+register area and are fed by one trunk from the core_clk port. The four
+subtree latencies are matched within 20 ps at SS and FF, so the port
+registers stay within the clock window of 5% of the period (47 ps). The SRAM
+clock pins hang on their bank's register subtree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - kept out of the chains
+     - reason
+   * - mrb_shift_clock (phase counter and gates), excluded by name from regrouping and scan replacement
+     - it makes the shift clocks and must not be clocked by them, and its counter has an asynchronous clear that no scan flop offers
+   * - first stage of every synchronizer (mrb_reset_sync, mrb_sync)
+     - its input is asynchronous and it may go metastable, so no chain may pass through it or end on it (the second stage is scanned)
+
+mrb_shift_clock counts test_clk rising edges with a two-bit counter that is
+cleared asynchronously while scan_mode is low. Shift clock g is one gated
+pulse of test_clk when the counter equals g. The first test_clk edge after
+scan_mode rises therefore clocks group 0, and no test_clk edge clocks two
+groups. The counter is visible on scan_phase, so a tester can check the phase
+at the boundary (decision D5).
+
+scan_mode is constant within each mode and its changes are not timed. To make
+the counter's release from clear and the mux switch independent of timing,
+test_clk must be held low from 10 ns before until 10 ns after each change of
+scan_mode (decision D5). If core_clk or ring_clk runs during the change, a
+group clock can see a short pulse, so register contents are not defined
+after a return to func and both resets are applied before functional
+operation.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect ratio at most 1.2, with a core margin of
+1.08 um (four rows) and a 25 um square keep-out at the northeast corner of the
+die. The keep-out holds no cell, pin, signal wire or supply wire. The size of
+the outline is derived in section Area and outline.
+
+The ten macros form one row along the south edge of the core, pushed against
+the east edge. West to east the row holds bank 0 to bank 3 and then the two
+descriptor macros stacked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - macros
+     - orientation
+     - placement
+   * - bank b, west macro
+     - MY
+     - pins face east into the bank channel
+   * - bank b, east macro
+     - R0
+     - pins face west into the same channel
+   * - descriptor 0 (below) and 1 (above)
+     - MY
+     - pins face east into a 15 um channel at the east edge
+
+The two macros of a bank face each other across a 10 um channel without halo,
+which holds the bank's command and read registers. Neighbouring banks stand
+back to back. The row is 4 x (2 x 16.72 + 10) + 16.72 + 15 = 205.5 um long
+and 84 um high. The spare width at the west end holds the ring node and the
+shift clock generator.
+
+The macros block M1 to M4 only, so signals and the M5 to M7 straps pass over
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 30 36
+
+   * - pins
+     - edge
+     - span
+     - count
+   * - ing_*, cpl_*
+     - west
+     - full height
+     - 332
+   * - eg0_*, eg1_*
+     - east
+     - from 2 um above the row to 2 um below the keep-out
+     - 660
+   * - eg2_*, eg3_*
+     - north
+     - from the west corner to 2 um west of the keep-out
+     - 660
+   * - clocks, resets, ring, scan, test_clk
+     - south
+     - where the edge is not behind a macro (west end and channels)
+     - 91
+
+Register regions follow the data flow. Ingress registers sit along the west
+edge and the completion table near it. Egress registers of ports 0 and 1 sit
+along the east edge above the row and below the keep-out, and those of ports
+2 and 3 along the north edge west of it. The crossbar lies in a band above
+the row, and the queues, counts and scheduler in the middle, around the
+group clock muxes. The crossbar's 1,024 bank bits and four 256-bit outputs
+set the routing load, and the floorplan is judged at global route by the
+congestion map around the keep-out.
+
+Power grid and bumps
+--------------------
+
+Signals use M1 to M7, and supplies alone use M8 and M9. The standard-cell
+rails are M1 and M2. Straps run on M5 (0.12 um at 5.4 um), M6 (0.288 um at
+5.4 um) and M7 (0.544 um at 10.8 um), and each SRAM's M4 supply bars are joined
+to M5 straps.
+
+VDD bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um from the die origin,
+and VSS bumps on their own 50 um grid offset by 25 um in x and y. Each bump
+lands on a 16 um square pad. In M8 and M9, each rail has a pair of 1.6 um
+straps, 8 um apart, centred on each of its bump lines, so that every pad
+covers two straps of its own net in each direction. A bump feeds the M9
+straps only inside its pad, and the block pins are those strap segments. No
+supply wire and no bump lies over the keep-out.
+
+Sizes and margins
+-----------------
+
+Figures marked (estimate) rest on assumed stage delays, an assumed average
+cell area or the typical-only SRAM views. They are replaced by measured
+figures in the run records.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The macros take 8 x 16.72 x 84 = 11,235.8 um2 and 2 x 16.72 x 42 = 1,404.5 um2,
+12,640.3 um2 in all. The register count follows from the widths in the unit
+list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 16 38
+
+   * - registers
+     - depth 64
+     - depth 32
+     - basis
+   * - replica queues
+     - 4,430
+     - 2,240
+     - 4 x depth x 17 bits, pointers
+   * - reference counts
+     - 1,536
+     - 1,536
+     - 512 x 3
+   * - egress
+     - 1,476
+     - 1,476
+     - 4 x (322 output, 39 grant pipeline, 8 input)
+   * - bank command
+     - 1,064
+     - 1,064
+     - 4 x (256 data, 8 word, 2 enables)
+   * - bank read
+     - 1,024
+     - 1,024
+     - 4 x 256
+   * - ingress
+     - 670
+     - 670
+     - skid and ingress registers of 321 bits, state
+   * - completions
+     - 650
+     - 650
+     - 64 x 10, output
+   * - register ring and counters
+     - 580
+     - 580
+     - eleven 32-bit counters, registers, ring node
+   * - free bitmap
+     - 532
+     - 532
+     - 512 and two prefetch registers
+   * - descriptor store
+     - 276
+     - 276
+     - commands and two 64-bit read registers
+   * - scheduler, clocks, resets
+     - 50
+     - 50
+     - credits, flit positions, counter, synchronizers
+   * - total
+     - 12,300
+     - 10,100
+     -
+
+The sequence numbers of decision D2 (1,792 registers at depth 64), the sent
+bits and the full skid register raise the first estimate of about 9,300
+registers. Taking the synthesized count near 50,000 cells, the standard-cell
+area at depth 64 is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - um2
+   * - 12,300 scan flops x 0.3645 um2 (SDFHx1)
+     - 4,480
+   * - 37,700 other cells x 0.09 um2 (estimate)
+     - 3,390
+   * - clock gates, clock tree and repair (estimate)
+     - 400
+   * - hold buffers (see Hold buffers)
+     - 590
+   * - standard cells
+     - 8,860
+   * - taps and end caps, about 9,800 x 0.029 um2 (estimate)
+     - 300
+
+At depth 32 the same sum gives 8,260 um2 of standard cells. With the macros,
+depth 64 places 12,640 + 8,860 + 300 = 21,800 um2. At 53% of the core less the
+keep-out (572 um2 inside the core), the core needs 21,800 / 0.53 + 572 =
+41,700 um2. At aspect ratio 1.2 that is a core of 223.9 x 186.2 um and a die of
+226.1 x 188.4 um (estimate). At depth 32 the die is 223.0 x 185.8 um. The first
+outline estimate of 220 x 184 um is therefore about 3% small at depth 64, where it
+would run at 55.8%. The outline is set at RTL freeze from the synthesized
+area.
+
+The row of 205.5 um fits the core width for any standard-cell and tap area
+above about 5,700 um2, which is the area at which the core at aspect ratio 1.2
+is 205.5 um wide. At the depth 64 estimate the west end of the row has about
+18 um to spare. The east pin span is about 188.4 - 85.1 - 25 - 4 = 74 um for
+660 pins, which need 32 um on M4 at one track (0.048 um) per pin.
+
+Timing
+~~~~~~
+
+The period is 941.17 ps. Less 28 ps of uncertainty and 25 ps of setup for an
+SDFHx1 at SS, 888 ps remain, and at 5% derate a register-to-register path can
+have about 846 ps of nominal delay, clock-to-Q included. The estimates below
+take 65 ps clock-to-Q, 22 to 25 ps per gate stage at SS and 0.9 ps/um of
+buffered wire (all estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 13 13
+
+   * - path
+     - nominal delay (ps)
+     - with derate, setup and uncertainty
+     - slack
+   * - SRAM read into the bank read register
+     - 218 x 1.10 for the SRAM, 20 channel wire
+     - 314
+     - 627
+   * - crossbar to the far egress register, about 340 um
+     - 65 + 50 selection + 306 wire = 421
+     - 495
+     - 446
+   * - four decrements into one count and the release into the bitmap
+     - 65 + 108 wire from the egress edge + 150 decode + 75 match + 50 compare + 54 wire + 25 set = 527
+     - 606
+     - 335
+   * - find-first-free over 256 lines of one parity and the bitmap clear
+     - 65 + 352 priority tree + 75 clear = 492
+     - 570
+     - 372
+   * - commit fan-out to about 2,000 loads
+     - 65 + 150 tag_busy select + 50 hold + 125 buffer tree + 135 wire + 25 load select = 550
+     - 631
+     - 311
+
+The SRAM row rests on the typical-only SRAM view. Placed timing at SS, with
+scan flops, clock gates, derates and uncertainty, must come within about 5%
+of the period (47 ps) before routing starts.
+
+Port budgets
+~~~~~~~~~~~~
+
+The west ports have 376 ps outside the block and the egress ports 470 ps, so
+941.17 - 376 - 28 = 537 ps and 941.17 - 470 - 28 = 443 ps remain inside. Every
+port is registered at the block edge. An output path carries the clock
+insertion delay of its register, estimated at 200 ps at SS from the core_clk
+port through the trunk and the group mux, while an input path is helped by
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 44 20
+
+   * - ports
+     - inside budget
+     - estimated path at SS with derate
+     - margin
+   * - ing_ready, cpl_* out
+     - 537
+     - 210 insertion + 1.05 x (65 + 40 buffer and wire) = 320
+     - 217
+   * - eg*_valid, _last, _hdr, _data out
+     - 443
+     - 320 as above
+     - 123
+   * - ing_* in
+     - 537
+     - 1.05 x (20 buffer + 18 wire + 50 skid select) + 25 setup, less 190 capture insertion
+     - 610
+   * - eg*_credit, _ack_* in
+     - 443
+     - 1.05 x (20 + 18) + 25, less 190
+     - 568
+
+The egress outputs have the least margin, and it rests on the insertion
+delay (estimate). The ring ports have 5,000 - 1,750 - 28 = 3,222 ps inside.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold is checked at FF, where clock-to-Q of a scan flop is about 29 ps and
+HB4xp67 gives about 28.5 ps and HB1xp67 about 10 ps. The budget is kept by
+source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 42 10 10
+
+   * - source
+     - endpoints
+     - need
+     - um2
+     - share
+   * - SRAM inputs
+     - 1,252 (8 x 138, 2 x 74)
+     - 50 ps SRAM hold x 1.10 + 8 ps, less 27.5 ps clock-to-Q, plus 5 ps skew, about 41 ps, met by one HB4xp67 and one HB1xp67
+     - 200
+     - 2.3%
+   * - scan stitches
+     - about 12,300
+     - a stitch that leaves its leaf cluster, taken as one in four, gets one HB1xp67
+     - 180
+     - 2.0%
+   * - ports
+     - 364 inputs with zero minimum input delay
+     - FF insertion delay of about 110 ps, four HB4xp67
+     - 150
+     - 1.7%
+   * - group crossings
+     - about 1,000
+     - up to 20 ps between group subtrees, one HB1xp67
+     - 60
+     - 0.7%
+   * - total
+     -
+     -
+     - 590
+     - 6.7%
+
+The total is under the limit of 8% of cell area (about 710 um2) with 120 um2
+to spare (estimate). The scan inputs need none, since their minimum input
+delay of 0.2 ns exceeds the shift clock insertion delay.
+
+IR drop
+~~~~~~~
+
+Static drop is linear in current, so the limit of 3% at 1.25 times the power
+is 3% / 1.25 = 2.4% at the power itself. The broadcast workload draws more
+than the shift activity (about 57 mW against about 33 mW), so it sets the
+power, and the shift case is held to the same 2.4% at its own power. The drop
+is analysed at the typical corner, where 2.4% of 0.70 V is 16.8 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - macros, 8 x 3.0 mW + 2 x 1.6 mW
+     - 27.2 mW
+   * - logic at the broadcast workload (estimate)
+     - 30 mW, of which clock 16, crossbar wires 7, datapath registers 4, other logic and leakage 3
+   * - current density over the macro row
+     - 3.0 mW / 1,404 um2 / 0.70 V = 3.05 uA/um2
+   * - current density elsewhere (estimate)
+     - 30 mW / 28,500 um2 / 0.70 V = 1.5 uA/um2
+   * - M8 and M9 sheet resistance (platform extraction rules)
+     - 0.34 and 0.36 ohm/sq
+
+The drop was estimated with a 1 um grid model of the die at 226 x 188 um,
+taking the M8 and M9 straps as drawn, M6 and M7 as sheets of their strap
+coverage, feeds on the M9 strap segments inside each pad, and neither mesh
+nor current in the keep-out. The rails, M5 and the via stacks add about
+1.9 mV, computed strap by strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - case
+     - VDD
+     - VSS
+     - limit
+   * - broadcast workload
+     - 5.8 mV
+     - 13.1 mV (1.9%)
+     - 16.8 mV
+   * - shift activity (logic about 6 mW)
+     - 5.8 mV
+     - 11.2 mV (1.6%)
+     - 16.8 mV
+
+The worst point is VSS at the southwest corner of the macro row, because the
+first VSS bump line lies 50 um from the south and west edges of the die. The shift case
+stays close to the functional one because the macro figures apply to every
+macro in both cases. If the ir check finds less margin, the M8 and M9 straps
+of each rail move to a 10 um pitch (1.6 um wide, one strap through each pad),
+which brings the VSS estimate to about 11.5 mV.
+
+Protocol model check
+--------------------
+
+The replication protocol (line ownership by reference counts, tags and
+acknowledgments, the per-port order of copies) and the pipeline that reads
+and writes its state are model-checked in Murphi before the RTL of those
+units. The protocol models chapter gives both models, the smallest sizes at
+which requests collide, what each leaves out, the properties (ownership,
+data, order and deadlock) and the results. ``make model`` runs them outside
+CI. Each counterexample becomes a testbench case.
+
+Verification
+------------
+
+The self-checking testbench is written from this specification and the
+interface manual and compares every port against a transaction-level
+reference model. Each run below is one ``+test=`` selection, and every run
+loads the EGN_DEPTH registers through the ring after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - covers
+   * - broadcast
+     - sustained full-rate broadcast of writes, printing FIGURE broadcast_flits_per_kcycle (at least 1,000) and FIGURE uncontended_latency_cycles (at most 8), and giving the activity for power
+   * - mixed
+     - full-rate mix of writes and snoops, with the rate measured and the header checked on every beat
+   * - random
+     - random messages, masks and credit stalls, with credits taken equal to beats sent on every port
+   * - slow_destination
+     - a destination that holds its credits and acknowledgments until ingress stalls on the hold that binds at the chosen depth
+   * - tag_reuse
+     - two headers with one tag in consecutive cycles, for each message kind
+   * - malformed
+     - each malformed kind and the missing ing_last on flit 1, then more than 512 malformed messages followed by normal traffic
+   * - acks
+     - duplicate, early, unknown-tag and wrong-port acknowledgments
+   * - ring
+     - every register through the ring, forwarding, refused accesses, and a depth other than the default
+   * - core_reset
+     - core reset alone and with the ring reset, in mid-traffic, in each cycle of a ring access, with remote models that answer late, and an access in the first cycle after
+   * - ring_reset
+     - ring reset alone in each cycle of a ring access while core traffic continues, and a request right after the quiet time
+   * - stagger
+     - one port held back by credits so that the read streams separate, for writes and for snoops, and the rate after recovery
+   * - shift
+     - scan_mode entry with test_clk stopped, the first edge on group 0, no edge on two groups, and scan_phase
+
+Sign-off is ``signoff run signoff/trowel_mrb.toml``. The project's own
+scripts cover what it does not measure:
+
+* a four-state reset simulation (Icarus), in which no control output is
+  unknown after both resets of minimum length
+* a scan shift simulation through all 32 chains of the final netlist on the
+  staggered shift clocks
+* a floorplan and scan check, run in CI on the placed design, of utilization
+  against the core less the keep-out, the keep-out, pin edges, macro
+  orientation and channels, routing layers and the chains
+
+Each remaining target that the command does not measure (the shift-mode
+drop, the Vt mix, the hold-buffer area and the clock-pin slew where the SDC
+limits it) has a script of its own.
