@@ -1,0 +1,502 @@
+set misses 0
+
+proc miss {text} {
+  global misses
+  incr misses
+  puts "MISS  $text"
+}
+
+proc pass {text} {
+  puts "ok    $text"
+}
+
+proc plain_name {object} {
+  string map {\\ {} / .} [$object getName]
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+
+proc wire_layers {wire} {
+  set layers {}
+  set path_iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set shape [odb::new_dbWirePathShape]
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $shape]} {
+      set layer [$shape cget -layer]
+      if {$layer ne "NULL"} {
+        dict set layers [$layer getName] [$layer getRoutingLevel]
+      }
+    }
+  }
+  return $layers
+}
+
+# inputs
+foreach name {CHECK_ODB CHECK_SETTINGS CHECK_CHAINS} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    puts "MISS  cannot read $name ([expr {[info exists ::env($name)] ? $::env($name) : {unset}}])"
+    exit 2
+  }
+}
+set settings {}
+set stream [open $::env(CHECK_SETTINGS)]
+foreach line [split [read $stream] \n] {
+  if {[regexp {^\s*(\w+)\s*[:=]\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $stream
+foreach key {MAX_ROUTING_LAYER MIN_ROUTING_LAYER} {
+  if {![dict exists $settings $key]} {
+    puts "MISS  $key missing from $::env(CHECK_SETTINGS)"
+    exit 2
+  }
+}
+if {[catch {read_db $::env(CHECK_ODB)} error]} {
+  puts "MISS  cannot read $::env(CHECK_ODB): $error"
+  exit 2
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# keep-out at the northeast corner
+set keepout [expr {25 * $dbu}]
+set k_x0 [expr {[$die xMax] - $keepout}]
+set k_y0 [expr {[$die yMax] - $keepout}]
+set k_x1 [$die xMax]
+set k_y1 [$die yMax]
+set inside {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] $k_x0 $k_y0 $k_x1 $k_y1]} {
+    lappend inside [plain_name $inst]
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[overlaps $box $k_x0 $k_y0 $k_x1 $k_y1]} {
+        lappend inside "pin [$bterm getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlaps $box $k_x0 $k_y0 $k_x1 $k_y1]} {
+        lappend inside "supply wire [$net getName] [[$box getTechLayer] getName]"
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    if {$box ne "" && $box ne "NULL" && [overlaps $box $k_x0 $k_y0 $k_x1 $k_y1]} {
+      lappend inside "wire [$net getName]"
+    }
+  }
+}
+set inside [lsort -unique $inside]
+if {[llength $inside] == 0} {
+  pass "keep-out 25 x 25 um at the northeast corner is empty"
+} else {
+  miss "keep-out holds [llength $inside] objects: [lrange $inside 0 9]"
+}
+
+# utilization of the core less the keep-out
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set k_cx0 [expr {max($k_x0, [$core xMin])}]
+set k_cy0 [expr {max($k_y0, [$core yMin])}]
+set cut [expr {max(0.0, double([$core xMax] - $k_cx0)) * max(0.0, double([$core yMax] - $k_cy0))}]
+set area [expr {double([$core dx]) * [$core dy] - $cut}]
+set utilization [expr {100.0 * $used / $area}]
+set text [format "utilization %.1f%% of the core less the keep-out (%.0f of %.0f um2), window 50%% to 60%%, target 53%%" $utilization [expr {$used / $dbu / $dbu}] [expr {$area / $dbu / $dbu}]]
+if {$utilization >= 50.0 && $utilization <= 60.0} {
+  pass $text
+} else {
+  miss $text
+}
+
+# pin sides
+set wrong {}
+set counted 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  switch -regexp -- $name {
+    {^(ing|cpl)_} { set want west }
+    {^eg[01]_} { set want east }
+    {^eg[23]_} { set want north }
+    {^(ring_|scan_|test_clk$|core_clk$|core_rst_n$)} { set want south }
+    default { set want none }
+  }
+  set box [$bterm getBBox]
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    set side unplaced
+  } elseif {[$box xMin] <= [$die xMin]} {
+    set side west
+  } elseif {[$box xMax] >= [$die xMax]} {
+    set side east
+  } elseif {[$box yMax] >= [$die yMax]} {
+    set side north
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set side south
+  } else {
+    set side inside
+  }
+  incr counted
+  if {$side ne $want} {
+    lappend wrong "$name $side (wants $want)"
+  }
+}
+if {[llength $wrong] == 0} {
+  pass "$counted signal pins on their sides"
+} else {
+  miss "[llength $wrong] pins off their side: [lrange $wrong 0 9]"
+}
+
+# macro row
+set banks {}
+set descriptors {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeram_256x128"} {
+    lappend banks [list $inst [[$inst getBBox] xMin]]
+  } elseif {$master eq "fakeram_256x64"} {
+    lappend descriptors [list $inst [[$inst getBBox] yMin]]
+  } elseif {[[$inst getMaster] getType] eq "BLOCK"} {
+    miss "unexpected macro [plain_name $inst] ($master)"
+  }
+}
+set edge [expr {2 * $dbu}]
+if {[llength $banks] != 8 || [llength $descriptors] != 2} {
+  miss "[llength $banks] fakeram_256x128 and [llength $descriptors] fakeram_256x64 placed, want 8 and 2"
+} else {
+  set banks [lsort -integer -index 1 $banks]
+  set descriptors [lsort -integer -index 1 $descriptors]
+  set row_misses 0
+  set bank_east 0
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set west [lindex $banks [expr {2 * $pair}] 0]
+    set east [lindex $banks [expr {2 * $pair + 1}] 0]
+    set channel [expr {double([[$east getBBox] xMin] - [[$west getBBox] xMax]) / $dbu}]
+    foreach inst [list $west $east] want {MY R0} {
+      set name [plain_name $inst]
+      if {[$inst getOrient] ne $want} {
+        miss "bank $pair: $name is [$inst getOrient], wants $want"
+        incr row_misses
+      }
+      if {[regexp {\[(\d+)\]} $name -> index] && $index != $pair} {
+        miss "bank $pair: $name is out of order, west to east"
+        incr row_misses
+      }
+      if {[[$inst getBBox] yMin] > [$core yMin] + $edge} {
+        miss "bank $pair: $name is not on the south edge"
+        incr row_misses
+      }
+    }
+    if {$channel < 5.0 || $channel > 15.0} {
+      miss [format "bank %d: channel %.2f um, wants about 10" $pair $channel]
+      incr row_misses
+    }
+    set bank_east [expr {max($bank_east, [[$east getBBox] xMax])}]
+  }
+  set lower [lindex $descriptors 0 0]
+  set upper [lindex $descriptors 1 0]
+  foreach inst [list $lower $upper] {
+    if {[$inst getOrient] ne "MY"} {
+      miss "descriptor [plain_name $inst] is [$inst getOrient], wants MY"
+      incr row_misses
+    }
+    if {[[$inst getBBox] xMin] < $bank_east} {
+      miss "descriptor [plain_name $inst] is not east of the banks"
+      incr row_misses
+    }
+  }
+  if {[[$lower getBBox] xMin] != [[$upper getBBox] xMin]
+      || [[$lower getBBox] yMin] > [$core yMin] + $edge
+      || [[$upper getBBox] yMin] < [[$lower getBBox] yMax]
+      || [[$upper getBBox] yMin] > [[$lower getBBox] yMax] + $edge} {
+    miss "descriptor macros are not stacked on the south edge"
+    incr row_misses
+  }
+  set east_channel [expr {double([$core xMax] - [[$lower getBBox] xMax]) / $dbu}]
+  if {$east_channel < 10.0 || $east_channel > 20.0} {
+    miss [format "east channel %.2f um, wants about 15" $east_channel]
+    incr row_misses
+  }
+  if {$row_misses == 0} {
+    pass [format "macro row: 4 bank pairs MY/R0 west to east, descriptor pair MY stacked at the east end, east channel %.2f um" $east_channel]
+  }
+}
+
+# routing layers
+set layer_misses 0
+set max_layer [dict get $settings MAX_ROUTING_LAYER]
+set min_layer [dict get $settings MIN_ROUTING_LAYER]
+if {$max_layer ne "M7"} {
+  miss "MAX_ROUTING_LAYER is $max_layer, wants M7"
+  incr layer_misses
+}
+if {![regexp {^M[1-7]$} $min_layer]} {
+  miss "MIN_ROUTING_LAYER is $min_layer, wants M1 to M7"
+  incr layer_misses
+}
+foreach key {IO_PLACER_H IO_PLACER_V} {
+  if {[dict exists $settings $key] && ![regexp {^M[1-7]$} [dict get $settings $key]]} {
+    miss "$key is [dict get $settings $key], wants M1 to M7"
+    incr layer_misses
+  }
+}
+set top_level [[$tech findLayer M7] getRoutingLevel]
+if {[$block getMaxRoutingLayer] > $top_level} {
+  miss "database routes signals up to level [$block getMaxRoutingLayer]"
+  incr layer_misses
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        miss "pin [$bterm getName] on [[$box getTechLayer] getName]"
+        incr layer_misses
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict for {layer level} [wire_layers $wire] {
+      if {$level > $top_level} {
+        miss "net [$net getName] routed on $layer"
+        incr layer_misses
+      }
+    }
+  }
+}
+if {$layer_misses == 0} {
+  pass "routing layers $min_layer to $max_layer, pins and signal wires on M7 or below"
+}
+
+# chains, read from the description and traced in the database
+set chains {}
+set stream [open $::env(CHECK_CHAINS)]
+set chain -1
+foreach line [split [read $stream] \n] {
+  if {[regexp {^chain (\d+) group (\d+) scan_in (\S+) scan_out (\S+) length (\d+)} $line -> chain group scan_in scan_out length]} {
+    dict set chains $chain [dict create group $group scan_in $scan_in scan_out $scan_out length $length elements {}]
+  } elseif {[regexp {^\s+(flop|latch) (\S+) (\S+) (core|ring)} $line -> kind name cell tree]} {
+    dict with chains $chain {
+      lappend elements [list $kind $name $tree]
+    }
+  }
+}
+close $stream
+
+# map of instances by plain name
+set by_name {}
+foreach inst [$block getInsts] {
+  dict set by_name [plain_name $inst] $inst
+}
+
+# group and tree of the clock root behind a pin, through buffers and gates
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    if {[regexp {^g_group\[(\d)\]\.u_(core|ring)_mux\.u_cell$} [plain_name $inst] -> group tree]} {
+      return [list $group $tree]
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# scan sinks of a net, through buffers and inverters that repair may add
+proc scan_sinks {net} {
+  set found {}
+  set todo [list $net]
+  for {set depth 0} {$depth < 16 && [llength $todo] > 0} {incr depth} {
+    set next {}
+    foreach current $todo {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+          lappend found [plain_name $inst]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+          set out [[$inst findITerm Y] getNet]
+          if {$out ne "NULL"} {
+            lappend next $out
+          }
+        }
+      }
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found "port [$bterm getName]"
+        }
+      }
+    }
+    set todo $next
+  }
+  return $found
+}
+
+set chain_misses 0
+set on_chain {}
+set per_group {0 0 0 0}
+set lengths {}
+if {[dict size $chains] != 32} {
+  miss "[dict size $chains] chains described, want 32"
+  incr chain_misses
+}
+dict for {chain info} $chains {
+  dict with info {}
+  if {$group != $chain / 8} {
+    miss "chain $chain is in group $group, wants [expr {$chain / 8}]"
+    incr chain_misses
+  }
+  lset per_group $group [expr {[lindex $per_group $group] + 1}]
+  set flops 0
+  set port [$block findBTerm $scan_in]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    miss "chain $chain: no net on $scan_in"
+    incr chain_misses
+    continue
+  }
+  set net [$port getNet]
+  set previous_tree {}
+  set latch_pending 0
+  foreach element $elements {
+    lassign $element kind name tree
+    if {![dict exists $by_name $name]} {
+      miss "chain $chain: $name is not in the database"
+      incr chain_misses
+      break
+    }
+    set inst [dict get $by_name $name]
+    set sinks [scan_sinks $net]
+    if {$sinks ne [list $name]} {
+      miss "chain $chain: [$net getName] reaches {$sinks}, wants $name"
+      incr chain_misses
+      break
+    }
+    if {$kind eq "latch"} {
+      set latch_pending 1
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    incr flops
+    dict incr on_chain $name
+    set root [clock_root [$inst findITerm CLK]]
+    if {[lindex $root 0] ne $group || [lindex $root 1] ne $tree} {
+      miss "chain $chain: $name is clocked from {$root}, wants group $group $tree tree"
+      incr chain_misses
+    }
+    if {$previous_tree ne "" && $previous_tree ne $tree && !$latch_pending} {
+      miss "chain $chain: no lockup latch ahead of $name between the $previous_tree and $tree trees"
+      incr chain_misses
+    }
+    set previous_tree $tree
+    set latch_pending 0
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      miss "chain $chain: $name drives nothing"
+      incr chain_misses
+      break
+    }
+  }
+  if {$net ne "NULL" && [scan_sinks $net] ne [list "port $scan_out"]} {
+    miss "chain $chain: does not end on $scan_out"
+    incr chain_misses
+  }
+  if {$flops != $length} {
+    miss "chain $chain: $flops flops traced, $length described"
+    incr chain_misses
+  }
+  lappend lengths $flops
+}
+if {$per_group ne {8 8 8 8}} {
+  miss "chains per group $per_group, want 8 each"
+  incr chain_misses
+}
+set scan_flops 0
+set off_chain {}
+set twice {}
+dict for {name inst} $by_name {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {![dict exists $on_chain $name]} {
+      lappend off_chain $name
+    } elseif {[dict get $on_chain $name] != 1} {
+      lappend twice $name
+    }
+  }
+}
+if {[llength $off_chain] > 0} {
+  miss "[llength $off_chain] scan flops on no chain: [lrange $off_chain 0 9]"
+  incr chain_misses
+}
+if {[llength $twice] > 0} {
+  miss "[llength $twice] scan flops on more than one chain: [lrange $twice 0 9]"
+  incr chain_misses
+}
+if {[llength $lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr {100.0 * ($longest - $shortest) / $longest}]
+  if {$spread > 1.0} {
+    miss [format "chain lengths %d to %d differ by %.2f%%" $shortest $longest $spread]
+    incr chain_misses
+  }
+  if {$chain_misses == 0} {
+    pass [format "32 chains, 8 a group, lengths %d to %d (%.2f%%), %d scan flops each on one chain" $shortest $longest $spread $scan_flops]
+  }
+}
+
+if {$misses > 0} {
+  puts "check_floorplan: $misses misses"
+  exit 1
+}
+puts "check_floorplan: all targets met"
+exit 0
