@@ -284,7 +284,9 @@ Holds
 ~~~~~
 
 A header is issued in the cycle after it is accepted unless one of these
-holds it, and it is then issued in the first cycle in which none does:
+holds it. A held header is issued in the cycle after the first cycle in which
+none holds it, because a held header gives up its bank slot and takes it back
+before it issues:
 
 * its tag is outstanding, that is, a message with the same tag has been issued
   and its completion has not yet been accepted on the completion channel;
