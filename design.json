@@ -38,7 +38,20 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=broadcast"]
+    "plusargs": [
+      "+test=broadcast",
+      "+test=mixed",
+      "+test=random +seed=7",
+      "+test=slow_destination",
+      "+test=tag_reuse",
+      "+test=malformed",
+      "+test=acks",
+      "+test=ring",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset +seed=5",
+      "+test=stagger",
+      "+test=shift"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/mrb_ref_model.sv",

@@ -40,7 +40,7 @@ Units
      - two 256x64 macros, one per line parity, command registers and two 64-bit read registers
    * - reference counts
      - mrb_refcount
-     - 512 three-bit counts in flops, one set and up to four decrements per cycle
+     - 512 counts of up to four in two-bit flops, one set and up to four decrements per cycle
    * - replica queues
      - mrb_replica_queue (four)
      - FIFO of (line, last flit, sequence number), REPLICA_QUEUE_DEPTH entries
@@ -128,14 +128,21 @@ These rules hold the pipeline together:
    registers only), so a grant is never overruled and a credit is never
    taken twice. Because consecutive write slots alternate between banks, a
    read stream that slips one cycle behind the write stream no longer meets
-   it.
+   it. A header that is held gives up its slot after its first held cycle
+   and takes it back one cycle before it issues, so it issues in the cycle
+   after the holds clear. Keeping the slot could block the read of the line
+   whose completion the hold waits for (the tag's earlier message on the
+   same bank), and the bridge would deadlock. The holds cannot return in the
+   extra cycle, because only ingress sets a tag busy, fills a queue or takes
+   a prefetched line.
 2. Flit 1 of a line that ingress is still filling is not granted before its
    write command has been issued.
 3. For each bank, the scheduler grants the oldest (line, flit) among the
    ports whose queue head wants that bank, and every port whose head is the
    same (line, flit) is granted with it (decision D2). Age is the 7-bit
-   ingress sequence number held in each queue entry, compared modulo 128. A
-   port is granted only with a credit, which is taken at grant, so the egress
+   ingress sequence number held in each queue entry, measured from a base
+   register that holds the sequence number of the oldest head of the previous
+   cycle. A port is granted only with a credit, which is taken at grant, so the egress
    register never waits.
 4. A port decrements the count of a line when the line's last beat leaves
    the port. A line whose count reaches zero can be allocated again in the
@@ -147,9 +154,19 @@ by a credit stall, it wants a different line from the other ports, and
 round-robin can keep the two read streams apart indefinitely.
 Oldest-first gives the lagging port the contested bank, which holds the
 leading ports until the streams meet on one (line, flit) and are read once
-again, so full rate returns. The modulo comparison is exact because every
-message in a queue holds one of the 64 tags, so two queue heads are never
-more than 63 messages apart.
+again, so full rate returns.
+
+The live queue heads can lie more than 64 messages apart, although at most 64
+messages are outstanding. A port that is long without credit keeps an old
+head while other messages complete and free their tags, so ingress keeps
+issuing. A plain modulo-128 compare of two heads can then make each older than
+the other, and three heads can form a loop in which no bank is granted. Age
+is therefore measured from the base register. A head whose number lies below
+the base has wrapped and counts as younger than every head that has not. The
+order is exactly oldest-first while the heads lie within 64 messages of the
+base, and beyond that it stays a strict total order, with the port index
+breaking ties, so no two heads hold each other off. Ports share a grant only
+when their heads name the same line and flit.
 
 Bank and descriptor mapping
 ---------------------------
@@ -229,8 +246,11 @@ interface manual states in section Credits.
 Reference counts
 ----------------
 
-Each line has a 3-bit count. Commit sets it to the number of ports in the
-mask. Each egress port can decrement one count per cycle, in the cycle in
+Each line has a count of up to four, kept in two bits. Commit sets it to the
+number of ports in the mask, and a count of four is stored as zero. This is
+unambiguous because a free line never receives a decrement, so a stored zero
+is read only when it stands for four. It saves 512 registers against a
+3-bit count. Each egress port can decrement one count per cycle, in the cycle in
 which the last beat of a copy is in its egress register, and all four
 decrements are applied in that cycle even when they hit the same line. The
 release of a line to the bitmap is decoded in the same cycle from the count
@@ -338,7 +358,7 @@ Decisions
      - A line is taken only at the commit of a header that is not malformed, in c1.
      - Line allocator
    * - D2
-     - Each bank serves the oldest (line, flit) wanted by any port, by sequence number modulo 128.
+     - Each bank serves the oldest (line, flit) wanted by any port, by sequence number measured from the oldest head of the previous cycle.
      - Pipeline, rule 3
    * - D3
      - Credit counters are zero after a core reset and are loaded by the first EGN_DEPTH write.

@@ -1,0 +1,1845 @@
+module trowel_mrb_tb;
+
+  import mrb_ref_model::*;
+
+  localparam int PORTS = 4;
+  localparam real RING_PERIOD_NS = 5.0;
+  localparam real TEST_PERIOD_NS = 2.5;
+  localparam real RESET_NS = 40.0;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_SCRATCH = 8'h01;
+  localparam logic [7:0] REG_DEPTH = 8'h04;
+  localparam logic [7:0] REG_CREDIT = 8'h08;
+  localparam logic [7:0] REG_MSG = 8'h10;
+  localparam logic [7:0] REG_MALFORMED = 8'h11;
+  localparam logic [7:0] REG_DROPPED = 8'h12;
+  localparam logic [7:0] REG_SPURIOUS = 8'h14;
+  localparam logic [7:0] REG_BEATS = 8'h18;
+  localparam logic [31:0] ID_VALUE = 32'h4D524230;
+
+  // clocks and resets
+  real core_period_ns;
+  logic core_clk;
+  logic ring_clk;
+  logic test_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+
+  // design ports
+  logic ing_valid;
+  logic ing_ready;
+  logic [63:0] ing_hdr;
+  logic [255:0] ing_data;
+  logic ing_last;
+  logic cpl_valid;
+  logic cpl_ready;
+  logic [5:0] cpl_tag;
+  logic cpl_error;
+  logic eg0_valid;
+  logic eg0_last;
+  logic [63:0] eg0_hdr;
+  logic [255:0] eg0_data;
+  logic eg0_credit;
+  logic eg0_ack_valid;
+  logic [5:0] eg0_ack_tag;
+  logic eg1_valid;
+  logic eg1_last;
+  logic [63:0] eg1_hdr;
+  logic [255:0] eg1_data;
+  logic eg1_credit;
+  logic eg1_ack_valid;
+  logic [5:0] eg1_ack_tag;
+  logic eg2_valid;
+  logic eg2_last;
+  logic [63:0] eg2_hdr;
+  logic [255:0] eg2_data;
+  logic eg2_credit;
+  logic eg2_ack_valid;
+  logic [5:0] eg2_ack_tag;
+  logic eg3_valid;
+  logic eg3_last;
+  logic [63:0] eg3_hdr;
+  logic [255:0] eg3_data;
+  logic eg3_credit;
+  logic eg3_ack_valid;
+  logic [5:0] eg3_ack_tag;
+  logic ring_rx_valid;
+  logic [7:0] ring_rx_data;
+  logic ring_tx_valid;
+  logic [7:0] ring_tx_data;
+  logic scan_mode;
+  logic scan_en;
+  logic [31:0] scan_in;
+  logic [31:0] scan_out;
+  logic [1:0] scan_phase;
+
+  trowel_mrb dut (.*);
+
+  // egress ports as arrays
+  logic [PORTS-1:0] eg_valid;
+  logic [PORTS-1:0] eg_last;
+  logic [63:0] eg_hdr [PORTS];
+  logic [255:0] eg_data [PORTS];
+  logic [PORTS-1:0] eg_credit;
+  logic [PORTS-1:0] eg_ack_valid;
+  logic [5:0] eg_ack_tag [PORTS];
+
+  assign eg_valid = {eg3_valid, eg2_valid, eg1_valid, eg0_valid};
+  assign eg_last = {eg3_last, eg2_last, eg1_last, eg0_last};
+  assign eg_hdr[0] = eg0_hdr;
+  assign eg_hdr[1] = eg1_hdr;
+  assign eg_hdr[2] = eg2_hdr;
+  assign eg_hdr[3] = eg3_hdr;
+  assign eg_data[0] = eg0_data;
+  assign eg_data[1] = eg1_data;
+  assign eg_data[2] = eg2_data;
+  assign eg_data[3] = eg3_data;
+  assign eg0_credit = eg_credit[0];
+  assign eg1_credit = eg_credit[1];
+  assign eg2_credit = eg_credit[2];
+  assign eg3_credit = eg_credit[3];
+  assign eg0_ack_valid = eg_ack_valid[0];
+  assign eg1_ack_valid = eg_ack_valid[1];
+  assign eg2_ack_valid = eg_ack_valid[2];
+  assign eg3_ack_valid = eg_ack_valid[3];
+  assign eg0_ack_tag = eg_ack_tag[0];
+  assign eg1_ack_tag = eg_ack_tag[1];
+  assign eg2_ack_tag = eg_ack_tag[2];
+  assign eg3_ack_tag = eg_ack_tag[3];
+
+  // bench state
+  typedef struct {
+    logic [63:0] hdr;
+    logic [255:0] data;
+    bit last;
+    int idle;
+  } beat_t;
+
+  typedef struct {
+    logic [5:0] tag;
+    longint ready;
+    int epoch;
+    int expect_taken;
+  } ack_t;
+
+  bridge_model model;
+  string test_name;
+  int unsigned rng_state;
+  int errors;
+  longint cycle;
+  longint ring_cycle;
+  int since_fall;
+  int since_rise;
+  int ring_since_fall;
+  int ring_since_rise;
+  int epoch;
+  bit in_shift;
+
+  // network-on-chip driver
+  beat_t ingress_queue[$];
+  longint ingress_beats;
+  int first_accept;
+
+  // completion sink
+  int cpl_ready_percent;
+  int cpl_hold_cycles;
+  bit cpl_waiting;
+  int cpl_waited;
+  logic [5:0] cpl_held_tag;
+  logic cpl_held_error;
+  longint completions_seen;
+  longint completions_error;
+
+  // adapters
+  int adapter_depth [PORTS];
+  int loaded_depth [PORTS];
+  int occupancy [PORTS];
+  longint release_at [PORTS][$];
+  longint last_release [PORTS];
+  int credit_delay_min [PORTS];
+  int credit_delay_max [PORTS];
+  int credit_every [PORTS];
+  bit credit_hold [PORTS];
+  longint credit_stall_until [PORTS];
+  int random_stall_permille;
+  int ack_delay_min [PORTS];
+  int ack_delay_max [PORTS];
+  bit ack_hold [PORTS];
+  ack_t ack_queue [PORTS][$];
+  ack_t inject_queue [PORTS][$];
+  longint last_ack_ready [PORTS];
+  bit leak_stale [PORTS];
+  bit copy_done_now [PORTS];
+  bit acks_strict;
+  longint stale_discarded;
+  longint stale_leaked;
+  longint port_beats [PORTS];
+  longint total_messages;
+  longint total_malformed;
+  longint total_dropped;
+  longint total_spurious;
+  int queue_depth;
+  bit stray_inputs;
+
+  // rate measurement
+  bit measuring;
+  int measure_cycles;
+  int measure_blocks;
+  int block_beats [PORTS+1];
+  int rate_min;
+  bit measure_starved;
+
+  // ring master
+  bit ring_listening;
+  bit ring_listened;
+  bit ring_checks_on;
+
+  // random numbers, independent of the simulator's seed
+  function automatic int unsigned rand32();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    if (high <= low) begin
+      return low;
+    end
+    return low + int'(rand32() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic logic [255:0] rand_data();
+    return {rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32(), rand32()};
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 25) begin
+      $display("ERROR at %.1f ns: %s", $realtime, text);
+    end
+    if (errors == 25) begin
+      $display("BENCH FAIL %s: too many errors", test_name);
+      $finish;
+    end
+  endfunction
+
+  // clock generators
+  initial begin
+    core_period_ns = 0.94117;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    core_clk = 0;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 0;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // cycle and reset counters
+  always @(posedge core_clk) begin
+    cycle++;
+    if (core_rst_n) begin
+      since_rise++;
+    end else begin
+      since_fall++;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle++;
+    if (ring_rst_n) begin
+      ring_since_rise++;
+    end else begin
+      ring_since_fall++;
+    end
+  end
+
+  // the network-on-chip port and the adapters are reset with the core
+  always @(negedge core_rst_n) begin
+    since_fall = 0;
+    since_rise = 0;
+    epoch++;
+    first_accept = -1;
+    ingress_queue.delete();
+    ing_valid = 0;
+    cpl_ready = 0;
+    eg_credit = '0;
+    eg_ack_valid = '0;
+    cpl_waiting = 0;
+    measuring = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      loaded_depth[p] = 0;
+      occupancy[p] = 0;
+      release_at[p].delete();
+      last_release[p] = 0;
+      inject_queue[p].delete();
+      credit_stall_until[p] = 0;
+      total_spurious += model.spurious_count[p];
+    end
+    total_messages += model.msg_count;
+    total_malformed += model.malformed_count;
+    total_dropped += model.dropped_count;
+    model.reset();
+  end
+
+  always @(negedge ring_rst_n) begin
+    ring_since_fall = 0;
+    ring_since_rise = 0;
+    ring_rx_valid = 0;
+    ring_listening = 0;
+  end
+
+  function automatic bit links_up();
+    return core_rst_n && since_rise >= 3 && !in_shift;
+  endfunction
+
+  // reset behaviour of the outputs
+  function automatic void check_reset_outputs();
+    bit quiet;
+    quiet = !ing_ready && !cpl_valid && eg_valid == '0;
+    if (!core_rst_n && since_fall >= 3 && !quiet) begin
+      fail($sformatf("outputs active %0d cycles into a core reset (ing_ready %b cpl_valid %b egN_valid %b)",
+                     since_fall, ing_ready, cpl_valid, eg_valid));
+    end
+    if (core_rst_n && since_rise <= 1 && since_fall >= 3 && !quiet) begin
+      fail($sformatf("outputs active %0d cycles after core reset release (ing_ready %b cpl_valid %b egN_valid %b)",
+                     since_rise, ing_ready, cpl_valid, eg_valid));
+    end
+  endfunction
+
+  // egress ports seen by the adapters
+  function automatic void watch_egress();
+    string problem;
+    bit done;
+    int delay;
+    ack_t entry;
+    for (int p = 0; p < PORTS; p++) begin
+      copy_done_now[p] = 0;
+      if (eg_valid[p]) begin
+        port_beats[p]++;
+        problem = model.egress_beat(p, eg_hdr[p], eg_data[p], eg_last[p], cycle, done);
+        if (problem != "") begin
+          fail(problem);
+        end
+        occupancy[p]++;
+        if (occupancy[p] > loaded_depth[p]) begin
+          fail($sformatf("port %0d sent a beat without a credit: %0d beats held by the adapter, depth %0d",
+                         p, occupancy[p], loaded_depth[p]));
+        end
+        delay = rand_range(credit_delay_min[p], credit_delay_max[p]);
+        if (cycle + delay > last_release[p]) begin
+          last_release[p] = cycle + delay;
+        end
+        release_at[p].push_back(last_release[p]);
+        if (done) begin
+          copy_done_now[p] = 1;
+          entry.tag = eg_hdr[p][9:4];
+          entry.ready = cycle + rand_range(ack_delay_min[p], ack_delay_max[p]);
+          if (entry.ready < last_ack_ready[p]) begin
+            entry.ready = last_ack_ready[p];
+          end
+          last_ack_ready[p] = entry.ready;
+          entry.epoch = epoch;
+          entry.expect_taken = acks_strict ? 1 : 2;
+          ack_queue[p].push_back(entry);
+        end
+      end
+    end
+  endfunction
+
+  // completion sink
+  function automatic void watch_completion();
+    string problem;
+    bit ready;
+    if (cpl_waiting) begin
+      if (!cpl_valid) begin
+        fail($sformatf("cpl_valid fell before tag %0d was accepted", cpl_held_tag));
+      end else if (cpl_tag != cpl_held_tag || cpl_error != cpl_held_error) begin
+        fail($sformatf("completion changed from tag %0d error %0d to tag %0d error %0d before it was accepted",
+                       cpl_held_tag, cpl_held_error, cpl_tag, cpl_error));
+      end
+    end
+    ready = chance(cpl_ready_percent);
+    if (cpl_valid && cpl_waited < cpl_hold_cycles) begin
+      ready = 0;
+    end
+    cpl_ready = ready;
+    if (cpl_valid) begin
+      if (ready) begin
+        problem = model.completion(cpl_tag, cpl_error);
+        if (problem != "") begin
+          fail(problem);
+        end
+        completions_seen++;
+        completions_error += cpl_error;
+        cpl_waiting = 0;
+        cpl_waited = 0;
+      end else begin
+        cpl_waiting = 1;
+        cpl_waited++;
+        cpl_held_tag = cpl_tag;
+        cpl_held_error = cpl_error;
+      end
+    end
+  endfunction
+
+  // acknowledgment channels; injected acknowledgments go first
+  function automatic void drive_acks();
+    ack_t entry;
+    bit taken;
+    for (int p = 0; p < PORTS; p++) begin
+      eg_ack_valid[p] = 0;
+      eg_ack_tag[p] = 6'(rand32());
+      // a random acknowledgment waits a cycle rather than meet the last beat of a copy on the same port
+      if (inject_queue[p].size() != 0 && !(inject_queue[p][0].expect_taken == 2 && copy_done_now[p])) begin
+        entry = inject_queue[p].pop_front();
+      end else if (!ack_hold[p] && ack_queue[p].size() != 0 && ack_queue[p][0].ready <= cycle) begin
+        entry = ack_queue[p].pop_front();
+        if (entry.epoch != epoch) begin
+          // the adapter was reset after this copy left, so it drops the late acknowledgment
+          if (!leak_stale[p]) begin
+            stale_discarded++;
+            continue;
+          end
+          leak_stale[p] = 0;
+          stale_leaked++;
+          entry.expect_taken = 0;
+        end
+      end else begin
+        continue;
+      end
+      eg_ack_valid[p] = 1;
+      eg_ack_tag[p] = entry.tag;
+      taken = model.ack(p, entry.tag);
+      if (entry.expect_taken != 2 && int'(taken) != entry.expect_taken) begin
+        fail($sformatf("acknowledgment of tag %0d on port %0d: the model %s it, the test expected otherwise",
+                       entry.tag, p, taken ? "takes" : "counts it spurious and ignores"));
+      end
+    end
+  endfunction
+
+  // credit return, one per cycle at most
+  function automatic void drive_credits();
+    for (int p = 0; p < PORTS; p++) begin
+      eg_credit[p] = 0;
+      if (random_stall_permille != 0 && credit_stall_until[p] < cycle && int'(rand32() % 1000) < random_stall_permille) begin
+        credit_stall_until[p] = cycle + rand_range(5, 60);
+      end
+      if (credit_hold[p] || credit_stall_until[p] >= cycle) begin
+        continue;
+      end
+      if (credit_every[p] > 1 && cycle % credit_every[p] != 0) begin
+        continue;
+      end
+      if (release_at[p].size() != 0 && release_at[p][0] <= cycle) begin
+        void'(release_at[p].pop_front());
+        occupancy[p]--;
+        eg_credit[p] = 1;
+      end
+    end
+  endfunction
+
+  // ingress driver; a beat is taken at the coming edge when ing_ready is high now
+  function automatic void drive_ingress();
+    beat_t beat;
+    ing_valid = 0;
+    ing_hdr = {rand32(), rand32()};
+    ing_data = {8{rand32()}};
+    ing_last = rand32() % 2;
+    if (ingress_queue.size() == 0) begin
+      return;
+    end
+    if (ingress_queue[0].idle > 0) begin
+      ingress_queue[0].idle--;
+      return;
+    end
+    beat = ingress_queue[0];
+    ing_valid = 1;
+    ing_hdr = beat.hdr;
+    ing_data = beat.data;
+    ing_last = beat.last;
+    if (ing_ready) begin
+      if (first_accept < 0) begin
+        first_accept = since_rise;
+      end
+      void'(ingress_queue.pop_front());
+      model.ingress_beat(beat.hdr, beat.data, beat.last, cycle);
+      ingress_beats++;
+    end
+  endfunction
+
+  // beats per 1,000 cycles on ingress and every egress port
+  function automatic void measure(bit accepted);
+    if (!measuring) begin
+      return;
+    end
+    if (ingress_queue.size() == 0) begin
+      measure_starved = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      block_beats[p] += eg_valid[p];
+    end
+    block_beats[PORTS] += accepted;
+    measure_cycles++;
+    if (measure_cycles == 1000) begin
+      for (int i = 0; i <= PORTS; i++) begin
+        if (block_beats[i] < rate_min) begin
+          rate_min = block_beats[i];
+        end
+        block_beats[i] = 0;
+      end
+      measure_cycles = 0;
+      measure_blocks--;
+      if (measure_blocks == 0) begin
+        measuring = 0;
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    longint earlier;
+    check_reset_outputs();
+    if (links_up()) begin
+      earlier = ingress_beats;
+      watch_egress();
+      watch_completion();
+      drive_acks();
+      drive_credits();
+      drive_ingress();
+      measure(ingress_beats != earlier);
+    end else if (stray_inputs && !core_rst_n && since_fall >= 4) begin
+      // the block must ignore every input while it is in reset
+      ing_valid = 1;
+      ing_hdr = {rand32(), rand32()};
+      ing_data = {8{rand32()}};
+      ing_last = rand32() % 2;
+      cpl_ready = 1;
+      eg_credit = '1;
+      eg_ack_valid = '1;
+      for (int p = 0; p < PORTS; p++) begin
+        eg_ack_tag[p] = 6'(rand32());
+      end
+    end else begin
+      ing_valid = 0;
+      cpl_ready = 0;
+      eg_credit = '0;
+      eg_ack_valid = '0;
+    end
+  end
+
+  // the monitor uses the listening flag of the cycle before, since the ring master changes it on the same edge
+  always @(posedge ring_clk) begin
+    ring_listened = ring_listening;
+  end
+
+  // ring checks
+  always @(negedge ring_clk) begin
+    if (ring_checks_on && !in_shift) begin
+      if (!ring_rst_n && ring_since_fall >= 3 && ring_tx_valid) begin
+        fail($sformatf("ring_tx_valid high %0d ring cycles into a ring reset", ring_since_fall));
+      end
+      if (ring_rst_n && ring_tx_valid && !ring_listening && !ring_listened) begin
+        fail($sformatf("unexpected ring byte %h", ring_tx_data));
+      end
+    end
+  end
+
+  // stimulus
+  function automatic logic [63:0] make_hdr(logic [3:0] mask, logic [5:0] tag, logic [1:0] opcode);
+    logic [63:0] hdr;
+    hdr = {rand32(), rand32()};
+    hdr[3:0] = mask;
+    hdr[9:4] = tag;
+    hdr[11:10] = opcode;
+    return hdr;
+  endfunction
+
+  function automatic void push_beat(logic [63:0] hdr, logic [255:0] data, bit last, int idle);
+    beat_t beat;
+    beat.hdr = hdr;
+    beat.data = data;
+    beat.last = last;
+    beat.idle = idle;
+    ingress_queue.push_back(beat);
+  endfunction
+
+  function automatic void push_write(logic [3:0] mask, logic [5:0] tag, int idle = 0, int idle_second = 0);
+    push_beat(make_hdr(mask, tag, 2'd0), rand_data(), 0, idle);
+    push_beat({rand32(), rand32()}, rand_data(), 1, idle_second);
+  endfunction
+
+  function automatic void push_snoop(logic [3:0] mask, logic [5:0] tag, int idle = 0);
+    push_beat(make_hdr(mask, tag, 2'd1), rand_data(), 1, idle);
+  endfunction
+
+  // malformed messages by kind: 0, 1 reserved opcodes, 2 empty mask, 3 open snoop, 4 short write
+  function automatic void push_malformed(int kind, logic [5:0] tag, int extra_beats);
+    logic [3:0] mask;
+    mask = 4'(rand_range(1, 15));
+    case (kind)
+      0: begin
+        push_beat(make_hdr(mask, tag, 2'd2), rand_data(), extra_beats == 0, 0);
+      end
+      1: begin
+        push_beat(make_hdr(mask, tag, 2'd3), rand_data(), extra_beats == 0, 0);
+      end
+      2: begin
+        push_beat(make_hdr(4'd0, tag, 2'(rand_range(0, 1))), rand_data(), extra_beats == 0, 0);
+      end
+      3: begin
+        if (extra_beats == 0) begin
+          extra_beats = 1;
+        end
+        push_beat(make_hdr(mask, tag, 2'd1), rand_data(), 0, 0);
+      end
+      default: begin
+        extra_beats = 0;
+        push_beat(make_hdr(mask, tag, 2'd0), rand_data(), 1, 0);
+      end
+    endcase
+    for (int i = 0; i < extra_beats; i++) begin
+      push_beat({rand32(), rand32()}, rand_data(), i == extra_beats - 1, rand_range(0, 1));
+    end
+  endfunction
+
+  // a write whose second beat lacks ing_last, then extra beats up to ing_last
+  function automatic void push_long_write(logic [3:0] mask, logic [5:0] tag, int extra_beats);
+    push_beat(make_hdr(mask, tag, 2'd0), rand_data(), 0, 0);
+    push_beat({rand32(), rand32()}, rand_data(), 0, 0);
+    for (int i = 0; i < extra_beats; i++) begin
+      push_beat({rand32(), rand32()}, rand_data(), i == extra_beats - 1, 0);
+    end
+  endfunction
+
+  function automatic void push_random(int malformed_percent, int gap_percent, bit random_tags, ref int next_tag);
+    logic [5:0] tag;
+    logic [3:0] mask;
+    int idle;
+    if (random_tags) begin
+      tag = 6'(rand32());
+    end else begin
+      tag = 6'(next_tag);
+      next_tag++;
+    end
+    mask = 4'(rand_range(1, 15));
+    idle = chance(gap_percent) ? rand_range(1, 4) : 0;
+    if (chance(malformed_percent)) begin
+      if (chance(30)) begin
+        push_long_write(mask, tag, rand_range(1, 3));
+      end else begin
+        push_malformed(rand_range(0, 4), tag, rand_range(0, 2));
+      end
+    end else if (chance(50)) begin
+      push_write(mask, tag, idle, chance(gap_percent) ? rand_range(1, 3) : 0);
+    end else begin
+      push_snoop(mask, tag, idle);
+    end
+  endfunction
+
+  function automatic void inject_ack(int p, logic [5:0] tag, int expect_taken);
+    ack_t entry;
+    entry.tag = tag;
+    entry.ready = 0;
+    entry.epoch = epoch;
+    entry.expect_taken = expect_taken;
+    inject_queue[p].push_back(entry);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  function automatic bit adapters_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (occupancy[p] != 0 || inject_queue[p].size() != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // every accepted message left and completed, and every credit went back
+  task automatic wait_drained(int limit, string what);
+    int waited;
+    waited = 0;
+    while (ingress_queue.size() != 0 || model.drain_check() != "" || !adapters_idle()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s did not drain in %0d cycles: %0d beats not accepted, %s", what, limit, ingress_queue.size(),
+                       model.drain_check()));
+        return;
+      end
+    end
+    wait_cycles(12);
+  endtask
+
+  task automatic wait_accepted(longint count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (ingress_beats < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: ingress accepted %0d beats of %0d in %0d cycles", what, ingress_beats, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic measure_rate(int blocks, output int rate);
+    rate_min = 1000;
+    measure_blocks = blocks;
+    measure_cycles = 0;
+    measure_starved = 0;
+    for (int i = 0; i <= PORTS; i++) begin
+      block_beats[i] = 0;
+    end
+    @(posedge core_clk);
+    measuring = 1;
+    while (measuring) begin
+      @(posedge core_clk);
+    end
+    if (measure_starved) begin
+      fail("the ingress stream ran dry inside the measurement window");
+    end
+    rate = rate_min;
+  endtask
+
+  // ring master, one frame outstanding
+  task automatic ring_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata,
+                             output bit answered, output bit error, output logic [31:0] rdata);
+    logic [7:0] frame [6];
+    logic [7:0] response [6];
+    int waited;
+    answered = 0;
+    error = 0;
+    rdata = '0;
+    frame[0] = {2'b00, write, 5'd0};
+    frame[1] = addr;
+    for (int i = 0; i < 4; i++) begin
+      frame[2+i] = wdata[8*i +: 8];
+    end
+    // the master is quiet for three ring cycles after a ring reset
+    @(negedge ring_clk);
+    while (!ring_rst_n || ring_since_rise < 3) begin
+      @(negedge ring_clk);
+    end
+    ring_listening = 1;
+    for (int i = 0; i < 6; i++) begin
+      if (i > 0) begin
+        @(negedge ring_clk);
+      end
+      if (!ring_rst_n) begin
+        ring_rx_valid = 0;
+        return;
+      end
+      ring_rx_valid = 1;
+      ring_rx_data = frame[i];
+    end
+    waited = 0;
+    while (1) begin
+      @(negedge ring_clk);
+      ring_rx_valid = 0;
+      ring_rx_data = 8'(rand32());
+      waited++;
+      if (!ring_rst_n) begin
+        return;
+      end
+      if (ring_tx_valid) begin
+        break;
+      end
+      if (waited > 40) begin
+        fail($sformatf("no ring response to a %s of 0x%h", write ? "write" : "read", addr));
+        ring_listening = 0;
+        return;
+      end
+    end
+    if (waited > 16) begin
+      fail($sformatf("ring response to 0x%h started %0d cycles after the request", addr, waited));
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (i > 0) begin
+        @(negedge ring_clk);
+        if (!ring_rst_n) begin
+          return;
+        end
+      end
+      if (!ring_tx_valid) begin
+        fail($sformatf("ring response to 0x%h broken at byte %0d", addr, i));
+        ring_listening = 0;
+        return;
+      end
+      response[i] = ring_tx_data;
+    end
+    ring_listening = 0;
+    answered = 1;
+    error = response[0][6];
+    rdata = {response[5], response[4], response[3], response[2]};
+    if (!response[0][7] || response[0][5] != write || response[0][4:0] != 5'd0 || response[1] != addr) begin
+      fail($sformatf("ring response %h %h does not match the request %h %h", response[0], response[1], frame[0], frame[1]));
+    end
+    if (write && rdata != wdata) begin
+      fail($sformatf("ring write response to 0x%h carries %h, not the written %h", addr, rdata, wdata));
+    end
+    if (!write && error && rdata != 0) begin
+      fail($sformatf("refused ring read of 0x%h returned data %h, not 0", addr, rdata));
+    end
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] value);
+    bit answered;
+    bit error;
+    ring_access(0, addr, 32'd0, answered, error, value);
+    if (!answered || error) begin
+      fail($sformatf("ring read of 0x%h answered %0d error %0d", addr, answered, error));
+    end
+  endtask
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] value);
+    bit answered;
+    bit error;
+    logic [31:0] echo;
+    ring_access(1, addr, value, answered, error, echo);
+    if (!answered || error) begin
+      fail($sformatf("ring write of 0x%h answered %0d error %0d", addr, answered, error));
+    end
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (0x%h) reads %0d (0x%h), expected %0d (0x%h)", name, addr, value, value, expected, expected));
+    end
+  endtask
+
+  // the first write of EGN_DEPTH after a core reset loads the credit counter
+  task automatic load_depth(int p);
+    bit answered;
+    bit error;
+    logic [31:0] echo;
+    loaded_depth[p] = adapter_depth[p];
+    ring_access(1, REG_DEPTH + 8'(p), 32'(adapter_depth[p]), answered, error, echo);
+    if (!answered || error) begin
+      fail($sformatf("EG%0d_DEPTH write after a core reset: answered %0d error %0d", p, answered, error));
+      loaded_depth[p] = 0;
+    end
+  endtask
+
+  task automatic load_depths();
+    for (int p = 0; p < PORTS; p++) begin
+      load_depth(p);
+    end
+  endtask
+
+  task automatic core_reset(real length_ns);
+    core_rst_n = 0;
+    #(length_ns);
+    core_rst_n = 1;
+  endtask
+
+  task automatic wait_links_up();
+    while (!links_up()) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // counters against the model, read once the bridge is idle
+  task automatic check_counters();
+    reg_expect(REG_MSG, 32'(model.msg_count), "MSG_COUNT");
+    reg_expect(REG_MALFORMED, 32'(model.malformed_count), "MALFORMED_COUNT");
+    reg_expect(REG_DROPPED, 32'(model.dropped_count), "DROPPED_FLIT_COUNT");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(REG_SPURIOUS + 8'(p), 32'(model.spurious_count[p]), $sformatf("EG%0d_SPURIOUS_ACK", p));
+      reg_expect(REG_BEATS + 8'(p), 32'(model.beat_count[p]), $sformatf("EG%0d_BEAT_COUNT", p));
+      reg_expect(REG_CREDIT + 8'(p), 32'(loaded_depth[p]), $sformatf("EG%0d_CREDIT", p));
+    end
+  endtask
+
+  task automatic finish_test();
+    longint spurious;
+    spurious = total_spurious;
+    for (int p = 0; p < PORTS; p++) begin
+      spurious += model.spurious_count[p];
+    end
+    $display("summary %s: %0d messages, %0d malformed, %0d dropped beats, %0d completions (%0d with error), %0d spurious acks",
+             test_name, total_messages + model.msg_count, total_malformed + model.malformed_count,
+             total_dropped + model.dropped_count, completions_seen, completions_error, spurious);
+    $display("summary %s: beats per port %0d %0d %0d %0d, %0d core resets, %0d core cycles, %0d errors",
+             test_name, port_beats[0], port_beats[1], port_beats[2], port_beats[3], epoch, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  function automatic void set_adapters(int depth, int credit_min, int credit_max, int ack_min, int ack_max);
+    for (int p = 0; p < PORTS; p++) begin
+      adapter_depth[p] = depth;
+      credit_delay_min[p] = credit_min;
+      credit_delay_max[p] = credit_max;
+      ack_delay_min[p] = ack_min;
+      ack_delay_max[p] = ack_max;
+      credit_every[p] = 0;
+      credit_hold[p] = 0;
+      ack_hold[p] = 0;
+    end
+  endfunction
+
+  task automatic start_up();
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    #(100.0);
+    ring_rst_n = 1;
+    core_rst_n = 1;
+    ring_checks_on = 1;
+    wait_links_up();
+    load_depths();
+  endtask
+
+  // uncontended latency of one message into an idle bridge
+  task automatic isolated(logic [3:0] mask, bit write, logic [5:0] tag, inout int worst);
+    for (int p = 0; p < PORTS; p++) begin
+      model.last_latency[p][0] = -1;
+      model.last_latency[p][1] = -1;
+    end
+    if (write) begin
+      push_write(mask, tag);
+    end else begin
+      push_snoop(mask, tag);
+    end
+    wait_drained(300, "isolated message");
+    for (int p = 0; p < PORTS; p++) begin
+      for (int b = 0; b < (write ? 2 : 1); b++) begin
+        if (!mask[p]) begin
+          continue;
+        end
+        if (model.last_latency[p][b] != 6) begin
+          fail($sformatf("isolated %s, port %0d beat %0d: %0d cycles from acceptance, expected 6",
+                         write ? "write" : "snoop", p, b, model.last_latency[p][b]));
+        end
+        if (model.last_latency[p][b] > worst) begin
+          worst = model.last_latency[p][b];
+        end
+      end
+    end
+  endtask
+
+  // runs
+  task automatic test_broadcast();
+    int worst;
+    int rate;
+    longint start;
+    set_adapters(32, 1, 1, 1, 2);
+    start_up();
+    worst = 0;
+    isolated(4'b1111, 1, 6'd0, worst);
+    isolated(4'b1111, 0, 6'd1, worst);
+    for (int p = 0; p < PORTS; p++) begin
+      isolated(4'(1 << p), 1, 6'(2 + p), worst);
+    end
+    $display("FIGURE uncontended_latency_cycles %0d", worst);
+    if (worst > 8) begin
+      fail($sformatf("uncontended latency %0d cycles, over the specification's 8", worst));
+    end
+
+    // back-to-back writes, so lines of one parity follow each other every four cycles
+    for (int i = 0; i < 8; i++) begin
+      push_write(4'b1111, 6'(10 + i));
+    end
+    wait_drained(500, "back-to-back writes");
+
+    start = ingress_beats;
+    for (int i = 0; i < 2600; i++) begin
+      push_write(4'b1111, 6'(i));
+    end
+    wait_accepted(start + 400, 2000, "broadcast warm-up");
+    measure_rate(4, rate);
+    $display("FIGURE broadcast_flits_per_kcycle %0d", rate);
+    if (rate < 1000) begin
+      fail($sformatf("sustained broadcast moved %0d beats per 1,000 cycles on its slowest interface", rate));
+    end
+    wait_drained(6000, "sustained broadcast");
+    check_counters();
+    finish_test();
+  endtask
+
+  task automatic test_mixed();
+    int rate;
+    int worst_rate;
+    int next_tag;
+    longint start;
+    set_adapters(32, 1, 1, 1, 2);
+    start_up();
+    worst_rate = 1000;
+
+    // strict alternation
+    start = ingress_beats;
+    for (int i = 0; i < 1800; i++) begin
+      if (i % 2 == 0) begin
+        push_write(4'b1111, 6'(i));
+      end else begin
+        push_snoop(4'b1111, 6'(i));
+      end
+    end
+    wait_accepted(start + 300, 2000, "alternation warm-up");
+    measure_rate(2, rate);
+    $display("rate of alternating writes and snoops: %0d beats per 1,000 cycles", rate);
+    worst_rate = rate < worst_rate ? rate : worst_rate;
+    wait_drained(5000, "alternating writes and snoops");
+
+    // random mix at full rate
+    start = ingress_beats;
+    for (int i = 0; i < 2000; i++) begin
+      if (chance(50)) begin
+        push_write(4'b1111, 6'(i));
+      end else begin
+        push_snoop(4'b1111, 6'(i));
+      end
+    end
+    wait_accepted(start + 300, 2000, "random mix warm-up");
+    measure_rate(2, rate);
+    $display("rate of a random mix of writes and snoops: %0d beats per 1,000 cycles", rate);
+    worst_rate = rate < worst_rate ? rate : worst_rate;
+    wait_drained(5000, "random mix");
+
+    $display("FIGURE mixed_flits_per_kcycle %0d", worst_rate);
+    if (worst_rate < 1000) begin
+      fail($sformatf("full-rate mix of writes and snoops moved %0d beats per 1,000 cycles", worst_rate));
+    end
+
+    // random masks with slower acknowledgments and completions
+    set_adapters(32, 1, 4, 1, 20);
+    cpl_ready_percent = 70;
+    next_tag = 0;
+    for (int i = 0; i < 600; i++) begin
+      push_random(0, 0, 0, next_tag);
+    end
+    wait_drained(8000, "random masks");
+    cpl_ready_percent = 100;
+    check_counters();
+    finish_test();
+  endtask
+
+  task automatic test_random();
+    int next_tag;
+    for (int p = 0; p < PORTS; p++) begin
+      adapter_depth[p] = rand_range(6, 64);
+      credit_delay_min[p] = 1;
+      credit_delay_max[p] = rand_range(1, 20);
+      ack_delay_min[p] = 1;
+      ack_delay_max[p] = rand_range(2, 60);
+      credit_every[p] = chance(25) ? rand_range(2, 4) : 0;
+      credit_hold[p] = 0;
+      ack_hold[p] = 0;
+    end
+    $display("random: depths %0d %0d %0d %0d", adapter_depth[0], adapter_depth[1], adapter_depth[2], adapter_depth[3]);
+    cpl_ready_percent = rand_range(30, 100);
+    random_stall_permille = 8;
+    start_up();
+    next_tag = 0;
+    for (int i = 0; i < 1500; i++) begin
+      push_random(6, 20, 1, next_tag);
+    end
+    wait_drained(60000, "random traffic");
+    random_stall_permille = 0;
+    wait_drained(2000, "credit return");
+    check_counters();
+    finish_test();
+  endtask
+
+  task automatic test_slow_destination();
+    int stalled;
+    int waited;
+    int issued;
+    int sent_slow;
+    int expected;
+    int rate;
+    longint start;
+    set_adapters(32, 1, 1, 1, 2);
+    start_up();
+    credit_hold[3] = 1;
+    ack_hold[3] = 1;
+    for (int i = 0; i < 200; i++) begin
+      push_write(4'b1111, 6'(i));
+    end
+
+    // ingress must stall on whichever hold binds first
+    stalled = 0;
+    waited = 0;
+    while (stalled < 300 && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+      stalled = ing_ready ? 0 : stalled + 1;
+    end
+    issued = 0;
+    sent_slow = 0;
+    for (int id = 0; id < model.messages.size(); id++) begin
+      issued += model.messages[id].sent[0];
+      sent_slow += model.messages[id].sent[3];
+    end
+    expected = sent_slow + queue_depth < 64 ? sent_slow + queue_depth : 64;
+    $display("slow destination: ingress stalled after %0d cycles, %0d messages issued, %0d of them sent on port 3, %0d entries in its queue",
+             waited, issued, sent_slow, issued - sent_slow);
+    $display("slow destination: the %s hold binds at a queue depth of %0d", expected == 64 ? "tag" : "queue-full", queue_depth);
+    if (stalled < 300) begin
+      fail("ingress did not stall behind a destination that holds its credits and acknowledgments");
+    end
+    if (issued != expected) begin
+      fail($sformatf("%0d messages were issued before the stall, expected %0d", issued, expected));
+    end
+
+    // recovery
+    credit_hold[3] = 0;
+    ack_hold[3] = 0;
+    wait_drained(6000, "recovery from a slow destination");
+    start = ingress_beats;
+    for (int i = 0; i < 1200; i++) begin
+      push_write(4'b1111, 6'(i));
+    end
+    wait_accepted(start + 200, 2000, "traffic after recovery");
+    measure_rate(1, rate);
+    $display("slow destination: %0d beats per 1,000 cycles after recovery", rate);
+    if (rate < 1000) begin
+      fail($sformatf("after recovery from a slow destination the rate is %0d beats per 1,000 cycles", rate));
+    end
+    wait_drained(4000, "traffic after recovery");
+    check_counters();
+    finish_test();
+  endtask
+
+  // two headers of one tag in consecutive cycles
+  task automatic tag_pair(int kind, logic [5:0] tag, logic [3:0] mask);
+    longint earlier;
+    earlier = model.completions;
+    case (kind)
+      0: begin
+        push_snoop(mask, tag);
+        push_snoop(mask, tag);
+      end
+      1: begin
+        push_snoop(mask, tag);
+        push_write(mask, tag);
+      end
+      2: begin
+        push_write(mask, tag);
+        push_snoop(mask, tag);
+      end
+      3: begin
+        push_write(mask, tag);
+        push_write(mask, tag);
+      end
+      4: begin
+        push_malformed(0, tag, 0);
+        push_snoop(mask, tag);
+      end
+      default: begin
+        push_snoop(mask, tag);
+        push_malformed(4, tag, 0);
+      end
+    endcase
+    wait_drained(2000, $sformatf("tag reuse case %0d", kind));
+    if (model.completions - earlier != 2) begin
+      fail($sformatf("tag reuse case %0d gave %0d completions, expected 2", kind, model.completions - earlier));
+    end
+  endtask
+
+  task automatic test_tag_reuse();
+    int next_tag;
+    set_adapters(32, 1, 1, 1, 3);
+    start_up();
+    cpl_hold_cycles = 6;
+    for (int kind = 0; kind < 6; kind++) begin
+      tag_pair(kind, 6'(7 * kind + 3), 4'b1111);
+      tag_pair(kind, 6'(7 * kind + 4), 4'(rand_range(1, 15)));
+    end
+    cpl_hold_cycles = 0;
+    for (int kind = 0; kind < 6; kind++) begin
+      tag_pair(kind, 6'(kind + 40), 4'(rand_range(1, 15)));
+    end
+
+    // runs of one tag behind busy traffic
+    cpl_ready_percent = 60;
+    for (int i = 0; i < 300; i++) begin
+      if (chance(50)) begin
+        push_snoop(4'(rand_range(1, 15)), 6'(rand_range(0, 3)));
+      end else begin
+        push_write(4'(rand_range(1, 15)), 6'(rand_range(0, 3)));
+      end
+    end
+    wait_drained(20000, "tag reuse traffic");
+    cpl_ready_percent = 100;
+    check_counters();
+    finish_test();
+  endtask
+
+  task automatic test_malformed();
+    int next_tag;
+    longint start;
+    set_adapters(32, 1, 2, 1, 4);
+    start_up();
+
+    // each kind alone, with and without trailing beats
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int extra = 0; extra < 3; extra++) begin
+        push_malformed(kind, 6'(kind * 3 + extra), extra);
+        wait_drained(300, $sformatf("malformed kind %0d", kind));
+      end
+    end
+
+    // a write whose second beat lacks ing_last
+    for (int extra = 1; extra <= 3; extra++) begin
+      push_long_write(4'(rand_range(1, 15)), 6'(20 + extra), extra);
+      wait_drained(300, "write with a late ing_last");
+    end
+    push_long_write(4'b1111, 6'd30, 2);
+    push_write(4'b1111, 6'd31);
+    push_malformed(3, 6'd32, 1);
+    push_snoop(4'b0101, 6'd33);
+    wait_drained(500, "framing errors between messages");
+    if (model.malformed_count != 16 || model.dropped_count != 8) begin
+      fail($sformatf("bench: expected 16 malformed messages and 8 dropped beats, model has %0d and %0d",
+                     model.malformed_count, model.dropped_count));
+    end
+
+    // more malformed messages in a row than the buffer has lines
+    for (int i = 0; i < 600; i++) begin
+      push_malformed(i % 5, 6'(i), i % 3);
+    end
+    wait_drained(20000, "600 malformed messages");
+
+    // normal traffic must still find lines
+    start = ingress_beats;
+    for (int i = 0; i < 700; i++) begin
+      push_write(4'b1111, 6'(i));
+    end
+    wait_drained(8000, "traffic after malformed messages");
+    next_tag = 0;
+    for (int i = 0; i < 400; i++) begin
+      push_random(15, 10, 0, next_tag);
+    end
+    wait_drained(10000, "mixed malformed traffic");
+    check_counters();
+    finish_test();
+  endtask
+
+  task automatic test_acks();
+    int next_tag;
+    set_adapters(16, 1, 1, 2, 4);
+    start_up();
+
+    // tags that are not outstanding
+    for (int p = 0; p < PORTS; p++) begin
+      inject_ack(p, 6'(p * 9), 0);
+    end
+    wait_cycles(10);
+
+    // a port outside the mask
+    ack_hold[0] = 1;
+    push_write(4'b0001, 6'd5);
+    wait_cycles(20);
+    inject_ack(2, 6'd5, 0);
+    inject_ack(1, 6'd5, 0);
+    wait_cycles(5);
+    ack_hold[0] = 0;
+    wait_drained(200, "ack outside the mask");
+
+    // duplicates while the tag is outstanding and after its completion
+    ack_hold[1] = 1;
+    push_snoop(4'b0011, 6'd6);
+    wait_cycles(20);
+    inject_ack(0, 6'd6, 0);
+    wait_cycles(3);
+    cpl_hold_cycles = 30;
+    ack_hold[1] = 0;
+    wait_cycles(12);
+    inject_ack(0, 6'd6, 0);
+    inject_ack(1, 6'd6, 0);
+    wait_drained(200, "duplicate acknowledgments");
+    inject_ack(1, 6'd6, 0);
+    cpl_hold_cycles = 0;
+    wait_cycles(10);
+
+    // an acknowledgment before the copy has left
+    credit_hold[2] = 1;
+    for (int i = 0; i < 10; i++) begin
+      push_write(4'b0100, 6'(40 + i));
+    end
+    wait_cycles(60);
+    if (model.copies_waiting(2) == 0) begin
+      fail("bench: port 2 should be out of credits");
+    end
+    inject_ack(2, 6'd49, 0);
+    inject_ack(2, 6'd48, 0);
+    wait_cycles(20);
+    credit_hold[2] = 0;
+    wait_drained(500, "early acknowledgments");
+
+    // random acknowledgments into busy traffic; one may take the place of an adapter's own
+    set_adapters(16, 1, 3, 1, 12);
+    acks_strict = 0;
+    next_tag = 0;
+    for (int i = 0; i < 500; i++) begin
+      push_random(0, 10, 0, next_tag);
+    end
+    for (int i = 0; i < 300; i++) begin
+      wait_cycles(rand_range(1, 6));
+      inject_ack(rand_range(0, 3), 6'(rand32()), 2);
+    end
+    wait_drained(8000, "random acknowledgments");
+    check_counters();
+    finish_test();
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    bit answered;
+    bit error;
+    logic [7:0] addr;
+    logic [7:0] out_bytes [6];
+    set_adapters(32, 1, 1, 1, 2);
+    start_up();
+
+    // every register
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_SCRATCH, 32'd0, "SCRATCH");
+    reg_write(REG_SCRATCH, 32'hDEADBEEF);
+    reg_expect(REG_SCRATCH, 32'hDEADBEEF, "SCRATCH");
+    reg_write(REG_SCRATCH, 32'h0123A5C3);
+    reg_expect(REG_SCRATCH, 32'h0123A5C3, "SCRATCH");
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(REG_DEPTH + 8'(p), 32'(adapter_depth[p]), $sformatf("EG%0d_DEPTH", p));
+      reg_write(REG_DEPTH + 8'(p), 32'hFFFF_FF00 | 32'(8'h5A + p));
+      reg_expect(REG_DEPTH + 8'(p), 32'(8'h5A + p), $sformatf("EG%0d_DEPTH", p));
+      reg_expect(REG_CREDIT + 8'(p), 32'(adapter_depth[p]), $sformatf("EG%0d_CREDIT", p));
+    end
+    for (int i = 0; i < 40; i++) begin
+      push_write(4'(rand_range(1, 15)), 6'(i));
+      push_snoop(4'(rand_range(1, 15)), 6'(i + 40));
+    end
+    wait_drained(2000, "ring test traffic");
+    check_counters();
+
+    // refused accesses change nothing
+    for (int i = 0; i < 38; i++) begin
+      addr = i < 32 ? 8'(i) : 8'(rand_range(8'h1C, 8'hFF));
+      if (addr == REG_SCRATCH || (addr >= REG_DEPTH && addr < REG_DEPTH + 4)) begin
+        continue;
+      end
+      ring_access(1, addr, 32'hFFFFFFFF, answered, error, value);
+      if (!answered || !error) begin
+        fail($sformatf("write of 0x%h was not refused (answered %0d)", addr, answered));
+      end
+    end
+    for (addr = 8'h00; addr != 8'h20; addr++) begin
+      if (addr inside {8'h02, 8'h03, [8'h0C:8'h0F], 8'h13}) begin
+        ring_access(0, addr, 32'd0, answered, error, value);
+        if (!answered || !error || value != 0) begin
+          fail($sformatf("read of unmapped 0x%h: answered %0d error %0d data %h", addr, answered, error, value));
+        end
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      addr = 8'(rand_range(8'h1C, 8'hFF));
+      ring_access(0, addr, 32'd0, answered, error, value);
+      if (!answered || !error || value != 0) begin
+        fail($sformatf("read of unmapped 0x%h: answered %0d error %0d data %h", addr, answered, error, value));
+      end
+    end
+    reg_expect(REG_ID, ID_VALUE, "ID after a refused write");
+    reg_expect(REG_SCRATCH, 32'h0123A5C3, "SCRATCH after refused writes");
+    check_counters();
+
+    // frames for other nodes pass through one cycle later
+    out_bytes[0] = 8'h03;
+    out_bytes[1] = 8'h01;
+    for (int i = 2; i < 6; i++) begin
+      out_bytes[i] = 8'(rand32());
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      if (kind == 1) begin
+        out_bytes[0] = 8'hC7;
+      end
+      ring_listening = 1;
+      for (int i = 0; i < 7; i++) begin
+        @(negedge ring_clk);
+        if (i > 0) begin
+          value[7:0] = kind == 0 && i == 1 ? out_bytes[0] - 8'd1 : out_bytes[i-1];
+          if (!ring_tx_valid || ring_tx_data != value[7:0]) begin
+            fail($sformatf("forwarded ring byte %0d: valid %b data %h, expected %h", i - 1, ring_tx_valid, ring_tx_data, value[7:0]));
+          end
+        end
+        ring_rx_valid = i < 6;
+        ring_rx_data = i < 6 ? out_bytes[i] : 8'h00;
+      end
+      @(negedge ring_clk);
+      ring_listening = 0;
+      wait_ring_cycles(30);
+    end
+
+    // a gap in a frame discards it
+    for (int i = 0; i < 8; i++) begin
+      @(negedge ring_clk);
+      ring_rx_valid = i != 3 && i != 7;
+      ring_rx_data = i == 0 ? 8'h20 : i == 1 ? REG_SCRATCH : 8'h00;
+    end
+    @(negedge ring_clk);
+    ring_rx_valid = 0;
+    wait_ring_cycles(30);
+    reg_expect(REG_SCRATCH, 32'h0123A5C3, "SCRATCH after a broken frame");
+
+    // a depth that is no default, loaded as the first write after a core reset
+    adapter_depth[2] = 7;
+    credit_hold[2] = 1;
+    core_reset(RESET_NS);
+    wait_links_up();
+    load_depths();
+    reg_expect(REG_SCRATCH, 32'd0, "SCRATCH after a core reset");
+    for (int i = 0; i < 10; i++) begin
+      push_write(4'b0100, 6'(i));
+    end
+    wait_cycles(200);
+    if (model.beat_count[2] != 7) begin
+      fail($sformatf("port 2 sent %0d beats with a depth of 7 and no credit returned", model.beat_count[2]));
+    end
+    reg_expect(REG_CREDIT + 8'd2, 32'd0, "EG2_CREDIT with the adapter full");
+    reg_write(REG_DEPTH + 8'd2, 32'd100);
+    reg_expect(REG_DEPTH + 8'd2, 32'd100, "EG2_DEPTH after a second write");
+    reg_expect(REG_CREDIT + 8'd2, 32'd0, "EG2_CREDIT after a second depth write");
+    wait_cycles(100);
+    if (model.beat_count[2] != 7) begin
+      fail($sformatf("port 2 sent %0d beats after a second depth write, which must not load the counter", model.beat_count[2]));
+    end
+    credit_hold[2] = 0;
+    wait_drained(2000, "traffic after the depth test");
+    check_counters();
+    finish_test();
+  endtask
+
+  // random traffic that keeps running in the background
+  task automatic background_traffic(int messages, int gap_percent);
+    int next_tag;
+    next_tag = 0;
+    for (int i = 0; i < messages; i++) begin
+      push_random(3, gap_percent, 1, next_tag);
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bit answered;
+    bit error;
+    int stale_port;
+    logic [5:0] stale_tag;
+    longint spurious_before;
+    set_adapters(24, 1, 6, 1, 30);
+    ack_delay_min[1] = 150;
+    ack_delay_max[1] = 200;
+    cpl_ready_percent = 80;
+    start_up();
+
+    for (int round = 0; round < 2; round++) begin
+      background_traffic(600, 20);
+      wait_cycles(rand_range(300, 900));
+      #(real'(rand_range(0, 940)) / 1000.0);
+
+      // a late acknowledgment from before the reset, for a tag that will be used again
+      stale_port = 1;
+      stale_tag = ack_queue[1].size() != 0 ? ack_queue[1][ack_queue[1].size() - 1].tag : 6'd0;
+      $display("core reset %0d at %0t with %0d beats queued, %0d messages open, %0d acknowledgments pending on port 1",
+               round, $realtime, ingress_queue.size(), model.open_messages(), ack_queue[1].size());
+      if (round == 0) begin
+        core_reset(RESET_NS);
+      end else begin
+        // a longer reset, so that a ring access falls inside it, with stray inputs that must be ignored
+        stray_inputs = 1;
+        fork
+          core_reset(400.0);
+          begin
+            wait_ring_cycles(2);
+            ring_access(0, REG_ID, 32'd0, answered, error, value);
+            if (!answered || !error || value != 0) begin
+              fail($sformatf("ring read during a core reset: answered %0d error %0d data %h", answered, error, value));
+            end
+          end
+        join
+        stray_inputs = 0;
+      end
+
+      // the first beat goes in at the first cycle that ing_ready allows
+      push_snoop(4'b1111, 6'd63);
+      wait_links_up();
+      wait_cycles(12);
+      $display("first beat after core reset %0d accepted %0d cycles after release", round, first_accept);
+      if (first_accept < 0 || first_accept > 8) begin
+        fail("the first beat after a core reset was not accepted within 8 cycles of release");
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != stale_port) begin
+          load_depth(p);
+        end
+      end
+
+      // the stale acknowledgment reaches the block before the new copy can leave
+      push_write(4'(1 << stale_port) | 4'b0001, stale_tag);
+      wait_cycles(10);
+      spurious_before = model.spurious_count[stale_port];
+      ack_queue[stale_port].push_front('{tag: stale_tag, ready: 0, epoch: epoch - 1, expect_taken: 0});
+      leak_stale[stale_port] = 1;
+      wait_cycles(3);
+      if (model.spurious_count[stale_port] != spurious_before + 1) begin
+        fail("bench: the stale acknowledgment was not sent");
+      end
+      load_depth(stale_port);
+      wait_drained(20000, $sformatf("traffic after core reset %0d", round));
+      check_counters();
+    end
+    $display("core reset: %0d late acknowledgments dropped by the adapters, %0d let through", stale_discarded, stale_leaked);
+    finish_test();
+  endtask
+
+  // a ring read with a core reset starting in a given ring cycle of it
+  task automatic ring_read_under_core_reset(int offset, logic [31:0] pattern);
+    logic [31:0] value;
+    bit answered;
+    bit error;
+    reg_write(REG_SCRATCH, pattern);
+    fork
+      ring_access(0, REG_SCRATCH, 32'd0, answered, error, value);
+      begin
+        wait_ring_cycles(offset + 1);
+        #(real'(rand_range(0, 4900)) / 1000.0);
+        core_reset(RESET_NS);
+      end
+    join
+    if (!answered) begin
+      fail($sformatf("no response to a ring read with a core reset %0d cycles in", offset));
+    end else if (error ? value != 0 : value != pattern) begin
+      fail($sformatf("ring read with a core reset %0d cycles in: error %0d data %h (held value %h)", offset, error, value, pattern));
+    end
+    wait_links_up();
+    load_depths();
+    reg_expect(REG_SCRATCH, 32'd0, "SCRATCH after a core reset");
+  endtask
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    bit answered;
+    bit error;
+    set_adapters(24, 1, 3, 1, 8);
+    start_up();
+    background_traffic(300, 40);
+
+    // ring reset alone in each part of an access, then a request in the first allowed cycle
+    old_value = 32'h600D_0000;
+    reg_write(REG_SCRATCH, old_value);
+    for (int offset = 0; offset < 24; offset++) begin
+      fork
+        ring_access(1, REG_SCRATCH, old_value + 1, answered, error, value);
+        begin
+          wait_ring_cycles(offset + 1);
+          #(real'(rand_range(0, 4900)) / 1000.0);
+          ring_rst_n = 0;
+          #(RESET_NS);
+          ring_rst_n = 1;
+        end
+      join
+      ring_access(0, REG_SCRATCH, 32'd0, answered, error, value);
+      if (!answered || error) begin
+        fail($sformatf("first ring read after a ring reset: answered %0d error %0d", answered, error));
+      end else if (value != old_value && value != old_value + 1) begin
+        fail($sformatf("SCRATCH reads %h after a ring reset during its write of %h (was %h)", value, old_value + 1, old_value));
+      end
+      old_value = value + 2;
+      reg_write(REG_SCRATCH, old_value);
+    end
+    wait_drained(20000, "traffic across ring resets");
+    check_counters();
+
+    // core reset in each cycle of a ring read
+    for (int offset = 0; offset < 26; offset++) begin
+      background_traffic(20, 30);
+      ring_read_under_core_reset(offset, 32'hC0DE_0000 + 32'(offset));
+    end
+    wait_drained(20000, "traffic across core resets");
+    check_counters();
+
+    // both resets together, from a random point
+    for (int round = 0; round < 3; round++) begin
+      background_traffic(100, 20);
+      wait_cycles(rand_range(20, 300));
+      #(real'(rand_range(0, 4900)) / 1000.0);
+      fork
+        ring_access(0, REG_ID, 32'd0, answered, error, value);
+        begin
+          wait_ring_cycles(rand_range(0, 12));
+          ring_rst_n = 0;
+          core_rst_n = 0;
+          #(RESET_NS);
+          ring_rst_n = 1;
+          core_rst_n = 1;
+        end
+      join
+      push_snoop(4'b1111, 6'd0);
+      ring_access(0, REG_ID, 32'd0, answered, error, value);
+      if (!answered || error || value != ID_VALUE) begin
+        fail($sformatf("first ring read after both resets: answered %0d error %0d data %h", answered, error, value));
+      end
+      wait_links_up();
+      load_depths();
+      wait_drained(20000, "traffic after both resets");
+      check_counters();
+    end
+    finish_test();
+  endtask
+
+  task automatic test_stagger();
+    int rate;
+    int worst_rate;
+    longint start;
+    set_adapters(24, 1, 1, 1, 2);
+    start_up();
+    worst_rate = 1000;
+    for (int phase = 0; phase < 2; phase++) begin
+      start = ingress_beats;
+      for (int i = 0; i < (phase == 0 ? 2300 : 4200); i++) begin
+        if (phase == 0) begin
+          push_write(4'b1111, 6'(i));
+        end else begin
+          push_snoop(4'b1111, 6'(i));
+        end
+      end
+      wait_accepted(start + 300, 2000, "stagger warm-up");
+
+      // port 0 first, then the others, overlapping
+      for (int p = 0; p < PORTS; p++) begin
+        credit_hold[p] = 1;
+        wait_cycles(p == 0 ? 40 : 25);
+        credit_hold[p] = 0;
+        wait_cycles(p == 0 ? 200 : 60);
+      end
+      wait_cycles(600);
+      measure_rate(2, rate);
+      $display("stagger, %s: %0d beats per 1,000 cycles after the recovery window", phase == 0 ? "writes" : "snoops", rate);
+      worst_rate = rate < worst_rate ? rate : worst_rate;
+      wait_drained(8000, "staggered stalls");
+    end
+    $display("FIGURE stagger_flits_per_kcycle %0d", worst_rate);
+    if (worst_rate < 1000) begin
+      fail($sformatf("after staggered credit stalls the rate stayed at %0d beats per 1,000 cycles", worst_rate));
+    end
+    check_counters();
+    finish_test();
+  endtask
+
+  task automatic shift_session(int edges);
+    int expected;
+    in_shift = 1;
+    test_clk = 0;
+    #(20.0);
+    scan_en = 1;
+    scan_mode = 1;
+    #(10.0);
+    if (scan_phase !== 2'd0) begin
+      fail($sformatf("scan_phase is %0d before the first test_clk edge", scan_phase));
+    end
+    #(5.0);
+    expected = 0;
+    for (int i = 0; i < edges; i++) begin
+      test_clk = 1;
+      scan_in = rand32();
+      expected = (expected + 1) % 4;
+      #(1.1);
+      if (scan_phase !== 2'(expected)) begin
+        fail($sformatf("scan_phase is %0d after test_clk edge %0d, expected %0d", scan_phase, i, expected));
+      end
+      #(TEST_PERIOD_NS / 2.0 - 1.1);
+      test_clk = 0;
+      #(TEST_PERIOD_NS / 2.0);
+    end
+    #(10.0);
+    scan_mode = 0;
+    #(1.0);
+    if (scan_phase !== 2'd0) begin
+      fail($sformatf("scan_phase is %0d after scan_mode fell", scan_phase));
+    end
+    #(10.0);
+    scan_en = 0;
+    scan_in = '0;
+  endtask
+
+  task automatic test_shift();
+    set_adapters(32, 1, 1, 1, 2);
+    start_up();
+    for (int i = 0; i < 100; i++) begin
+      push_write(4'b1111, 6'(i));
+    end
+    wait_drained(2000, "traffic before shift");
+    check_counters();
+
+    // the first shift stops on phase 2, the second must start from 0 again
+    shift_session(22);
+    shift_session(41);
+
+    // both domains are reset after shift
+    ring_checks_on = 0;
+    ring_rst_n = 0;
+    core_rst_n = 0;
+    in_shift = 0;
+    #(RESET_NS);
+    ring_rst_n = 1;
+    core_rst_n = 1;
+    ring_checks_on = 1;
+    wait_links_up();
+    load_depths();
+    for (int i = 0; i < 200; i++) begin
+      push_write(4'(rand_range(1, 15)), 6'(i));
+      push_snoop(4'b1111, 6'(i + 32));
+    end
+    wait_drained(4000, "traffic after shift");
+    check_counters();
+    finish_test();
+  endtask
+
+  // main
+  initial begin
+    int seed;
+    real watchdog_us;
+    model = new();
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    since_fall = 0;
+    since_rise = 0;
+    ring_since_fall = 0;
+    ring_since_rise = 0;
+    epoch = 0;
+    in_shift = 0;
+    test_clk = 0;
+    ingress_beats = 0;
+    first_accept = -1;
+    acks_strict = 1;
+    cpl_ready_percent = 100;
+    cpl_hold_cycles = 0;
+    cpl_waiting = 0;
+    cpl_waited = 0;
+    cpl_held_tag = '0;
+    cpl_held_error = 0;
+    completions_seen = 0;
+    completions_error = 0;
+    random_stall_permille = 0;
+    stale_discarded = 0;
+    stale_leaked = 0;
+    total_messages = 0;
+    total_malformed = 0;
+    total_dropped = 0;
+    total_spurious = 0;
+    stray_inputs = 0;
+    queue_depth = 64;
+    void'($value$plusargs("queue_depth=%d", queue_depth));
+    measuring = 0;
+    measure_cycles = 0;
+    measure_blocks = 0;
+    rate_min = 1000;
+    measure_starved = 0;
+    ring_listening = 0;
+    ring_listened = 0;
+    ring_checks_on = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      adapter_depth[p] = 32;
+      loaded_depth[p] = 0;
+      occupancy[p] = 0;
+      last_release[p] = 0;
+      credit_delay_min[p] = 1;
+      credit_delay_max[p] = 1;
+      credit_every[p] = 0;
+      credit_hold[p] = 0;
+      credit_stall_until[p] = 0;
+      ack_delay_min[p] = 1;
+      ack_delay_max[p] = 1;
+      ack_hold[p] = 0;
+      last_ack_ready[p] = 0;
+      leak_stale[p] = 0;
+      port_beats[p] = 0;
+      eg_ack_tag[p] = '0;
+    end
+    for (int i = 0; i <= PORTS; i++) begin
+      block_beats[i] = 0;
+    end
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    ing_valid = 0;
+    ing_hdr = '0;
+    ing_data = '0;
+    ing_last = 0;
+    cpl_ready = 0;
+    eg_credit = '0;
+    eg_ack_valid = '0;
+    ring_rx_valid = 0;
+    ring_rx_data = '0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h9E3779B9 ^ (32'(seed) * 32'h01000193);
+    if (rng_state == 0) begin
+      rng_state = 1;
+    end
+    test_name = "broadcast";
+    void'($value$plusargs("test=%s", test_name));
+    $display("test %s, seed %0d, core_clk %.5f ns", test_name, seed, core_period_ns);
+
+    watchdog_us = 150.0;
+    fork
+      begin
+        #(watchdog_us * 1000.0);
+        $display("BENCH FAIL %s: watchdog after %.0f us, %0d beats accepted, %s", test_name, watchdog_us, ingress_beats,
+                 model.drain_check());
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "broadcast": test_broadcast();
+      "mixed": test_mixed();
+      "random": test_random();
+      "slow_destination": test_slow_destination();
+      "tag_reuse": test_tag_reuse();
+      "malformed": test_malformed();
+      "acks": test_acks();
+      "ring": test_ring();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "stagger": test_stagger();
+      "shift": test_shift();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
