@@ -5,7 +5,7 @@ TOP := trowel_mrb
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 4
-PLACED_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_place.odb
+PLACED_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_6_place_repair_timing.odb
 
 export TMPDIR := /tmp
 

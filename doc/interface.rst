@@ -292,9 +292,9 @@ before it issues:
   and its completion has not yet been accepted on the completion channel;
 * a replica queue of a port in its dest_mask is full.
 
-The tag hold applies to malformed messages too. With the queue depth of 64
-the queue hold cannot occur, because a queue entry also holds a tag and no
-more than 64 tags are outstanding. Two messages with one tag in consecutive
+The tag hold applies to malformed messages too. The queues hold 32 entries,
+so a destination that withholds credits fills its queue, and the queue hold
+then stops ingress before the 64 tags run out. Two messages with one tag in consecutive
 cycles therefore produce two completions, the second only after the first
 has been accepted.
 
@@ -390,10 +390,17 @@ Outcome where requests meet
 Latency
 ~~~~~~~
 
-A beat that meets no bank conflict and finds a credit leaves every port in its
-mask six cycles after it was accepted on the ingress channel, and its second
-beat one cycle after that. The bound at every port is eight cycles for a beat
-that has a credit and is not behind an older beat of the same port.
+A beat is uncontended when, from its acceptance until it has left, every
+port in its mask has a credit and no older message still has a beat to send
+on any port. An uncontended beat leaves every port in its mask six cycles
+after it was accepted on the ingress channel, or seven when its read meets an
+ingress write to the same bank, and never later than eight cycles. The second
+beat of a write follows one cycle after the first under the same condition.
+
+A beat that is not uncontended has no bound beyond the order rules. A bank
+serves the oldest message that wants it, so a beat waits while older messages
+are read from its bank, for example while a port that was short of credits
+catches up.
 
 Register ring
 -------------

@@ -215,8 +215,9 @@ data. At a depth of 64 the tag hold always binds first and the queue-full
 hold is unreachable. Depths above 64 would add entries that never fill.
 
 REPLICA_QUEUE_DEPTH is chosen within 32 to 64 from the first synthesis, as the
-value that brings the synthesized cell count nearest 50,000. It is set at the
-first synthesis and recorded in the run records. Each entry of depth costs 68
+value that brings the synthesized cell count nearest 50,000. The first
+synthesis gave 73,560 cells at 64 and 57,969 at 32 (run record "First
+synthesis and the replica queue depth"), so the depth is 32. Each entry of depth costs 68
 registers over the four queues. The depth sets how far a slow destination can
 lag before ingress stalls and does not change the peak rate. Below 64 the
 queue-full hold binds before the tag hold for a destination that withholds

@@ -1,7 +1,7 @@
 module trowel_mrb
   import mrb_pkg::*;
 #(
-  parameter int REPLICA_QUEUE_DEPTH = 64
+  parameter int REPLICA_QUEUE_DEPTH = 32
 ) (
   input  logic core_clk,
   input  logic core_rst_n,

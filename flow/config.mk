@@ -1,0 +1,66 @@
+export MRB_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+export DESIGN_NAME = trowel_mrb
+export DESIGN_NICKNAME = trowel_mrb
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES ?= $(addprefix $(MRB_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(MRB_ROOT)/design.json'))['files']))"))
+export SDC_FILE = $(MRB_ROOT)/flow/flow.sdc
+export MRB_FLOW_SDC = $(SDC_FILE)
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_CANONICALIZE_TCL = $(MRB_ROOT)/flow/synth_keep.tcl
+
+# floorplan
+export DIE_AREA = 0 0 220 184
+export CORE_AREA = 1.08 1.08 218.92 182.92
+export KEEPOUT_SIZE = 25
+export PRE_FLOORPLAN_TCL = $(MRB_ROOT)/flow/dont_touch.tcl
+export POST_FLOORPLAN_TCL = $(MRB_ROOT)/flow/floorplan.tcl
+export TAPCELL_TCL = $(MRB_ROOT)/flow/taps.tcl
+export PDN_TCL = $(MRB_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(MRB_ROOT)/flow/check_grid.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# placement
+export PLACE_DENSITY = 0.55
+export PRE_IO_PLACEMENT_TCL = $(MRB_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(MRB_ROOT)/flow/post_gp_skip_io.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(MRB_ROOT)/flow/layer_rc.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+
+export NUM_CORES = 4
+export MRB_SCAN_DIR ?= $(MRB_ROOT)/flow
+
+# bumps
+export BUMP_PITCH = 50
+export BUMP_VDD_FIRST = 25
+export BUMP_VSS_FIRST = 50
+export BUMP_PAD = 16
