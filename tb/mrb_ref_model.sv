@@ -23,7 +23,13 @@ package mrb_ref_model;
     logic [3:0] sent;
     logic [3:0] acked;
     bit completed;
-    longint accept_cycle[2];
+    bit unheld;
+    longint accept_cycle0;
+    longint accept_cycle1;
+    logic [3:0] bound0;
+    logic [3:0] bound1;
+    logic [3:0][7:0] latency0;
+    logic [3:0][7:0] latency1;
   } message_t;
 
   class bridge_model;
@@ -45,10 +51,13 @@ package mrb_ref_model;
     longint spurious_count[PORTS];
     longint beat_count[PORTS];
     longint completions;
-    int worst_latency;
     int last_latency[PORTS][2];
+    int stacked;
+    longint bound_checks;
+    int queue_depth;
 
     function new();
+      queue_depth = 32;
       reset();
     endfunction
 
@@ -72,7 +81,8 @@ package mrb_ref_model;
       malformed_count = 0;
       dropped_count = 0;
       completions = 0;
-      worst_latency = 0;
+      stacked = 0;
+      bound_checks = 0;
     endfunction
 
     static function bit is_malformed(logic [63:0] hdr, bit last);
@@ -93,6 +103,16 @@ package mrb_ref_model;
       return 0;
     endfunction
 
+    // a replica queue may be full, counting copies still in the egress pipeline
+    function bit queue_near_full();
+      for (int p = 0; p < PORTS; p++) begin
+        if (expect_copies[p].size() + 6 >= queue_depth) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
     // new message in ingress order, returns its id
     function int open_message(logic [63:0] hdr, logic [255:0] data, bit malformed, longint cycle);
       message_t message;
@@ -108,15 +128,23 @@ package mrb_ref_model;
       message.sent = 4'd0;
       message.acked = 4'd0;
       message.completed = 0;
-      message.accept_cycle[0] = cycle;
-      message.accept_cycle[1] = -1;
+      message.unheld = (stacked == 0 && open_by_tag[hdr[9:4]].size() == 0 && !queue_near_full());
+      message.accept_cycle0 = cycle;
+      message.accept_cycle1 = -1;
+      message.bound0 = 4'd0;
+      message.bound1 = 4'd0;
+      message.latency0 = '1;
+      message.latency1 = '1;
+      if (open_by_tag[hdr[9:4]].size() != 0) begin
+        stacked++;
+      end
       messages.push_back(message);
       open_by_tag[hdr[9:4]].push_back(messages.size() - 1);
       return messages.size() - 1;
     endfunction
 
-    // one accepted ingress beat
-    function void ingress_beat(logic [63:0] hdr, logic [255:0] data, bit last, longint cycle);
+    // one accepted ingress beat, with credit_ok marking the ports that certainly have a credit
+    function void ingress_beat(logic [63:0] hdr, logic [255:0] data, bit last, longint cycle, logic [3:0] credit_ok);
       int id;
       case (frame_state)
         FRAME_HEAD: begin
@@ -131,6 +159,7 @@ package mrb_ref_model;
             msg_count++;
             for (int p = 0; p < PORTS; p++) begin
               if (hdr[p]) begin
+                messages[id].bound0[p] = messages[id].unheld && credit_ok[p] && expect_copies[p].size() == 0 && copy_id[p] < 0;
                 expect_copies[p].push_back(id);
               end
             end
@@ -143,7 +172,11 @@ package mrb_ref_model;
         FRAME_FLIT1: begin
           messages[filling].data1 = data;
           messages[filling].have_data1 = 1;
-          messages[filling].accept_cycle[1] = cycle;
+          messages[filling].accept_cycle1 = cycle;
+          for (int p = 0; p < PORTS; p++) begin
+            messages[filling].bound1[p] = messages[filling].unheld && stacked == 0 && !queue_near_full() && credit_ok[p] && copy_id[p] == filling
+                                          && copy_beat[p] == 1;
+          end
           if (!last) begin
             messages[filling].error = 1;
             frame_state = FRAME_DROP_EXTRA;
@@ -166,10 +199,12 @@ package mrb_ref_model;
       endcase
     endfunction
 
-    // one egress beat on port p; returns an empty string when it matches
+    // one egress beat on port p, with an empty string when it matches
     function string egress_beat(int p, logic [63:0] hdr, logic [255:0] data, bit last, longint cycle, output bit copy_done);
       int id;
       int latency;
+      string late;
+      late = "";
       copy_done = 0;
       beat_count[p]++;
       if (copy_id[p] < 0) begin
@@ -188,8 +223,20 @@ package mrb_ref_model;
       if (hdr !== messages[id].hdr) begin
         return $sformatf("port %0d beat %0d of message %0d: header %h, expected %h", p, copy_beat[p], id, hdr, messages[id].hdr);
       end
-      latency = int'(cycle - messages[id].accept_cycle[copy_beat[p]]);
+      latency = int'(cycle - (copy_beat[p] == 0 ? messages[id].accept_cycle0 : messages[id].accept_cycle1));
       last_latency[p][copy_beat[p]] = latency;
+      if (copy_beat[p] == 0) begin
+        messages[id].latency0[p] = latency > 255 ? 8'd255 : 8'(latency);
+      end else begin
+        messages[id].latency1[p] = latency > 255 ? 8'd255 : 8'(latency);
+      end
+      if (copy_beat[p] == 0 ? messages[id].bound0[p] : messages[id].bound1[p]) begin
+        bound_checks++;
+        if (latency > 8) begin
+          late = $sformatf("port %0d beat %0d of message %0d left %0d cycles after acceptance with a credit and nothing older on the port; the bound is 8 (%s)",
+                           p, copy_beat[p], id, latency, backlog());
+        end
+      end
       if (messages[id].write) begin
         if (copy_beat[p] == 0) begin
           if (last) begin
@@ -199,7 +246,7 @@ package mrb_ref_model;
             return $sformatf("port %0d: data flit 0 of message %0d is %h, expected %h", p, id, data, messages[id].data0);
           end
           copy_beat[p] = 1;
-          return "";
+          return late;
         end
         if (!messages[id].have_data1) begin
           return $sformatf("port %0d sent flit 1 of message %0d before ingress accepted it", p, id);
@@ -218,7 +265,20 @@ package mrb_ref_model;
       copy_beat[p] = 0;
       messages[id].sent[p] = 1;
       copy_done = 1;
-      return "";
+      return late;
+    endfunction
+
+    // copies still owed by each port, with the oldest message
+    function string backlog();
+      string text;
+      text = "owed per port:";
+      for (int q = 0; q < PORTS; q++) begin
+        text = {text, $sformatf(" %0d", expect_copies[q].size() + (copy_id[q] >= 0))};
+        if (expect_copies[q].size() != 0) begin
+          text = {text, $sformatf(" from message %0d", copy_id[q] >= 0 ? copy_id[q] : expect_copies[q][0])};
+        end
+      end
+      return text;
     endfunction
 
     // the message that an acknowledgment or completion of this tag refers to
@@ -229,7 +289,7 @@ package mrb_ref_model;
       return open_by_tag[tag][0];
     endfunction
 
-    // an acknowledgment on port p; returns 1 when the block must take it
+    // an acknowledgment on port p, which the block must take when this returns 1
     function bit ack(int p, logic [5:0] tag);
       int id;
       id = current(tag);
@@ -247,7 +307,7 @@ package mrb_ref_model;
       return messages[id].malformed || (messages[id].acked == messages[id].mask);
     endfunction
 
-    // an accepted completion; returns an empty string when it is expected
+    // an accepted completion, with an empty string when it is expected
     function string completion(logic [5:0] tag, bit error);
       int id;
       id = current(tag);
@@ -263,6 +323,9 @@ package mrb_ref_model;
       end
       messages[id].completed = 1;
       void'(open_by_tag[tag].pop_front());
+      if (open_by_tag[tag].size() != 0) begin
+        stacked--;
+      end
       completions++;
       return "";
     endfunction
@@ -273,18 +336,6 @@ package mrb_ref_model;
       count = 0;
       for (int t = 0; t < TAGS; t++) begin
         count += open_by_tag[t].size();
-      end
-      return count;
-    endfunction
-
-    // tags whose oldest open message could have been issued
-    function int busy_tags();
-      int count;
-      count = 0;
-      for (int t = 0; t < TAGS; t++) begin
-        if (open_by_tag[t].size() != 0) begin
-          count++;
-        end
       end
       return count;
     endfunction

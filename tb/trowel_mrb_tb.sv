@@ -181,6 +181,8 @@ module trowel_mrb_tb;
   longint total_spurious;
   int queue_depth;
   bit stray_inputs;
+  bit bound_check;
+  int deep_stall_permille;
 
   // rate measurement
   bit measuring;
@@ -189,6 +191,7 @@ module trowel_mrb_tb;
   int block_beats [PORTS+1];
   int rate_min;
   bit measure_starved;
+  logic [PORTS-1:0] measure_ports;
 
   // ring master
   bit ring_listening;
@@ -396,7 +399,7 @@ module trowel_mrb_tb;
     end
   endfunction
 
-  // acknowledgment channels; injected acknowledgments go first
+  // acknowledgment channels, injected ones first
   function automatic void drive_acks();
     ack_t entry;
     bit taken;
@@ -438,6 +441,9 @@ module trowel_mrb_tb;
       if (random_stall_permille != 0 && credit_stall_until[p] < cycle && int'(rand32() % 1000) < random_stall_permille) begin
         credit_stall_until[p] = cycle + rand_range(5, 60);
       end
+      if (deep_stall_permille != 0 && credit_stall_until[p] < cycle && int'(rand32() % 10000) < deep_stall_permille) begin
+        credit_stall_until[p] = cycle + rand_range(200, 700);
+      end
       if (credit_hold[p] || credit_stall_until[p] >= cycle) begin
         continue;
       end
@@ -452,7 +458,16 @@ module trowel_mrb_tb;
     end
   endfunction
 
-  // ingress driver; a beat is taken at the coming edge when ing_ready is high now
+  // ports whose counter certainly holds a credit, allowing two cycles for a returned credit to count
+  function automatic logic [3:0] credit_ok();
+    logic [3:0] ok;
+    for (int p = 0; p < PORTS; p++) begin
+      ok[p] = bound_check && loaded_depth[p] - occupancy[p] >= 4;
+    end
+    return ok;
+  endfunction
+
+  // ingress driver, where a beat is taken at the coming edge if ing_ready is high now
   function automatic void drive_ingress();
     beat_t beat;
     ing_valid = 0;
@@ -476,7 +491,7 @@ module trowel_mrb_tb;
         first_accept = since_rise;
       end
       void'(ingress_queue.pop_front());
-      model.ingress_beat(beat.hdr, beat.data, beat.last, cycle);
+      model.ingress_beat(beat.hdr, beat.data, beat.last, cycle, credit_ok());
       ingress_beats++;
     end
   endfunction
@@ -496,7 +511,7 @@ module trowel_mrb_tb;
     measure_cycles++;
     if (measure_cycles == 1000) begin
       for (int i = 0; i <= PORTS; i++) begin
-        if (block_beats[i] < rate_min) begin
+        if ((i == PORTS || measure_ports[i]) && block_beats[i] < rate_min) begin
           rate_min = block_beats[i];
         end
         block_beats[i] = 0;
@@ -963,6 +978,21 @@ module trowel_mrb_tb;
       fail($sformatf("uncontended latency %0d cycles, over the specification's 8", worst));
     end
 
+    // a write whose copies must not wait for the next write to finish filling its line
+    for (int gap = 3; gap <= 30; gap += 9) begin
+      int id;
+      id = model.messages.size();
+      push_write(4'b1111, 6'd20);
+      push_write(4'b1111, 6'd21, 0, gap);
+      wait_drained(300, "write behind a filling line");
+      for (int p = 0; p < PORTS; p++) begin
+        if (model.messages[id].latency0[p] > 8 || model.messages[id].latency1[p] > 8) begin
+          fail($sformatf("port %0d: a write left %0d and %0d cycles after acceptance while the next write was filling",
+                         p, model.messages[id].latency0[p], model.messages[id].latency1[p]));
+        end
+      end
+    end
+
     // back-to-back writes, so lines of one parity follow each other every four cycles
     for (int i = 0; i < 8; i++) begin
       push_write(4'b1111, 6'(10 + i));
@@ -976,6 +1006,7 @@ module trowel_mrb_tb;
     wait_accepted(start + 400, 2000, "broadcast warm-up");
     measure_rate(4, rate);
     $display("FIGURE broadcast_flits_per_kcycle %0d", rate);
+    $display("broadcast: %0d beats held to the 8-cycle bound", model.bound_checks);
     if (rate < 1000) begin
       fail($sformatf("sustained broadcast moved %0d beats per 1,000 cycles on its slowest interface", rate));
     end
@@ -1056,13 +1087,18 @@ module trowel_mrb_tb;
     $display("random: depths %0d %0d %0d %0d", adapter_depth[0], adapter_depth[1], adapter_depth[2], adapter_depth[3]);
     cpl_ready_percent = rand_range(30, 100);
     random_stall_permille = 8;
+    deep_stall_permille = 3;
     start_up();
     next_tag = 0;
     for (int i = 0; i < 1500; i++) begin
       push_random(6, 20, 1, next_tag);
     end
-    wait_drained(60000, "random traffic");
+    for (int i = 0; i < 1500; i++) begin
+      push_random(2, 5, 0, next_tag);
+    end
+    wait_drained(80000, "random traffic");
     random_stall_permille = 0;
+    deep_stall_permille = 0;
     wait_drained(2000, "credit return");
     check_counters();
     finish_test();
@@ -1077,6 +1113,8 @@ module trowel_mrb_tb;
     int rate;
     longint start;
     set_adapters(32, 1, 1, 1, 2);
+    adapter_depth[3] = 2;
+    bound_check = queue_depth >= 64;
     start_up();
     credit_hold[3] = 1;
     ack_hold[3] = 1;
@@ -1109,21 +1147,23 @@ module trowel_mrb_tb;
       fail($sformatf("%0d messages were issued before the stall, expected %0d", issued, expected));
     end
 
-    // recovery
+    // port 3 keeps its two credits after recovery, so the rate is measured on the others
     credit_hold[3] = 0;
     ack_hold[3] = 0;
-    wait_drained(6000, "recovery from a slow destination");
+    wait_drained(8000, "recovery from a slow destination");
     start = ingress_beats;
     for (int i = 0; i < 1200; i++) begin
-      push_write(4'b1111, 6'(i));
+      push_write(i % 50 == 0 ? 4'b1111 : 4'b0111, 6'(i));
     end
     wait_accepted(start + 200, 2000, "traffic after recovery");
+    measure_ports = 4'b0111;
     measure_rate(1, rate);
+    measure_ports = '1;
     $display("slow destination: %0d beats per 1,000 cycles after recovery", rate);
     if (rate < 1000) begin
       fail($sformatf("after recovery from a slow destination the rate is %0d beats per 1,000 cycles", rate));
     end
-    wait_drained(4000, "traffic after recovery");
+    wait_drained(6000, "traffic after recovery");
     check_counters();
     finish_test();
   endtask
@@ -1165,7 +1205,6 @@ module trowel_mrb_tb;
   endtask
 
   task automatic test_tag_reuse();
-    int next_tag;
     set_adapters(32, 1, 1, 1, 3);
     start_up();
     cpl_hold_cycles = 6;
@@ -1195,7 +1234,6 @@ module trowel_mrb_tb;
 
   task automatic test_malformed();
     int next_tag;
-    longint start;
     set_adapters(32, 1, 2, 1, 4);
     start_up();
 
@@ -1229,7 +1267,6 @@ module trowel_mrb_tb;
     wait_drained(20000, "600 malformed messages");
 
     // normal traffic must still find lines
-    start = ingress_beats;
     for (int i = 0; i < 700; i++) begin
       push_write(4'b1111, 6'(i));
     end
@@ -1295,7 +1332,7 @@ module trowel_mrb_tb;
     credit_hold[2] = 0;
     wait_drained(500, "early acknowledgments");
 
-    // random acknowledgments into busy traffic; one may take the place of an adapter's own
+    // random acknowledgments into busy traffic, any of which may take the place of an adapter's own
     set_adapters(16, 1, 3, 1, 12);
     acks_strict = 0;
     next_tag = 0;
@@ -1445,28 +1482,50 @@ module trowel_mrb_tb;
     end
   endtask
 
+  // every register at its reset value
+  task automatic check_cleared();
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_SCRATCH, 32'd0, "SCRATCH after a core reset");
+    for (logic [7:0] addr = REG_DEPTH; addr < REG_DEPTH + 8; addr++) begin
+      reg_expect(addr, 32'd0, "EGN_DEPTH and EGN_CREDIT after a core reset");
+    end
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit answered;
     bit error;
     int stale_port;
+    int next_tag;
     logic [5:0] stale_tag;
-    longint spurious_before;
+    longint spurious_earlier;
     set_adapters(24, 1, 6, 1, 30);
-    ack_delay_min[1] = 150;
-    ack_delay_max[1] = 200;
+    ack_delay_min[1] = 40;
+    ack_delay_max[1] = 90;
     cpl_ready_percent = 80;
     start_up();
+    next_tag = 0;
 
     for (int round = 0; round < 2; round++) begin
-      background_traffic(600, 20);
+      // every counter and register away from its reset value
+      reg_write(REG_SCRATCH, 32'h5A5A_0000 + 32'(round));
+      push_malformed(round, 6'(next_tag), 1);
+      next_tag++;
+      push_long_write(4'b1111, 6'(next_tag), 2);
+      next_tag++;
+      for (int p = 0; p < PORTS; p++) begin
+        inject_ack(p, 6'(next_tag + 30), 0);
+      end
+      for (int i = 0; i < 600; i++) begin
+        push_random(3, 20, 0, next_tag);
+      end
       wait_cycles(rand_range(300, 900));
       #(real'(rand_range(0, 940)) / 1000.0);
 
       // a late acknowledgment from before the reset, for a tag that will be used again
       stale_port = 1;
       stale_tag = ack_queue[1].size() != 0 ? ack_queue[1][ack_queue[1].size() - 1].tag : 6'd0;
-      $display("core reset %0d at %0t with %0d beats queued, %0d messages open, %0d acknowledgments pending on port 1",
+      $display("core reset %0d at %.1f ns with %0d beats queued, %0d messages open, %0d acknowledgments pending on port 1",
                round, $realtime, ingress_queue.size(), model.open_messages(), ack_queue[1].size());
       if (round == 0) begin
         core_reset(RESET_NS);
@@ -1494,6 +1553,8 @@ module trowel_mrb_tb;
       if (first_accept < 0 || first_accept > 8) begin
         fail("the first beat after a core reset was not accepted within 8 cycles of release");
       end
+      check_cleared();
+      check_counters();
       for (int p = 0; p < PORTS; p++) begin
         if (p != stale_port) begin
           load_depth(p);
@@ -1503,14 +1564,17 @@ module trowel_mrb_tb;
       // the stale acknowledgment reaches the block before the new copy can leave
       push_write(4'(1 << stale_port) | 4'b0001, stale_tag);
       wait_cycles(10);
-      spurious_before = model.spurious_count[stale_port];
+      spurious_earlier = model.spurious_count[stale_port];
       ack_queue[stale_port].push_front('{tag: stale_tag, ready: 0, epoch: epoch - 1, expect_taken: 0});
       leak_stale[stale_port] = 1;
       wait_cycles(3);
-      if (model.spurious_count[stale_port] != spurious_before + 1) begin
+      if (model.spurious_count[stale_port] != spurious_earlier + 1) begin
         fail("bench: the stale acknowledgment was not sent");
       end
       load_depth(stale_port);
+      for (int i = 0; i < 300; i++) begin
+        push_random(3, 10, 0, next_tag);
+      end
       wait_drained(20000, $sformatf("traffic after core reset %0d", round));
       check_counters();
     end
@@ -1555,6 +1619,7 @@ module trowel_mrb_tb;
     old_value = 32'h600D_0000;
     reg_write(REG_SCRATCH, old_value);
     for (int offset = 0; offset < 24; offset++) begin
+      background_traffic(12, 40);
       fork
         ring_access(1, REG_SCRATCH, old_value + 1, answered, error, value);
         begin
@@ -1756,13 +1821,17 @@ module trowel_mrb_tb;
     total_dropped = 0;
     total_spurious = 0;
     stray_inputs = 0;
-    queue_depth = 64;
+    bound_check = 1;
+    deep_stall_permille = 0;
+    queue_depth = 32;
     void'($value$plusargs("queue_depth=%d", queue_depth));
+    model.queue_depth = queue_depth;
     measuring = 0;
     measure_cycles = 0;
     measure_blocks = 0;
     rate_min = 1000;
     measure_starved = 0;
+    measure_ports = '1;
     ring_listening = 0;
     ring_listened = 0;
     ring_checks_on = 0;
