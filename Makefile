@@ -5,13 +5,14 @@ TOP := trowel_mrb
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 4
+CI_SIM_JOBS ?= 6
 PLACED_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_6_place_repair_timing.odb
 
 export TMPDIR := /tmp
 
 include $(wildcard mk/*.mk)
 
-.PHONY: help ci ci-signoff ci-early bench mutants coverage signoff clean
+.PHONY: help ci ci-signoff ci-flow early bench mutants coverage signoff clean
 
 help:
 	@echo "make ci          checks run on every landing (bench, mutants, flow to placement, early sign-off, floorplan check)"
@@ -34,12 +35,20 @@ coverage: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff-coverage
 
 ci-signoff: | $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_SIM_JOBS) --out $(BUILD)/signoff-ci
 
-ci-early: place
+early: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff-early
 
-ci: ci-signoff xcheck place check-floorplan check-floorplan-bad ci-early
+# the flow half runs beside the simulation half, each step after the last
+ci-flow: | $(BUILD)
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory early
+
+ci: | $(BUILD)
+	$(MAKE) --no-print-directory -j 2 ci-signoff ci-flow
 	@echo "ci: all steps passed"
 
 clean:

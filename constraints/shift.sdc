@@ -38,6 +38,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+source /opt/signoff/sdc.tcl
+
 # scan ports
 # chain c belongs to group c / 8 and is timed against that group's shift clock at the test_clk pin
 foreach group {0 1 2 3} {
@@ -48,13 +50,15 @@ foreach group {0 1 2 3} {
     lappend chain_inputs "scan_in\[$chain\]"
     lappend chain_outputs "scan_out\[$chain\]"
   }
-  set_input_delay -clock shift_clk$group -max 2000 [get_ports $chain_inputs]
-  set_input_delay -clock shift_clk$group -min 200 [get_ports $chain_inputs]
-  set_output_delay -clock shift_clk$group -max 2000 [get_ports $chain_outputs]
-  set_output_delay -clock shift_clk$group -min 0 [get_ports $chain_outputs]
+  set group_outside [at_mean_arrival shift_clk$group]
+  set_input_delay {*}$group_outside -max 2000 [get_ports $chain_inputs]
+  set_input_delay {*}$group_outside -min 200 [get_ports $chain_inputs]
+  set_output_delay {*}$group_outside -max 2000 [get_ports $chain_outputs]
+  set_output_delay {*}$group_outside -min 0 [get_ports $chain_outputs]
 }
-set_output_delay -clock test_clk -max 1000 [get_ports scan_phase*]
-set_output_delay -clock test_clk -min 0 [get_ports scan_phase*]
+set test_outside [at_mean_arrival test_clk]
+set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase*]
+set_output_delay {*}$test_outside -min 0 [get_ports scan_phase*]
 
 # resets
 # core_rst_n and ring_rst_n are asynchronous and reach only the first stages of

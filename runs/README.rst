@@ -1,0 +1,42 @@
+Run records
+===========
+
+One row per run that decided something. Timing is at the slow corner (SS,
+0.63 V, 100 C) with 5% derates, 10% on the SRAMs, 28 ps setup and 8 ps hold
+uncertainty, and ideal clocks before the clock tree. Utilization is taken
+against the core less the keep-out. Figures that rest on the typical-only SRAM
+views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS func / shift (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC count
+     - area (um2)
+     - record
+   * - synth-64
+     - 7b42a06 plus units
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 21,550
+     - First synthesis and the replica queue depth
+   * - trial-place
+     - 37c334d
+     - placement and timing repair
+     - +4.5 / +814.7
+     - 0
+     - +0.6
+     - not routed
+     - not routed
+     - 21,139
+     - Trial placement

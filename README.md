@@ -1,0 +1,73 @@
+# Trowel-MRB
+
+Trowel-MRB is the multicast replication bridge of one compute die of a
+five-die accelerator. It takes writes and snoops from the local
+network-on-chip, stores each payload once in a banked SRAM buffer (four banks
+of two 256x128 macros, two 256x64 descriptor macros), and sends a copy to every
+die in the message's destination mask through four credit-based egress ports.
+The four acknowledgment channels are merged into one completion per
+transaction, and configuration and counters sit on an 8-bit register ring.
+The block is implemented flat as `trowel_mrb` in ASAP7 at 1.0625 GHz with
+OpenROAD-flow-scripts and the project's own Tcl hooks, with four staggered
+scan shift groups.
+
+![placed trial run](runs/img/trial-placed.png)
+
+The design is not signed off. The layout has been taken through placement and
+timing repair; clock tree, routing, GDS and the full sign-off run are open.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | bench `+test=broadcast`, 2e8eb9f |
+| uncontended latency | at most 8 cycles | 6 | bench `+test=broadcast`, 2e8eb9f |
+| full rate after staggered credit stalls | 1,000 | 1,000 | bench `+test=stagger`, 2e8eb9f |
+| synthesized cells | about 50,000 | 57,969 at queue depth 32 | synth-64 and trial-place, 37c334d |
+| placed setup WNS at SS, func | no worse than -47 ps | +4.5 ps | trial-place, 37c334d |
+| placed setup WNS at SS, shift | no worse than -47 ps | +814.7 ps | trial-place, 37c334d |
+| placed hold WNS | 0 | +0.6 ps | trial-place, 37c334d |
+| utilization of the core less the keep-out | 53% | 54.2% at 220 x 184 um | trial-place, 37c334d |
+| scan chains | 32, lengths within 1% | 32 of 302 to 303 flops (0.33%) | trial-place, 37c334d |
+| SLVT share | at most 28% of cells | about 11% at synthesis | trial-place, 37c334d |
+| mutants caught | 26 of 30, 14 of 20 in control | see signoff/pending | bench runs, 2e8eb9f |
+| setup and hold after routing, IR drop, DRC, LVS | specification | not run | |
+
+The run records in `runs/` give the reports behind each figure.
+
+## What is closed and what is open
+
+Closed: the specification, interface manual and review table (`doc/`), the
+Murphi protocol models (`make model`), the full RTL (`rtl/`), the
+self-checking testbench with its reference model (`tb/`), the four-state
+reset simulation (`make xcheck`), the constraints of both modes
+(`constraints/`), and the flow through synthesis, floorplan, power grid, scan
+insertion, placement and timing repair (`flow/`, `make place`), held to the
+floorplan and scan targets by `make check-floorplan`.
+
+Open: every item in `signoff/pending` with its figure, the clock tree,
+routing, GDS and hand-off views, the scan shift simulation on the final
+netlist, power and IR drop in both modes, coverage, and the die outline at RTL
+freeze.
+
+## Tests
+
+The test command, which CI runs on every landing, is
+
+    make ci
+
+It runs `signoff run signoff/trowel_mrb.toml --only lock,design,bench,mutants`,
+the four-state reset simulation, the flow through placement (which fails on an
+unconstrained endpoint, an unmatched constraint, an illegal macro or a floating
+supply), the floorplan and scan check with its bad-input counterpart, and
+`signoff run --early` on the placed database. Other targets: `make bench`,
+`make model` (outside CI), `make synth`, `make floorplan`, `make place`.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off;
+only SIGNOFF PASS is signed off. It also needs OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
+read_slang, Verilator, Icarus Verilog, jq, and rumur (the Murphi model
+checker, for `make model` only). `.ci/run` installs the Debian packages that
+are missing.
