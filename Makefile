@@ -47,8 +47,14 @@ ci-flow: | $(BUILD)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory early
 
+# ORFS is not safe under a parallel make, so the simulation half runs as a
+# background job of its own and its log is printed when both halves are done
 ci: | $(BUILD)
-	$(MAKE) --no-print-directory -j 2 ci-signoff ci-flow
+	( $(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 ; echo $$? > $(BUILD)/ci-signoff.rc ) & \
+	$(MAKE) --no-print-directory ci-flow ; flow=$$? ; \
+	wait ; cat $(BUILD)/ci-signoff.log ; \
+	echo "ci: flow half exit $$flow, simulation half exit $$(cat $(BUILD)/ci-signoff.rc)" ; \
+	test $$flow -eq 0 && test "$$(cat $(BUILD)/ci-signoff.rc)" = 0
 	@echo "ci: all steps passed"
 
 clean:
