@@ -390,9 +390,9 @@ Outcome where requests meet
 Latency
 ~~~~~~~
 
-A beat is uncontended when, from its acceptance until it has left, every
-port in its mask has a credit and no older message still has a beat to send
-on any port. An uncontended beat leaves every port in its mask six cycles
+A beat is uncontended when its header is not held (see Holds) and, from its
+acceptance until it has left, every port in its mask has a credit and no
+older message still has a beat to send on any port. An uncontended beat leaves every port in its mask six cycles
 after it was accepted on the ingress channel, or seven when its read meets an
 ingress write to the same bank, and never later than eight cycles. The second
 beat of a write follows one cycle after the first under the same condition.

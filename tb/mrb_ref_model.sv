@@ -26,11 +26,18 @@ package mrb_ref_model;
     bit unheld;
     longint accept_cycle0;
     longint accept_cycle1;
-    logic [3:0] bound0;
-    logic [3:0] bound1;
+    bit uncontended0;
+    bit uncontended1;
+    logic [3:0] left0;
+    logic [3:0] left1;
     logic [3:0][7:0] latency0;
     logic [3:0][7:0] latency1;
   } message_t;
+
+  typedef struct {
+    int id;
+    int beat;
+  } watched_t;
 
   class bridge_model;
 
@@ -55,9 +62,12 @@ package mrb_ref_model;
     int stacked;
     longint bound_checks;
     int queue_depth;
+    int latency_bound;
+    watched_t watched[$];
 
     function new();
       queue_depth = 32;
+      latency_bound = 8;
       reset();
     endfunction
 
@@ -83,6 +93,7 @@ package mrb_ref_model;
       completions = 0;
       stacked = 0;
       bound_checks = 0;
+      watched.delete();
     endfunction
 
     static function bit is_malformed(logic [63:0] hdr, bit last);
@@ -113,6 +124,47 @@ package mrb_ref_model;
       return 0;
     endfunction
 
+    // no message other than the given one still has a beat to leave on any port
+    function bit others_sent(int id);
+      for (int p = 0; p < PORTS; p++) begin
+        if (copy_id[p] >= 0 && copy_id[p] != id) begin
+          return 0;
+        end
+        foreach (expect_copies[p][i]) begin
+          if (expect_copies[p][i] != id) begin
+            return 0;
+          end
+        end
+      end
+      return 1;
+    endfunction
+
+    // a beat stays uncontended while every port of its mask has a credit
+    function void watch(int id, int beat);
+      watched_t entry;
+      entry.id = id;
+      entry.beat = beat;
+      watched.push_back(entry);
+    endfunction
+
+    function void watch_credits(logic [3:0] credit_ok);
+      watched_t kept[$];
+      int id;
+      foreach (watched[i]) begin
+        id = watched[i].id;
+        if ((messages[id].mask & ~credit_ok) != 4'd0) begin
+          if (watched[i].beat == 0) begin
+            messages[id].uncontended0 = 0;
+          end else begin
+            messages[id].uncontended1 = 0;
+          end
+        end else if ((watched[i].beat == 0 ? messages[id].left0 : messages[id].left1) != messages[id].mask) begin
+          kept.push_back(watched[i]);
+        end
+      end
+      watched = kept;
+    endfunction
+
     // new message in ingress order, returns its id
     function int open_message(logic [63:0] hdr, logic [255:0] data, bit malformed, longint cycle);
       message_t message;
@@ -131,8 +183,10 @@ package mrb_ref_model;
       message.unheld = (stacked == 0 && open_by_tag[hdr[9:4]].size() == 0 && !queue_near_full());
       message.accept_cycle0 = cycle;
       message.accept_cycle1 = -1;
-      message.bound0 = 4'd0;
-      message.bound1 = 4'd0;
+      message.uncontended0 = 0;
+      message.uncontended1 = 0;
+      message.left0 = 4'd0;
+      message.left1 = 4'd0;
       message.latency0 = '1;
       message.latency1 = '1;
       if (open_by_tag[hdr[9:4]].size() != 0) begin
@@ -146,6 +200,7 @@ package mrb_ref_model;
     // one accepted ingress beat, with credit_ok marking the ports that certainly have a credit
     function void ingress_beat(logic [63:0] hdr, logic [255:0] data, bit last, longint cycle, logic [3:0] credit_ok);
       int id;
+      bit quiet;
       case (frame_state)
         FRAME_HEAD: begin
           if (is_malformed(hdr, last)) begin
@@ -155,11 +210,16 @@ package mrb_ref_model;
               frame_state = FRAME_DROP_BAD;
             end
           end else begin
+            // a header behind a tag hold waits for the completion, which the latency rule does not cover
+            quiet = others_sent(-1);
             id = open_message(hdr, data, 0, cycle);
             msg_count++;
+            messages[id].uncontended0 = messages[id].unheld && quiet && (hdr[3:0] & ~credit_ok) == 4'd0;
+            if (messages[id].uncontended0) begin
+              watch(id, 0);
+            end
             for (int p = 0; p < PORTS; p++) begin
               if (hdr[p]) begin
-                messages[id].bound0[p] = messages[id].unheld && credit_ok[p] && expect_copies[p].size() == 0 && copy_id[p] < 0;
                 expect_copies[p].push_back(id);
               end
             end
@@ -173,9 +233,10 @@ package mrb_ref_model;
           messages[filling].data1 = data;
           messages[filling].have_data1 = 1;
           messages[filling].accept_cycle1 = cycle;
-          for (int p = 0; p < PORTS; p++) begin
-            messages[filling].bound1[p] = messages[filling].unheld && stacked == 0 && !queue_near_full() && credit_ok[p] && copy_id[p] == filling
-                                          && copy_beat[p] == 1;
+          messages[filling].uncontended1 = messages[filling].unheld && stacked == 0 && others_sent(filling)
+                                           && (messages[filling].mask & ~credit_ok) == 4'd0;
+          if (messages[filling].uncontended1) begin
+            watch(filling, 1);
           end
           if (!last) begin
             messages[filling].error = 1;
@@ -230,11 +291,15 @@ package mrb_ref_model;
       end else begin
         messages[id].latency1[p] = latency > 255 ? 8'd255 : 8'(latency);
       end
-      if (copy_beat[p] == 0 ? messages[id].bound0[p] : messages[id].bound1[p]) begin
-        bound_checks++;
-        if (latency > 8) begin
-          late = $sformatf("port %0d beat %0d of message %0d left %0d cycles after acceptance with a credit and nothing older on the port; the bound is 8 (%s)",
-                           p, copy_beat[p], id, latency, backlog());
+      if (copy_beat[p] == 0) begin
+        messages[id].left0[p] = 1;
+        if (messages[id].uncontended0 && messages[id].left0 == messages[id].mask) begin
+          late = uncontended_verdict(id, 0);
+        end
+      end else begin
+        messages[id].left1[p] = 1;
+        if (messages[id].uncontended1 && messages[id].left1 == messages[id].mask) begin
+          late = uncontended_verdict(id, 1);
         end
       end
       if (messages[id].write) begin
@@ -268,17 +333,21 @@ package mrb_ref_model;
       return late;
     endfunction
 
-    // copies still owed by each port, with the oldest message
-    function string backlog();
-      string text;
-      text = "owed per port:";
-      for (int q = 0; q < PORTS; q++) begin
-        text = {text, $sformatf(" %0d", expect_copies[q].size() + (copy_id[q] >= 0))};
-        if (expect_copies[q].size() != 0) begin
-          text = {text, $sformatf(" from message %0d", copy_id[q] >= 0 ? copy_id[q] : expect_copies[q][0])};
+    // an uncontended beat has left every port of its mask, within 6 to latency_bound cycles of acceptance
+    function string uncontended_verdict(int id, int beat);
+      int latency;
+      for (int p = 0; p < PORTS; p++) begin
+        if (!messages[id].mask[p]) begin
+          continue;
+        end
+        latency = beat == 0 ? messages[id].latency0[p] : messages[id].latency1[p];
+        bound_checks++;
+        if (latency < 6 || latency > latency_bound) begin
+          return $sformatf("uncontended beat %0d of message %0d left port %0d %0d cycles after acceptance; the bound is 6 to %0d",
+                           beat, id, p, latency, latency_bound);
         end
       end
-      return text;
+      return "";
     endfunction
 
     // the message that an acknowledgment or completion of this tag refers to

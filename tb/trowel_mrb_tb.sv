@@ -181,7 +181,6 @@ module trowel_mrb_tb;
   longint total_spurious;
   int queue_depth;
   bit stray_inputs;
-  bit bound_check;
   int deep_stall_permille;
 
   // rate measurement
@@ -312,6 +311,9 @@ module trowel_mrb_tb;
   // reset behaviour of the outputs
   function automatic void check_reset_outputs();
     bit quiet;
+    if (in_shift) begin
+      return;
+    end
     quiet = !ing_ready && !cpl_valid && eg_valid == '0;
     if (!core_rst_n && since_fall >= 3 && !quiet) begin
       fail($sformatf("outputs active %0d cycles into a core reset (ing_ready %b cpl_valid %b egN_valid %b)",
@@ -458,11 +460,12 @@ module trowel_mrb_tb;
     end
   endfunction
 
-  // ports whose counter certainly holds a credit, allowing two cycles for a returned credit to count
+  // ports whose counter certainly holds a credit, with up to four beats scheduled and not yet on the port
+  // and one returned credit not yet counted
   function automatic logic [3:0] credit_ok();
     logic [3:0] ok;
     for (int p = 0; p < PORTS; p++) begin
-      ok[p] = bound_check && loaded_depth[p] - occupancy[p] >= 4;
+      ok[p] = loaded_depth[p] - occupancy[p] >= 6;
     end
     return ok;
   endfunction
@@ -533,10 +536,11 @@ module trowel_mrb_tb;
       watch_completion();
       drive_acks();
       drive_credits();
+      model.watch_credits(credit_ok());
       drive_ingress();
       measure(ingress_beats != earlier);
-    end else if (stray_inputs && !core_rst_n && since_fall >= 4) begin
-      // the block must ignore every input while it is in reset
+    end else if (stray_inputs && since_fall >= 4 && (!core_rst_n || since_rise <= 1)) begin
+      // the block must ignore every input while it is in reset, which lasts through the second edge after the pin's rise
       ing_valid = 1;
       ing_hdr = {rand32(), rand32()};
       ing_data = {8{rand32()}};
@@ -639,7 +643,7 @@ module trowel_mrb_tb;
     end
   endfunction
 
-  function automatic void push_random(int malformed_percent, int gap_percent, bit random_tags, ref int next_tag);
+  function automatic void push_random(int malformed_percent, int gap_percent, bit random_tags, ref int next_tag, input int gap_max = 4);
     logic [5:0] tag;
     logic [3:0] mask;
     int idle;
@@ -650,7 +654,7 @@ module trowel_mrb_tb;
       next_tag++;
     end
     mask = 4'(rand_range(1, 15));
-    idle = chance(gap_percent) ? rand_range(1, 4) : 0;
+    idle = chance(gap_percent) ? rand_range(1, gap_max) : 0;
     if (chance(malformed_percent)) begin
       if (chance(30)) begin
         push_long_write(mask, tag, rand_range(1, 3));
@@ -865,6 +869,58 @@ module trowel_mrb_tb;
     end
   endtask
 
+  // hold a port's credits and let it spend those it has on single-port snoops
+  task automatic spend_credits(logic [3:0] ports, ref int next_tag);
+    int spare;
+    int waited;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ports[p]) begin
+        credit_hold[p] = 1;
+      end
+    end
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      if (!ports[p]) begin
+        continue;
+      end
+      spare = loaded_depth[p] - occupancy[p];
+      for (int i = 0; i < spare; i++) begin
+        push_snoop(4'(1 << p), 6'(next_tag % 48));
+        next_tag++;
+      end
+    end
+    waited = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      while (ports[p] && (occupancy[p] != loaded_depth[p] || model.open_messages() != 0) && waited < 2000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("bench: ports %b did not spend their credits", ports));
+    end
+    wait_cycles(6);
+  endtask
+
+  // a tag with no open message, searched from cursor
+  task automatic free_tag(ref int cursor, output logic [5:0] tag);
+    int waited;
+    waited = 0;
+    while (waited < 4000) begin
+      for (int i = 0; i < 64; i++) begin
+        if (model.current(6'(cursor + i)) < 0) begin
+          tag = 6'(cursor + i);
+          cursor = cursor + i + 1;
+          return;
+        end
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+    fail("bench: no free tag in 4,000 cycles");
+    tag = 6'(cursor);
+  endtask
+
   task automatic core_reset(real length_ns);
     core_rst_n = 0;
     #(length_ns);
@@ -900,6 +956,8 @@ module trowel_mrb_tb;
              total_dropped + model.dropped_count, completions_seen, completions_error, spurious);
     $display("summary %s: beats per port %0d %0d %0d %0d, %0d core resets, %0d core cycles, %0d errors",
              test_name, port_beats[0], port_beats[1], port_beats[2], port_beats[3], epoch, cycle, errors);
+    $display("summary %s: %0d uncontended beats held to 6 to %0d cycles since the last core reset", test_name, model.bound_checks,
+             model.latency_bound);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -962,6 +1020,7 @@ module trowel_mrb_tb;
 
   // runs
   task automatic test_broadcast();
+    int id;
     int worst;
     int rate;
     longint start;
@@ -974,30 +1033,34 @@ module trowel_mrb_tb;
       isolated(4'(1 << p), 1, 6'(2 + p), worst);
     end
     $display("FIGURE uncontended_latency_cycles %0d", worst);
-    if (worst > 8) begin
-      fail($sformatf("uncontended latency %0d cycles, over the specification's 8", worst));
+    if (worst > model.latency_bound) begin
+      fail($sformatf("uncontended latency %0d cycles, over the bound of %0d", worst, model.latency_bound));
     end
 
     // a write whose copies must not wait for the next write to finish filling its line
     for (int gap = 3; gap <= 30; gap += 9) begin
-      int id;
       id = model.messages.size();
       push_write(4'b1111, 6'd20);
       push_write(4'b1111, 6'd21, 0, gap);
       wait_drained(300, "write behind a filling line");
-      for (int p = 0; p < PORTS; p++) begin
-        if (model.messages[id].latency0[p] > 8 || model.messages[id].latency1[p] > 8) begin
-          fail($sformatf("port %0d: a write left %0d and %0d cycles after acceptance while the next write was filling",
-                         p, model.messages[id].latency0[p], model.messages[id].latency1[p]));
-        end
+      if (!model.messages[id].uncontended0 || !model.messages[id].uncontended1) begin
+        fail("bench: a write into an idle bridge was not taken as uncontended");
       end
     end
 
-    // back-to-back writes, so lines of one parity follow each other every four cycles
+    // back-to-back writes, so lines of one parity follow each other every four cycles, where the first write
+    // meets no ingress write in its banks and must leave after exactly six cycles while the next one fills
+    id = model.messages.size();
     for (int i = 0; i < 8; i++) begin
       push_write(4'b1111, 6'(10 + i));
     end
     wait_drained(500, "back-to-back writes");
+    for (int p = 0; p < PORTS; p++) begin
+      if (model.messages[id].latency0[p] != 6 || model.messages[id].latency1[p] != 6) begin
+        fail($sformatf("port %0d: the first of back-to-back writes left %0d and %0d cycles after acceptance, expected 6 and 6",
+                       p, model.messages[id].latency0[p], model.messages[id].latency1[p]));
+      end
+    end
 
     start = ingress_beats;
     for (int i = 0; i < 2600; i++) begin
@@ -1006,7 +1069,7 @@ module trowel_mrb_tb;
     wait_accepted(start + 400, 2000, "broadcast warm-up");
     measure_rate(4, rate);
     $display("FIGURE broadcast_flits_per_kcycle %0d", rate);
-    $display("broadcast: %0d beats held to the 8-cycle bound", model.bound_checks);
+    $display("broadcast: %0d uncontended beats held to the %0d-cycle bound", model.bound_checks, model.latency_bound);
     if (rate < 1000) begin
       fail($sformatf("sustained broadcast moved %0d beats per 1,000 cycles on its slowest interface", rate));
     end
@@ -1096,12 +1159,63 @@ module trowel_mrb_tb;
     for (int i = 0; i < 1500; i++) begin
       push_random(2, 5, 0, next_tag);
     end
+
+    // sparse traffic, where most beats are uncontended and some meet the next write in their bank
+    for (int i = 0; i < 400; i++) begin
+      push_random(2, 70, 0, next_tag, 9);
+    end
     wait_drained(80000, "random traffic");
     random_stall_permille = 0;
     deep_stall_permille = 0;
     wait_drained(2000, "credit return");
     check_counters();
     finish_test();
+  endtask
+
+  // messages at one parity of commit position stay queued on ports 2 and 3, so one parity of lines fills far
+  // past the first 32 lines while the other parity keeps moving, and the held messages from the 34th to the 48th
+  // go to every port, so that ports 0 and 1 take two counts off lines around the 41st of that parity
+  task automatic parity_fill(int held_position);
+    int next_tag;
+    int cursor;
+    int position;
+    int held;
+    int queued [PORTS];
+    int port;
+    logic [3:0] mask;
+    logic [5:0] tag;
+    next_tag = 0;
+    cursor = 0;
+    position = 0;
+    held = 0;
+    queued = '{0, 0, 0, 0};
+    spend_credits(4'b1100, next_tag);
+    while ((queued[2] < 30 || queued[3] < 30) && position < 400) begin
+      wait_accepted(ingress_beats + ingress_queue.size(), 4000, "parity fill");
+      free_tag(cursor, tag);
+      if (position % 2 == held_position) begin
+        if (held >= 34 && held <= 48 && queued[2] < 30 && queued[3] < 30) begin
+          mask = 4'b1111;
+          queued[2]++;
+          queued[3]++;
+        end else begin
+          port = queued[2] <= queued[3] ? 2 : 3;
+          mask = 4'(1 << port) | 4'(rand_range(0, 3));
+          queued[port]++;
+        end
+        held++;
+      end else begin
+        mask = 4'(rand_range(1, 3));
+      end
+      push_write(mask, tag);
+      position++;
+    end
+    wait_accepted(ingress_beats + ingress_queue.size(), 4000, "parity fill");
+    wait_cycles(20);
+    $display("parity fill at position %0d: %0d messages held on ports 2 and 3 after %0d commits", held_position, held, position);
+    credit_hold[2] = 0;
+    credit_hold[3] = 0;
+    wait_drained(8000, "parity fill");
   endtask
 
   task automatic test_slow_destination();
@@ -1114,7 +1228,6 @@ module trowel_mrb_tb;
     longint start;
     set_adapters(32, 1, 1, 1, 2);
     adapter_depth[3] = 2;
-    bound_check = queue_depth >= 64;
     start_up();
     credit_hold[3] = 1;
     ack_hold[3] = 1;
@@ -1164,6 +1277,8 @@ module trowel_mrb_tb;
       fail($sformatf("after recovery from a slow destination the rate is %0d beats per 1,000 cycles", rate));
     end
     wait_drained(6000, "traffic after recovery");
+    parity_fill(0);
+    parity_fill(1);
     check_counters();
     finish_test();
   endtask
@@ -1679,12 +1794,77 @@ module trowel_mrb_tb;
     finish_test();
   endtask
 
+  // two ports released in the same cycle want one bank, and the older message must be read first, here with
+  // the older one committed as message old_position (modulo 128) after the core reset, so that a pair can
+  // straddle the wrap of the 7-bit sequence number
+  task automatic oldest_first(int old_port, int young_port, int old_position, ref int next_tag);
+    int other;
+    int old_id;
+    int young_id;
+    longint old_leaves;
+    longint young_leaves;
+    other = 0;
+    while (other == old_port || other == young_port) begin
+      other++;
+    end
+    spend_credits(4'(1 << old_port) | 4'(1 << young_port), next_tag);
+    while (model.msg_count % 128 != old_position) begin
+      push_snoop(4'(1 << other), 6'(next_tag % 48));
+      next_tag++;
+      wait_accepted(ingress_beats + ingress_queue.size(), 200, "messages ahead of an oldest-first pair");
+    end
+    wait_cycles(10);
+    old_id = model.messages.size();
+    push_write(4'(1 << old_port), 6'd60);
+    push_write(4'(1 << other), 6'd61);
+    push_write(4'(1 << young_port), 6'd62);
+    young_id = old_id + 2;
+    wait_cycles(30);
+    credit_hold[old_port] = 0;
+    credit_hold[young_port] = 0;
+    wait_drained(2000, "oldest first");
+    old_leaves = model.messages[old_id].accept_cycle0 + longint'(model.messages[old_id].latency0[old_port]);
+    young_leaves = model.messages[young_id].accept_cycle0 + longint'(model.messages[young_id].latency0[young_port]);
+    if (old_leaves >= young_leaves) begin
+      fail($sformatf("ports %0d and %0d got a credit in the same cycle and the younger message left first (cycle %0d against %0d)",
+                     old_port, young_port, young_leaves, old_leaves));
+    end
+  endtask
+
+  // a port catching up on an older write must not wait for a newer write that ingress is still filling,
+  // so the network-on-chip may hold the newer write's second beat until the older one completes
+  task automatic behind_filling_write(ref int next_tag);
+    int waited;
+    spend_credits(4'b1000, next_tag);
+    push_write(4'b1111, 6'd56);
+    push_beat(make_hdr(4'b0111, 6'd57, 2'd0), rand_data(), 0, 0);
+    wait_accepted(ingress_beats + ingress_queue.size(), 200, "write ahead of a filling write");
+    wait_cycles(12);
+    credit_hold[3] = 0;
+    waited = 0;
+    while (model.current(6'd56) >= 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 3000) begin
+      fail("a write did not complete while ingress held the second beat of the next write");
+    end
+    push_beat({rand32(), rand32()}, rand_data(), 1, 0);
+    wait_drained(2000, "write behind a filling write");
+  endtask
+
   task automatic test_stagger();
     int rate;
     int worst_rate;
     longint start;
+    int next_tag;
     set_adapters(24, 1, 1, 1, 2);
     start_up();
+    next_tag = 0;
+    oldest_first(1, 0, 126, next_tag);
+    oldest_first(3, 2, 127, next_tag);
+    oldest_first(0, 3, 60, next_tag);
+    behind_filling_write(next_tag);
     worst_rate = 1000;
     for (int phase = 0; phase < 2; phase++) begin
       start = ingress_beats;
@@ -1718,9 +1898,13 @@ module trowel_mrb_tb;
     finish_test();
   endtask
 
-  task automatic shift_session(int edges);
+  // with reset_edge set, the core reset falls on that edge and rises 52 edges later
+  task automatic shift_session(int edges, int reset_edge);
     int expected;
+    bit stitched;
+    logic [PORTS+1:0] outputs;
     in_shift = 1;
+    stitched = 0;
     test_clk = 0;
     #(20.0);
     scan_en = 1;
@@ -1739,9 +1923,41 @@ module trowel_mrb_tb;
       if (scan_phase !== 2'(expected)) begin
         fail($sformatf("scan_phase is %0d after test_clk edge %0d, expected %0d", scan_phase, i, expected));
       end
+      stitched |= scan_out != '0;
+      outputs = {ing_ready, cpl_valid, eg_valid};
+
+      // every register is on a shift clock, so no output moves between rising edges
       #(TEST_PERIOD_NS / 2.0 - 1.1);
       test_clk = 0;
       #(TEST_PERIOD_NS / 2.0);
+      if ({ing_ready, cpl_valid, eg_valid} !== outputs) begin
+        fail($sformatf("in shift, ing_ready, cpl_valid and egN_valid went from %b to %b away from a test_clk rising edge (edge %0d)",
+                       outputs, {ing_ready, cpl_valid, eg_valid}, i));
+      end
+
+      // the core reset on shift clocks, judged only while the chains are not stitched, since scan_out is tied low until then
+      // and stitched registers shift instead of capture
+      if (reset_edge < 0) begin
+        continue;
+      end
+      if (i == reset_edge) begin
+        core_rst_n = 0;
+      end
+      if (i == reset_edge + 40 && !stitched && {ing_ready, cpl_valid, eg_valid} !== '0) begin
+        fail($sformatf("in shift, 40 test_clk edges into a core reset ing_ready, cpl_valid and egN_valid are %b",
+                       {ing_ready, cpl_valid, eg_valid}));
+      end
+      if (i == reset_edge + 52) begin
+        core_rst_n = 1;
+      end
+      if (i == reset_edge + 100 && !stitched && ing_ready !== 1'b1) begin
+        fail("in shift, ing_ready did not rise within 48 test_clk edges of the core reset's release");
+      end
+    end
+    if (reset_edge >= 0 && stitched) begin
+      $display("shift: %0d test_clk edges, chains stitched, so the core reset on shift clocks was not judged", edges);
+    end else if (reset_edge >= 0) begin
+      $display("shift: %0d test_clk edges, chains not stitched, core reset judged on shift clocks", edges);
     end
     #(10.0);
     scan_mode = 0;
@@ -1764,8 +1980,8 @@ module trowel_mrb_tb;
     check_counters();
 
     // the first shift stops on phase 2, the second must start from 0 again
-    shift_session(22);
-    shift_session(41);
+    shift_session(22, -1);
+    shift_session(2101, 2000);
 
     // both domains are reset after shift
     ring_checks_on = 0;
@@ -1790,6 +2006,7 @@ module trowel_mrb_tb;
   // main
   initial begin
     int seed;
+    int latency_bound;
     real watchdog_us;
     model = new();
     errors = 0;
@@ -1821,11 +2038,13 @@ module trowel_mrb_tb;
     total_dropped = 0;
     total_spurious = 0;
     stray_inputs = 0;
-    bound_check = 1;
     deep_stall_permille = 0;
     queue_depth = 32;
     void'($value$plusargs("queue_depth=%d", queue_depth));
     model.queue_depth = queue_depth;
+    latency_bound = 8;
+    void'($value$plusargs("latency_bound=%d", latency_bound));
+    model.latency_bound = latency_bound;
     measuring = 0;
     measure_cycles = 0;
     measure_blocks = 0;
