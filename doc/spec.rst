@@ -964,16 +964,16 @@ loads the EGN_DEPTH registers through the ring after reset.
      - scan_mode entry with test_clk stopped, the first edge on group 0, no edge on two groups, and scan_phase
 
 Sign-off is ``signoff run signoff/trowel_mrb.toml``. The project's own
-scripts cover what it does not measure:
+scripts cover what it does not measure. These exist and run in CI:
 
-* a four-state reset simulation (Icarus), in which no control output is
-  unknown after both resets of minimum length
-* a scan shift simulation through all 32 chains of the final netlist on the
-  staggered shift clocks
-* a floorplan and scan check, run in CI on the placed design, of utilization
-  against the core less the keep-out, the keep-out, pin edges, macro
-  orientation and channels, routing layers and the chains
+* a four-state reset simulation (Icarus, ``make xcheck``), in which no
+  control output is unknown after both resets
+* a floorplan and scan check on the placed design (``make check-floorplan``)
+  of utilization against the core less the keep-out, the keep-out, pin edges,
+  macro orientation and channels, routing layers and the chains, with a
+  bad-input run (``make check-floorplan-bad``) that shows it failing
 
-Each remaining target that the command does not measure (the shift-mode
-drop, the Vt mix, the hold-buffer area and the clock-pin slew where the SDC
-limits it) has a script of its own.
+These are still to be written, and until they exist each target stands open:
+the scan shift simulation through all 32 chains of the final netlist on the
+staggered shift clocks, the shift-mode drop, the Vt mix on the final netlist,
+the hold-buffer area, and the clock-pin slew where the SDC limits it.
