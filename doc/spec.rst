@@ -129,7 +129,7 @@ These rules hold the pipeline together:
    taken twice. Because consecutive write slots alternate between banks, a
    read stream that slips one cycle behind the write stream no longer meets
    it. A header that is held gives up its slot after its first held cycle
-   and takes it back one cycle before it issues, so it issues in the cycle
+   and takes it back in the cycle in which it issues, which is the cycle
    after the holds clear. Keeping the slot could block the read of the line
    whose completion the hold waits for (the tag's earlier message on the
    same bank), and the bridge would deadlock. The holds cannot return in the

@@ -16,10 +16,11 @@ const
   GRANT_BY_SEQ_DIFFERENCE: false;
 
   -- Setting DIRECTED_WRAP true starts port 0 without credit and port 1 with
-  -- one, lets the source pick either tag and sends WRAP_MESSAGES messages,
-  -- enough to wrap the sequence numbers behind the stalled head.
+  -- one, from every age base, and sends WRAP_MESSAGES snoops, each to one
+  -- port with either tag, enough to wrap the sequence numbers behind a
+  -- stalled head.
   DIRECTED_WRAP: false;
-  WRAP_MESSAGES: 6;
+  WRAP_MESSAGES: 7;
 
 type
   port_t: 0..PORTS-1;
@@ -429,8 +430,9 @@ begin
   end;
 
   -- New burst once the bridge is quiescent. Parity and tag are reset because
-  -- both are symmetric in the model, and the sequence numbers are shifted so
-  -- that the counter is 0, which the age rule cannot see.
+  -- both are symmetric in the model. The sequence counter and the base are
+  -- shifted together to put the counter at 0, which changes no grant because
+  -- the age rule orders heads by their distance from the base.
   restart := s.messages_left = 0 & quiescent();
   if restart then
     n.messages_left := MESSAGES;
@@ -798,7 +800,7 @@ begin
   s := n;
 end;
 
-procedure start();
+procedure start(base: seq_t);
 begin
   undefine s;
   s.source := SOURCE_HEAD;
@@ -811,7 +813,7 @@ begin
   s.held := false;
   s.released := false;
   s.seq := 0;
-  s.base := 0;
+  s.base := base;
   for l: line_t do
     s.free[l] := true;
     s.count[l] := 0;
@@ -873,11 +875,11 @@ begin
   end;
 end;
 
-startstate
-begin
-  start();
+ruleset base: 0..(DIRECTED_WRAP ? SEQ_SIZE-1 : 0) do
+  startstate
+    start(base);
+  end;
 end;
-
 
 -- one rule per combination of port inputs in a cycle
 function beat_of(choice: 0..14): beat_t;
@@ -931,7 +933,10 @@ begin
   end;
   switch s.source
   case SOURCE_HEAD:
-    return s.messages_left > 0 & ((choice <= 12 & (DIRECTED_WRAP | choice % 2 = 1)) | (MALFORMED & choice = 13));
+    if DIRECTED_WRAP then
+      return s.messages_left > 0 & choice >= 7 & choice <= 10;
+    end;
+    return s.messages_left > 0 & ((choice <= 12 & choice % 2 = 1) | (MALFORMED & choice = 13));
   case SOURCE_FLIT1:
     return choice = 1 | (MALFORMED & choice = 2);
   case SOURCE_EXTRA:
@@ -945,7 +950,7 @@ rule "restart"
   DIRECTED_WRAP & s.messages_left = 0 & quiescent()
 ==>
 begin
-  start();
+  start((s.base - s.seq + SEQ_SIZE) % SEQ_SIZE);
 end;
 
 ruleset beat_choice: 0..14; credit_code: 0..3; ack_choice: 0..PORTS*TAGS do
@@ -994,3 +999,27 @@ invariant "credits conserved"
     s.credit[p] + s.adapter_fill[p] + (s.credit_in[p] ? 1 : 0) + (s.egress[p].valid ? 1 : 0) +
     (s.stage[p][1].valid ? 1 : 0) + (s.stage[p][2].valid ? 1 : 0) + (s.stage[p][3].valid ? 1 : 0) = ADAPTER_DEPTH
   end;
+
+-- Reach of the age rule. Only the directed start can reach the first three,
+-- and rumur fails on a cover that is not hit, so they are vacuous otherwise.
+cover "two lines on one bank with equal sequence numbers, both with credit"
+  !DIRECTED_WRAP |
+  forall p: port_t do s.queue[p].count > 0 & s.credit[p] > 0 end &
+  s.queue[0].entry[0].line != s.queue[1].entry[0].line &
+  bank_of(s.queue[0].entry[0].line, s.flit[0]) = bank_of(s.queue[1].entry[0].line, s.flit[1]) &
+  s.queue[0].entry[0].seq = s.queue[1].entry[0].seq;
+
+cover "two lines on one bank half the sequence space apart, both with credit"
+  !DIRECTED_WRAP |
+  forall p: port_t do s.queue[p].count > 0 & s.credit[p] > 0 end &
+  s.queue[0].entry[0].line != s.queue[1].entry[0].line &
+  bank_of(s.queue[0].entry[0].line, s.flit[0]) = bank_of(s.queue[1].entry[0].line, s.flit[1]) &
+  (s.queue[0].entry[0].seq - s.queue[1].entry[0].seq + SEQ_SIZE) % SEQ_SIZE = SEQ_SIZE / 2;
+
+cover "heads on both sides of the base"
+  !DIRECTED_WRAP |
+  forall p: port_t do s.queue[p].count > 0 end &
+  (s.queue[0].entry[0].seq < s.base) != (s.queue[1].entry[0].seq < s.base);
+
+cover "header released from a hold"
+  s.released;
