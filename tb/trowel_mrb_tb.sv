@@ -979,7 +979,7 @@ module trowel_mrb_tb;
     end
   endfunction
 
-  task automatic start_up();
+  task automatic start_up(logic [3:0] loaded = 4'b1111);
     core_rst_n = 0;
     ring_rst_n = 0;
     #(100.0);
@@ -987,7 +987,11 @@ module trowel_mrb_tb;
     core_rst_n = 1;
     ring_checks_on = 1;
     wait_links_up();
-    load_depths();
+    for (int p = 0; p < PORTS; p++) begin
+      if (loaded[p]) begin
+        load_depth(p);
+      end
+    end
   endtask
 
   // uncontended latency of one message into an idle bridge
@@ -1319,9 +1323,39 @@ module trowel_mrb_tb;
     end
   endtask
 
+  // a header held on its tag must not keep the scheduler off the bank that holds flit 0 of the message it waits for
+  task automatic held_on_own_bank();
+    longint earlier;
+    int waited;
+    earlier = model.completions;
+    push_write(4'b0001, 6'd0);
+    push_snoop(4'b0001, 6'd1);
+    push_write(4'b0001, 6'd0);
+    wait_accepted(ingress_beats + ingress_queue.size(), 200, "writes around a held header");
+    wait_cycles(20);
+    if (port_beats[0] != 0 || model.completions != earlier) begin
+      fail($sformatf("port 0 sent %0d beats and %0d completions came before EG0_DEPTH was written", port_beats[0],
+                     model.completions - earlier));
+    end
+    load_depth(0);
+    waited = 0;
+    while (model.completions - earlier < 3 && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    $display("held header on its own bank: %0d completions %0d cycles after the EG0_DEPTH write", model.completions - earlier,
+             waited);
+    if (model.completions - earlier != 3) begin
+      fail($sformatf("a write held on its tag behind a write on its own bank gave %0d of 3 completions in 400 cycles",
+                     model.completions - earlier));
+    end
+    wait_drained(2000, "held header on its own bank");
+  endtask
+
   task automatic test_tag_reuse();
     set_adapters(32, 1, 1, 1, 3);
-    start_up();
+    start_up(4'b1110);
+    held_on_own_bank();
     cpl_hold_cycles = 6;
     for (int kind = 0; kind < 6; kind++) begin
       tag_pair(kind, 6'(7 * kind + 3), 4'b1111);
@@ -1614,6 +1648,9 @@ module trowel_mrb_tb;
     int next_tag;
     logic [5:0] stale_tag;
     longint spurious_earlier;
+    logic [31:0] spurious_before;
+    int stale_id;
+    int waited;
     set_adapters(24, 1, 6, 1, 30);
     ack_delay_min[1] = 40;
     ack_delay_max[1] = 90;
@@ -1677,8 +1714,10 @@ module trowel_mrb_tb;
       end
 
       // the stale acknowledgment reaches the block before the new copy can leave
+      stale_id = model.messages.size();
       push_write(4'(1 << stale_port) | 4'b0001, stale_tag);
       wait_cycles(10);
+      reg_read(REG_SPURIOUS + 8'(stale_port), spurious_before);
       spurious_earlier = model.spurious_count[stale_port];
       ack_queue[stale_port].push_front('{tag: stale_tag, ready: 0, epoch: epoch - 1, expect_taken: 0});
       leak_stale[stale_port] = 1;
@@ -1686,7 +1725,21 @@ module trowel_mrb_tb;
       if (model.spurious_count[stale_port] != spurious_earlier + 1) begin
         fail("bench: the stale acknowledgment was not sent");
       end
+      reg_expect(REG_SPURIOUS + 8'(stale_port), spurious_before + 1, $sformatf("EG%0d_SPURIOUS_ACK after a stale acknowledgment",
+                 stale_port));
+      if (model.messages[stale_id].completed || model.messages[stale_id].sent[stale_port]) begin
+        fail($sformatf("tag %0d completed or left port %0d before EG%0d_DEPTH was written", stale_tag, stale_port, stale_port));
+      end
       load_depth(stale_port);
+      waited = 0;
+      while (!model.messages[stale_id].completed && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      if (!model.messages[stale_id].completed || !model.messages[stale_id].acked[stale_port]) begin
+        fail($sformatf("tag %0d did not complete on the acknowledgment of its own copy within 400 cycles of the EG%0d_DEPTH write",
+                       stale_tag, stale_port));
+      end
       for (int i = 0; i < 300; i++) begin
         push_random(3, 10, 0, next_tag);
       end
@@ -1853,6 +1906,142 @@ module trowel_mrb_tb;
     wait_drained(2000, "write behind a filling write");
   endtask
 
+  // the heads of two ports lie 64 or 128 commits apart on one bank, where a plain modulo-128 compare of sequence
+  // numbers makes each older than the other or both equal
+  task automatic distant_heads(int apart, int old_port, int young_port, ref int next_tag);
+    int spare;
+    int waited;
+    int old_id;
+    int young_id;
+    longint start;
+    longint old_leaves;
+    longint young_leaves;
+    logic [3:0] young_mask;
+    young_mask = 4'(1 << young_port);
+    spend_credits(4'(1 << old_port), next_tag);
+    start = model.msg_count;
+    old_id = model.messages.size();
+    push_write(4'(1 << old_port), 6'd63);
+
+    // messages in between, all but the last few sent and completed on the young port
+    spare = loaded_depth[young_port];
+    for (int i = 1; i < apart - spare; i++) begin
+      push_snoop(young_mask, 6'(next_tag % 48));
+      next_tag++;
+    end
+    waited = 0;
+    while ((model.msg_count != start + apart - spare || model.open_messages() != 1 || occupancy[young_port] != 0)
+           && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    credit_hold[young_port] = 1;
+    wait_cycles(4);
+    for (int i = 0; i < spare; i++) begin
+      push_snoop(young_mask, 6'(next_tag % 48));
+      next_tag++;
+    end
+    while ((model.msg_count != start + apart || model.open_messages() != 1 || occupancy[young_port] != spare)
+           && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 4000) begin
+      fail($sformatf("bench: %0d messages behind an old head on port %0d did not complete", apart - 1, old_port));
+    end
+    young_id = model.messages.size();
+    push_write(young_mask, 6'd62);
+    wait_accepted(ingress_beats + ingress_queue.size(), 200, "distant heads");
+    wait_cycles(20);
+
+    // one credit on both ports in the same cycle
+    @(posedge core_clk);
+    credit_hold[old_port] = 0;
+    credit_hold[young_port] = 0;
+    @(posedge core_clk);
+    credit_hold[old_port] = 1;
+    credit_hold[young_port] = 1;
+    wait_cycles(30);
+    if (!model.messages[old_id].left0[old_port] || !model.messages[young_id].left0[young_port]) begin
+      fail($sformatf("heads %0d commits apart on ports %0d and %0d: flit 0 left %b and %b 30 cycles after one credit on each",
+                     apart, old_port, young_port, model.messages[old_id].left0[old_port],
+                     model.messages[young_id].left0[young_port]));
+    end else begin
+      old_leaves = model.messages[old_id].accept_cycle0 + longint'(model.messages[old_id].latency0[old_port]);
+      young_leaves = model.messages[young_id].accept_cycle0 + longint'(model.messages[young_id].latency0[young_port]);
+      $display("heads %0d commits apart: flit 0 left port %0d in cycle %0d and port %0d in cycle %0d", apart, old_port,
+               old_leaves, young_port, young_leaves);
+      if (old_leaves == young_leaves) begin
+        fail($sformatf("heads %0d commits apart on different lines of one bank were read in the same cycle", apart));
+      end
+      if (apart % 128 != 0 && old_leaves > young_leaves) begin
+        fail($sformatf("heads %0d commits apart on ports %0d and %0d: the younger left first", apart, old_port, young_port));
+      end
+    end
+    credit_hold[old_port] = 0;
+    credit_hold[young_port] = 0;
+    wait_drained(2000, $sformatf("heads %0d commits apart", apart));
+  endtask
+
+  // port 0 stays idle after one message at position last_position, and ports 2 and 3 then contend with heads 100
+  // and 130 commits later, so that the older head lies below that position modulo 128 and the younger one above it
+  task automatic idle_port_base(int last_position, ref int next_tag);
+    int start;
+    int old_id;
+    int young_id;
+    longint old_leaves;
+    longint young_leaves;
+    spend_credits(4'b1100, next_tag);
+    while (model.msg_count % 128 != last_position) begin
+      push_snoop(4'b0010, 6'(next_tag % 48));
+      next_tag++;
+      wait_accepted(ingress_beats + ingress_queue.size(), 200, "messages ahead of an idle port");
+    end
+    start = int'(model.msg_count);
+    push_snoop(4'b0001, 6'(next_tag % 48));
+    next_tag++;
+    for (int position = start + 1; position < start + 131; position++) begin
+      if (position == start + 100) begin
+        old_id = model.messages.size();
+        push_write(4'b0100, 6'd60);
+      end else if (position == start + 130) begin
+        young_id = model.messages.size();
+        push_write(4'b1000, 6'd61);
+      end else begin
+        push_snoop(4'b0010, 6'(next_tag % 48));
+        next_tag++;
+      end
+      wait_accepted(ingress_beats + ingress_queue.size(), 200, "messages behind an idle port");
+    end
+    wait_cycles(30);
+    credit_hold[2] = 0;
+    credit_hold[3] = 0;
+    wait_drained(2000, "idle port 0");
+    old_leaves = model.messages[old_id].accept_cycle0 + longint'(model.messages[old_id].latency0[2]);
+    young_leaves = model.messages[young_id].accept_cycle0 + longint'(model.messages[young_id].latency0[3]);
+    if (old_leaves >= young_leaves) begin
+      fail($sformatf("with port 0 idle, ports 2 and 3 got a credit in the same cycle and the message 30 commits younger left first (cycle %0d against %0d)",
+                     young_leaves, old_leaves));
+    end
+  endtask
+
+  // flit 1 of a write keeps its uncontended timing while ingress waits for the second beat of the next write
+  task automatic flit_before_gap(int offset, int gap);
+    int id;
+    int latency;
+    id = model.messages.size();
+    push_write(4'b1111, 6'd54);
+    push_write(4'b1111, 6'd55, offset, gap);
+    wait_drained(2000, "write ahead of a gap");
+    for (int p = 0; p < PORTS; p++) begin
+      latency = model.messages[id].latency1[p];
+      if (latency < 6 || latency > 8) begin
+        fail($sformatf("flit 1 of message %0d left port %0d %0d cycles after acceptance while the next write waited %0d cycles for its second beat",
+                       id, p, latency, gap));
+      end
+    end
+  endtask
+
   task automatic test_stagger();
     int rate;
     int worst_rate;
@@ -1865,6 +2054,15 @@ module trowel_mrb_tb;
     oldest_first(3, 2, 127, next_tag);
     oldest_first(0, 3, 60, next_tag);
     behind_filling_write(next_tag);
+    distant_heads(64, 0, 1, next_tag);
+    distant_heads(128, 0, 1, next_tag);
+    distant_heads(64, 1, 0, next_tag);
+    distant_heads(128, 1, 0, next_tag);
+    idle_port_base(40, next_tag);
+    idle_port_base(100, next_tag);
+    for (int offset = 0; offset < 3; offset++) begin
+      flit_before_gap(offset, 12);
+    end
     worst_rate = 1000;
     for (int phase = 0; phase < 2; phase++) begin
       start = ingress_beats;
