@@ -20,9 +20,9 @@ timing repair; clock tree, routing, GDS and the full sign-off run are open.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | bench `+test=broadcast`, 2e8eb9f |
-| uncontended latency | at most 8 cycles | 6 | bench `+test=broadcast`, 2e8eb9f |
-| full rate after staggered credit stalls | 1,000 | 1,000 | bench `+test=stagger`, 2e8eb9f |
+| broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | bench `+test=broadcast`, ab84903 |
+| uncontended latency | at most 8 cycles | 6 | bench `+test=broadcast`, ab84903 |
+| full rate after staggered credit stalls | 1,000 | 1,000 | bench `+test=stagger`, ab84903 |
 | synthesized cells | about 50,000 | 57,969 at queue depth 32 | synth-64 and trial-place, 37c334d |
 | placed setup WNS at SS, func | no worse than -47 ps | +4.5 ps | trial-place, 37c334d |
 | placed setup WNS at SS, shift | no worse than -47 ps | +814.7 ps | trial-place, 37c334d |
@@ -30,7 +30,7 @@ timing repair; clock tree, routing, GDS and the full sign-off run are open.
 | utilization of the core less the keep-out | 53% | 54.2% at 220 x 184 um | trial-place, 37c334d |
 | scan chains | 32, lengths within 1% | 32 of 302 to 303 flops (0.33%) | trial-place, 37c334d |
 | SLVT share | at most 28% of cells | about 11% at synthesis | trial-place, 37c334d |
-| mutants caught | 26 of 30, 14 of 20 in control | see signoff/pending | bench runs, 2e8eb9f |
+| mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 (open), 15 of 20 | signoff mutants check, ab84903 |
 | setup and hold after routing, IR drop, DRC, LVS | specification | not run | |
 
 The run records in `runs/` give the reports behind each figure.
