@@ -35,7 +35,7 @@ coverage: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff-coverage
 
 ci-signoff: | $(BUILD)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(CI_SIM_JOBS) --out $(BUILD)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIM_JOBS) --out $(BUILD)/signoff-ci
 
 early: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out $(BUILD)/signoff-early

@@ -31,6 +31,7 @@ timing repair; clock tree, routing, GDS and the full sign-off run are open.
 | scan chains | 32, lengths within 1% | 32 of 302 to 303 flops (0.33%) | trial-place, 37c334d |
 | SLVT share | at most 28% of cells | about 11% at synthesis | trial-place, 37c334d |
 | mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 (open), 15 of 20 | signoff mutants check, ab84903 |
+| line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | signoff coverage check, ab84903 |
 | setup and hold after routing, IR drop, DRC, LVS | specification | not run | |
 
 The run records in `runs/` give the reports behind each figure.
@@ -47,8 +48,8 @@ floorplan and scan targets by `make check-floorplan`.
 
 Open: every item in `signoff/pending` with its figure, the clock tree,
 routing, GDS and hand-off views, the scan shift simulation on the final
-netlist, power and IR drop in both modes, coverage, and the die outline at RTL
-freeze.
+netlist, power and IR drop in both modes, and the RTL freeze with the die
+outline derived from the measured cell area.
 
 ## Tests
 
@@ -56,7 +57,7 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `signoff run signoff/trowel_mrb.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/trowel_mrb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation, the flow through placement (which fails on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or a floating
 supply), the floorplan and scan check with its bad-input counterpart, and
