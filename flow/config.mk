@@ -55,6 +55,14 @@ export PRE_FINAL_REPORT_TCL = $(MRB_ROOT)/flow/layer_rc.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(MRB_ROOT)/flow/cts_roots.tcl
+export POST_CTS_TCL = $(MRB_ROOT)/flow/cts_repair.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# global and detailed routing
+# the timing repair of the global-route stage is left out, since the tree
+# stage has repaired both corners and the router is judged on that database
+export SKIP_INCREMENTAL_REPAIR = 1
 
 export NUM_CORES = 4
 export MRB_SCAN_DIR ?= $(MRB_ROOT)/flow

@@ -40,3 +40,44 @@ place: floorplan
 
 flow-clean:
 	rm -rf $(MRB_FLOW_WORK)
+
+# the clock tree, routing and final stages run on more threads; the stock
+# metrics are skipped there because report_checks -from never ends where
+# scan_mode selects the clock ahead of the port delays' reference pin
+MRB_LATE_CORES ?= 8
+ORFS_LATE = $(ORFS_MAKE) NUM_CORES=$(MRB_LATE_CORES) SKIP_REPORT_METRICS=1
+MRB_LOGS = $(MRB_FLOW_WORK)/logs/asap7/trowel_mrb/base
+MRB_TIMING = $(ORFS_LATE) run RUN_SCRIPT=$(MRB_ROOT)/flow/final_timing.tcl
+
+.PHONY: cts route final gds bumps
+
+# the tree starts from the database that placement repaired, not from the
+# stock flow's copy of the detailed placement
+cts: place
+	cmp -s $(MRB_RESULTS)/3_6_place_repair_timing.odb $(MRB_RESULTS)/3_place.odb || \
+	  cp -p $(MRB_RESULTS)/3_6_place_repair_timing.odb $(MRB_RESULTS)/3_place.odb
+	$(ORFS_LATE) cts
+
+route: cts
+	$(ORFS_LATE) route
+	@grep -E "^Total" -A1 $(MRB_LOGS)/5_1_grt.log | tail -2
+
+# post-route timing is read again by mode, with the extracted parasitics at
+# each corner
+final: route
+	$(ORFS_LATE) $(MRB_LOGS)/6_report.log
+	$(MRB_TIMING) MRB_TIMING_MODE=func RUN_LOG_NAME_STEM=6_timing_func
+	$(MRB_TIMING) MRB_TIMING_MODE=shift RUN_LOG_NAME_STEM=6_timing_shift
+	cat $(MRB_REPORTS)/mrb_final_func.summary $(MRB_REPORTS)/mrb_final_shift.summary
+
+gds: final
+	$(ORFS_LATE) gds
+
+# the sign-off's supply feed points, one set for each bump of the grid
+bumps: floorplan
+	$(ORFS_MAKE) run RUN_SCRIPT=$(MRB_ROOT)/flow/bumps.tcl RUN_LOG_NAME_STEM=2_bumps \
+	  MRB_BUMP_ODB=$(MRB_RESULTS)/2_floorplan.odb MRB_BUMP_FILE=$(MRB_ROOT)/signoff/bumps.toml
+	grep -q '^VSS = ' $(MRB_ROOT)/signoff/bumps.toml
+
+signoff: gds bumps
+	signoff run $(MRB_ROOT)/signoff/trowel_mrb.toml --out $(MRB_ROOT)/build/signoff-full

@@ -40,3 +40,13 @@ views are estimates.
      - not routed
      - 21,139
      - Trial placement
+   * - trial-cts-grt
+     - this commit
+     - clock tree and global route
+     - -99.3 / +810.0
+     - -8,070 (func)
+     - -111.0 (func FF), -195.1 (shift SS)
+     - 0
+     - not routed
+     - not measured
+     - Trial clock tree and global route

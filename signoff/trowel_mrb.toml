@@ -1,10 +1,20 @@
-include = "signoff/trowel_mrb.limits.toml"
+include = ["signoff/trowel_mrb.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
+# the flow's work folder, which a trial run may move (-D flow=build/...)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/trowel_mrb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/trowel_mrb/base/6_final.odb"
-gds = "build/flow/results/asap7/trowel_mrb/base/6_final.gds"
+synth = "$flow/results/asap7/trowel_mrb/base/1_2_yosys.v"
+odb = "$flow/results/asap7/trowel_mrb/base/6_final.odb"
+gds = "$flow/results/asap7/trowel_mrb/base/6_final.gds"
+
+# full-rate broadcast, the functional power case; the shift case is the
+# project's own drop run
+[power]
+workload = "test=broadcast"
+mode = "func"
 
 [[mode]]
 name = "func"
