@@ -2,29 +2,35 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join $::env(MRB_ROOT) flow cts_groups.tcl]
 
-# ungated clock nets
-# a leaf counts only if the walk up its buffers reaches a group root, not a gate
-proc cts_ungated {net} {
+# ungated clock paths
+# the nets from a leaf up to its group root, leaf first, or nothing where the
+# walk meets a clock gate
+proc cts_path {net} {
+  set path {}
   while {$net ne "NULL"} {
+    lappend path $net
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 0
+      return {}
     }
     set inst [$driver getInst]
     if {[string match *_mux.u_cell [$inst getName]]} {
-      return 1
+      return $path
     }
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      return 0
+      return {}
     }
     set net [[$inst findITerm A] getNet]
   }
-  return 0
+  return {}
 }
 
-# ungated leaves by group
-set leaves {}
+# SRAM taps by group
+# a tap is an ungated net two buffers above a register leaf
+set tap_level 2
+set taps {}
 set register_nets {}
+set seen {}
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
     continue
@@ -34,15 +40,27 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set register_nets [$inst getName] $net
-  if {![dict exists $leaves [$net getName]]} {
-    dict set leaves [$net getName] [expr {[cts_ungated $net] ? [list [clock_group_of $net] $net] : {}}]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  set path [cts_path $net]
+  if {[llength $path] > $tap_level} {
+    set tap [lindex $path $tap_level]
+    dict set taps [clock_group_of $tap] [$tap getName] $tap
   }
 }
 
 # SRAM clocks onto the register tree
-# each macro's clock pin joins the nearest ungated leaf of the group subtree
-# that clocks most of its bank's registers, so that it is clocked with the
-# registers beside it and its own wire stays short
+# each macro's clock pin is driven by a buffer of its own, placed at the
+# nearest tap of the group subtree that clocks most of its bank's registers;
+# the fakeram hold time of 50 ps is the same at every corner, so the macro is
+# clocked about a buffer ahead of the registers that launch its inputs, which
+# its 218 ps clock-to-output leaves room for at the capturing registers
+# the buffer keeps the pin and its stub off the tap net, because hung there
+# directly they slowed the registers below it by up to 130 ps
+set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_index 0
 foreach inst [$block getInsts] {
   if {![string match fakeram_* [[$inst getMaster] getName]]} {
     continue
@@ -59,14 +77,13 @@ foreach inst [$block getInsts] {
     }
   }
   set group [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  if {![dict exists $taps $group]} {
+    utl::error FLW 810 "no clock tap in group $group for $bank"
+  }
   set pin_box [$pin getBBox]
   set best NULL
   set best_distance 0
-  dict for {name leaf} $leaves {
-    if {![llength $leaf] || [lindex $leaf 0] ne $group} {
-      continue
-    }
-    set net [lindex $leaf 1]
+  dict for {name net} [dict get $taps $group] {
     set driver_box [[[$net getFirstOutput] getInst] getBBox]
     set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
     if {$best eq "NULL" || $distance < $best_distance} {
@@ -74,11 +91,17 @@ foreach inst [$block getInsts] {
       set best_distance $distance
     }
   }
-  if {$best eq "NULL"} {
-    utl::error FLW 810 "no ungated leaf of the group that clocks $bank"
-  }
-  $pin connect $best
-  utl::info FLW 811 "[$inst getName] clocked from [$best getName] of $group, [expr {$best_distance / double($dbu)}] um from its driver"
+  set driver_box [[[$best getFirstOutput] getInst] getBBox]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$sram_index]
+  $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  incr sram_index
+  utl::info FLW 811 "[$inst getName] clocked through [$buffer getName] from [$best getName] of $group, [expr {$best_distance / double($dbu)}] um from its driver"
 }
 
 # constraints with the built tree
@@ -96,58 +119,108 @@ set_false_path -hold -from [get_ports scan_en]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# group latencies
-# the tree builder balances each group's subtree on its own, so the four core
-# groups are matched here by delay buffers at the roots of the early ones, one
-# at a time; a group gets one only while it lags the latest by more than about
-# half a buffer at either corner, so that the latest group is not chased
-# upwards
-set balance_ps 10.0
-set delay_cell BUFx2_ASAP7_75t_L
-set added 0
-for {set pass 0} {$pass < 16} {incr pass} {
-  set times [clock_group_latencies core_clk]
-  set late {}
-  foreach corner {slow fast} {
-    set latest 0.0
-    for {set group 0} {$group < 4} {incr group} {
-      dict set mean $corner,$group [clock_mean [dict get $times $corner,core$group]]
-      set latest [expr {max($latest, [dict get $mean $corner,$group])}]
-    }
-    dict set late $corner $latest
+# delay chain at a group root
+proc delay_root {mux prefix count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [$block findInst $mux]
+  set box [$inst getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set index 0} {$index < $count} {incr index} {
+    set root [[$inst findITerm Y] getNet]
+    insert_buffer -buffer_cell $::delay_cell -net [$root getName] -location $location \
+      -buffer_name ${prefix}_[incr ::delay_buffers($prefix)]
   }
-  set worst -1
-  set worst_short 0.0
-  for {set group 0} {$group < 4} {incr group} {
-    set short_slow [expr {[dict get $late slow] - [dict get $mean slow,$group]}]
-    set short_fast [expr {[dict get $late fast] - [dict get $mean fast,$group]}]
-    set short [expr {max($short_slow, $short_fast)}]
-    if {$short > $worst_short} {
-      set worst $group
-      set worst_short $short
+}
+
+# core group latencies
+# the tree builder balances each group's subtree on its own, so the early
+# groups get delay buffers at their mux roots; the target stays the latest
+# group of the first pass, because adding one buffer at a time chased the
+# latest group upwards
+set ::delay_cell BUFx2_ASAP7_75t_L
+set step_ps 17.0
+set added 0
+set target 0.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set times [clock_group_latencies core_clk]
+  foreach corner {slow fast} {
+    foreach group {0 1 2 3} {
+      dict set mean $corner,$group [clock_mean [dict get $times $corner,core$group]]
     }
   }
   utl::info FLW 812 [format "pass %d: group means slow %s, fast %s" $pass \
     [join [lmap group {0 1 2 3} {format %.1f [dict get $mean slow,$group]}] " "] \
     [join [lmap group {0 1 2 3} {format %.1f [dict get $mean fast,$group]}] " "]]
-  if {$worst < 0 || $worst_short <= $balance_ps} {
+  if {$pass == 0} {
+    set target [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {dict get $mean slow,$group}]]
+  }
+  set inserted 0
+  foreach group {0 1 2 3} {
+    set count [expr {round(($target - [dict get $mean slow,$group]) / $step_ps)}]
+    if {$count > 0} {
+      delay_root "g_group\\\[$group\\\].u_core_mux.u_cell" group_delay_$group $count
+      incr inserted $count
+      incr added $count
+    }
+  }
+  if {!$inserted} {
     break
   }
-  set mux [$block findInst "g_group\\\[$worst\\\].u_core_mux.u_cell"]
-  set root [[$mux findITerm Y] getNet]
-  set box [$mux getBBox]
-  insert_buffer -buffer_cell $delay_cell -net [$root getName] \
-    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-    -buffer_name group_delay_${worst}_$added
-  incr added
   estimate_parasitics -placement
 }
 utl::info FLW 813 "$added group delay buffers"
+
+# ring subtrees
+# in shift mode ring group g and core group g share shift_clk g, and the ring
+# subtree is far shallower, so each ring root gets a chain of delay buffers
+# that brings its mean to its core group's; ring_clk is asynchronous to
+# core_clk in functional mode, so the added latency costs nothing there
+foreach group {0 1 2 3} {
+  set chain_step_ps 20.0
+  set chain 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set times [clock_group_latencies shift_clk$group]
+    if {![dict exists $times slow,ring$group] || ![dict exists $times slow,core$group]} {
+      break
+    }
+    set short {}
+    foreach corner {slow fast} {
+      dict set short $corner [expr {[clock_mean [dict get $times $corner,core$group]] - [clock_mean [dict get $times $corner,ring$group]]}]
+    }
+    utl::info FLW 814 [format "ring %d pass %d: %d buffers, short of core %d by %.1f ps slow, %.1f ps fast" \
+      $group $pass $chain $group [dict get $short slow] [dict get $short fast]]
+    if {$pass > 0 && $count > 0} {
+      set chain_step_ps [expr {max(5.0, ($last_short - [dict get $short slow]) / $count)}]
+    }
+    # the first pass stops short, since the chain's step is not known yet
+    if {$pass == 0} {
+      set count [expr {int([dict get $short slow] / $chain_step_ps)}]
+    } else {
+      set count [expr {round([dict get $short slow] / $chain_step_ps)}]
+    }
+    if {$count <= 0} {
+      break
+    }
+    set last_short [dict get $short slow]
+    delay_root "g_group\\\[$group\\\].u_ring_mux.u_cell" ring_delay_$group $count
+    incr chain $count
+    estimate_parasitics -placement
+  }
+  if {$chain} {
+    utl::info FLW 815 "ring $group: $chain delay buffers"
+  }
+}
 detailed_placement
 estimate_parasitics -placement
 
 # timing repair
-repair_timing_helper
+# setup first, then hold with a cap on the buffers, so that a hold miss that
+# buffers cannot close stops the repair rather than the stage
+repair_timing_helper -setup
+if {[catch {repair_timing_helper -hold -max_buffer_percent 6} message]} {
+  utl::warn FLW 816 "hold repair stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -9,7 +9,7 @@ source [file join $::env(MRB_ROOT) flow cts_groups.tcl]
 
 # latencies
 set output [open $report_file w]
-foreach clock {core_clk ring_clk} {
+foreach clock {core_clk ring_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
   set times [clock_group_latencies $clock]
   if {![dict size $times]} {
     puts $output "$clock: no propagated arrival"

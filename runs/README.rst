@@ -50,3 +50,13 @@ views are estimates.
      - not routed
      - not measured
      - Trial clock tree and global route
+   * - trial-cts-hold
+     - this commit
+     - clock tree
+     - -17.1 / +818.5
+     - -31.7 (func)
+     - -88.5 (func FF), -29.8 (shift FF)
+     - not routed
+     - not routed
+     - not measured
+     - Clock tree: ring balance and hold repair
