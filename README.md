@@ -14,7 +14,10 @@ scan shift groups.
 ![placed trial run](runs/img/trial-placed.png)
 
 The design is not signed off. The layout has been taken through placement and
-timing repair; clock tree, routing, GDS and the full sign-off run are open.
+timing repair, and two trials have gone on through the clock tree, one of them
+through global route with no overflow (runs/). Hold at the fast corner still
+misses at the tree, and detailed routing, GDS and the full sign-off run are
+open.
 
 ## Targets and results
 
@@ -32,6 +35,7 @@ timing repair; clock tree, routing, GDS and the full sign-off run are open.
 | SLVT share | at most 28% of cells | about 11% at synthesis | trial-place, 37c334d |
 | mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 (open), 15 of 20 | signoff mutants check, ab84903 |
 | line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | signoff coverage check, ab84903 |
+| setup and hold at the clock tree, func | 0 | setup -17.1 ps at SS, hold -88.5 ps at FF | trial-cts-hold, this commit's parent |
 | setup and hold after routing, IR drop, DRC, LVS | specification | not run | |
 
 The run records in `runs/` give the reports behind each figure.
