@@ -35,7 +35,7 @@ open.
 | SLVT share | at most 28% of cells | about 11% at synthesis | trial-place, 37c334d |
 | mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 (open), 15 of 20 | signoff mutants check, ab84903 |
 | line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | signoff coverage check, ab84903 |
-| setup and hold at the clock tree, func | 0 | setup -17.1 ps at SS, hold -88.5 ps at FF | trial-cts-hold, this commit's parent |
+| setup and hold at the clock tree, func | 0 | setup -17.1 ps at SS, hold -88.5 ps at FF | trial-cts-hold, b00eb14 |
 | setup and hold after routing, IR drop, DRC, LVS | specification | not run | |
 
 The run records in `runs/` give the reports behind each figure.
