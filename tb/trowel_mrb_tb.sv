@@ -2113,7 +2113,15 @@ module trowel_mrb_tb;
     end
     #(5.0);
     expected = 0;
+
+    // window of the shift power case, up to the core reset
+    if (reset_edge > 0) begin
+      $display("FIGURE shift_start_ns %0d", $rtoi($realtime));
+    end
     for (int i = 0; i < edges; i++) begin
+      if (i == reset_edge) begin
+        $display("FIGURE shift_end_ns %0d", $rtoi($realtime));
+      end
       test_clk = 1;
       scan_in = rand32();
       expected = (expected + 1) % 4;
