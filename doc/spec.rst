@@ -621,6 +621,14 @@ covers two straps of its own net in each direction. A bump feeds the M9
 straps only inside its pad, and the block pins are those strap segments. No
 supply wire and no bump lies over the keep-out.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 37c334d, the last commit that changed a file
+under rtl/. Every run from the trial placement on was made from it. A later
+RTL change needs a reason from a report, a review finding or a failing test,
+and is listed in this section with that reason. None has been made.
+
 Sizes and margins
 -----------------
 
@@ -722,8 +730,34 @@ keep-out (572 um2 inside the core), the core needs 21,800 / 0.53 + 572 =
 41,700 um2. At aspect ratio 1.2 that is a core of 223.9 x 186.2 um and a die of
 226.1 x 188.4 um (estimate). At depth 32 the die is 223.0 x 185.8 um. The first
 outline estimate of 220 x 184 um is therefore about 3% small at depth 64, where it
-would run at 55.8%. The outline is set at RTL freeze from the synthesized
-area.
+would run at 55.8%.
+
+The outline was set at RTL freeze from the measured area. The placed and
+repaired design of the trial placement at depth 32 (run record "Trial
+placement") has 21,139 um2 of cells and macros, taps included. At 53% of the
+core less the keep-out that needs 21,139 / 0.53 = 39,885 um2 plus the 572 um2
+of the keep-out inside the core, a core of 40,457 um2. The core keeps the
+width that the macro row and its channels fill, 217.84 um, and takes 688 rows
+of 0.27 um, 185.76 um, for 40,466 um2 and an aspect ratio of 1.17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - die
+     - 220.00 x 187.92 um
+   * - core
+     - 1.08 to 218.92 um by 1.08 to 186.84 um
+   * - core less the keep-out
+     - 39,894 um2
+   * - utilization at the measured area
+     - 53.0%
+
+The clock tree and hold repair add cells after this point, so the routed
+design runs a few points higher. The run records give the utilization of each
+stage.
 
 The row of 205.5 um fits the core width for any standard-cell and tap area
 above about 5,700 um2, which is the area at which the core at aspect ratio 1.2

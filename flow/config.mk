@@ -29,8 +29,8 @@ export ASAP7_USE_VT = LVT SLVT
 export SYNTH_CANONICALIZE_TCL = $(MRB_ROOT)/flow/synth_keep.tcl
 
 # floorplan
-export DIE_AREA = 0 0 220 184
-export CORE_AREA = 1.08 1.08 218.92 182.92
+export DIE_AREA = 0 0 220 187.92
+export CORE_AREA = 1.08 1.08 218.92 186.84
 export KEEPOUT_SIZE = 25
 export PRE_FLOORPLAN_TCL = $(MRB_ROOT)/flow/dont_touch.tcl
 export POST_FLOORPLAN_TCL = $(MRB_ROOT)/flow/floorplan.tcl
