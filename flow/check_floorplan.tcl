@@ -18,8 +18,8 @@ proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
-proc wire_layers {wire} {
-  set layers {}
+proc wire_shapes {wire} {
+  set shapes {}
   set path_iterator [odb::new_dbWirePathItr]
   set path [odb::new_dbWirePath]
   set shape [odb::new_dbWirePathShape]
@@ -28,11 +28,12 @@ proc wire_layers {wire} {
     while {[$path_iterator getNextShape $shape]} {
       set layer [$shape cget -layer]
       if {$layer ne "NULL"} {
-        dict set layers [$layer getName] [$layer getRoutingLevel]
+        set box [$shape cget -shape]
+        lappend shapes [list [$layer getName] [$layer getRoutingLevel] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
   }
-  return $layers
+  return $shapes
 }
 
 # inputs
@@ -87,6 +88,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# the routed shapes are read once here, for the layer check as well, because
+# a wire's bounding box cannot be read from Tcl
+set top_level [[$tech findLayer M7] getRoutingLevel]
+set routed_above {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -96,10 +102,17 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "" && $box ne "NULL" && [overlaps $box $k_x0 $k_y0 $k_x1 $k_y1]} {
-      lappend inside "wire [$net getName]"
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set signal [expr {[$net getSigType] ni {POWER GROUND}}]
+  foreach shape [wire_shapes $wire] {
+    lassign $shape layer level x0 y0 x1 y1
+    if {$x0 < $k_x1 && $x1 > $k_x0 && $y0 < $k_y1 && $y1 > $k_y0} {
+      lappend inside "wire [$net getName] $layer"
+    }
+    if {$signal && $level > $top_level} {
+      dict set routed_above [$net getName] $layer 1
     }
   }
 }
@@ -264,7 +277,6 @@ foreach key {IO_PLACER_H IO_PLACER_V} {
     incr layer_misses
   }
 }
-set top_level [[$tech findLayer M7] getRoutingLevel]
 if {[$block getMaxRoutingLayer] > $top_level} {
   miss "database routes signals up to level [$block getMaxRoutingLayer]"
   incr layer_misses
@@ -282,18 +294,10 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    dict for {layer level} [wire_layers $wire] {
-      if {$level > $top_level} {
-        miss "net [$net getName] routed on $layer"
-        incr layer_misses
-      }
-    }
+dict for {name layers} $routed_above {
+  foreach layer [dict keys $layers] {
+    miss "net $name routed on $layer"
+    incr layer_misses
   }
 }
 if {$layer_misses == 0} {
@@ -302,18 +306,26 @@ if {$layer_misses == 0} {
 
 # chains, read from the description and traced in the database
 set chains {}
+set unparsed {}
 set stream [open $::env(CHECK_CHAINS)]
 set chain -1
+set number 0
 foreach line [split [read $stream] \n] {
-  if {[regexp {^chain (\d+) group (\d+) scan_in (\S+) scan_out (\S+) length (\d+)} $line -> chain group scan_in scan_out length]} {
-    dict set chains $chain [dict create group $group scan_in $scan_in scan_out $scan_out length $length elements {}]
-  } elseif {[regexp {^\s+(flop|latch) (\S+) (\S+) (core|ring)} $line -> kind name cell tree]} {
+  incr number
+  if {[regexp {^chain (\d+) group (\d+) scan_in (\S+) scan_out (\S+) length (\d+) out_parity ([01])\s*$} $line -> chain group scan_in scan_out length out_parity]} {
+    dict set chains $chain [dict create group $group scan_in $scan_in scan_out $scan_out length $length out_parity $out_parity elements {}]
+  } elseif {$chain >= 0 && [regexp {^\s+(flop|latch) (\S+) (\S+) (core|ring) ([01]) ([01])\s*$} $line -> kind name cell tree inverts parity]} {
     dict with chains $chain {
-      lappend elements [list $kind $name $tree]
+      lappend elements [list $kind $name $tree [expr {$parity ^ $inverts}]]
     }
+  } elseif {![regexp {^\s*(#.*)?$} $line]} {
+    lappend unparsed $number
   }
 }
 close $stream
+if {[llength $unparsed] > 0} {
+  miss "line [lindex $unparsed 0] of $::env(CHECK_CHAINS) not understood ([llength $unparsed] such lines)"
+}
 
 # map of instances by plain name
 set by_name {}
@@ -321,8 +333,21 @@ foreach inst [$block getInsts] {
   dict set by_name [plain_name $inst] $inst
 }
 
-# group and tree of the clock root behind a pin, through buffers and gates
+# inversion through a buffer or an inverter, empty for any other cell
+proc repeater {master} {
+  if {[regexp {^(BUF|HB)} $master]} {
+    return 0
+  }
+  if {[regexp {^INV} $master]} {
+    return 1
+  }
+  return {}
+}
+
+# group and tree of the clock root behind a pin, through buffers, inverters
+# and clock gates, marked inverted after an odd count of inverters
 proc clock_root {iterm} {
+  set inversions 0
   for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -334,12 +359,17 @@ proc clock_root {iterm} {
     }
     set inst [$driver getInst]
     if {[regexp {^g_group\[(\d)\]\.u_(core|ring)_mux\.u_cell$} [plain_name $inst] -> group tree]} {
+      if {$inversions % 2} {
+        return [list $group $tree inverted]
+      }
       return [list $group $tree]
     }
     set master [[$inst getMaster] getName]
+    set inversion [repeater $master]
     if {[string match ICG* $master]} {
       set iterm [$inst findITerm CLK]
-    } elseif {[regexp {^(BUF|CKINV|INV|HB)} $master]} {
+    } elseif {$inversion ne ""} {
+      incr inversions $inversion
       set iterm [$inst findITerm A]
     } else {
       return {}
@@ -348,32 +378,43 @@ proc clock_root {iterm} {
   return {}
 }
 
-# scan sinks of a net, through buffers and inverters that repair may add
-proc scan_sinks {net} {
+# scan sinks of a net with their parity, through the buffers and inverters
+# that repair and the clock-tree stage may add
+# only scan ports count as sinks, because a flop's QN reaches its functional
+# output ports through an inverter
+proc scan_sinks {net parity} {
   set found {}
-  set todo [list $net]
-  for {set depth 0} {$depth < 16 && [llength $todo] > 0} {incr depth} {
+  set todo [list [list $net $parity]]
+  for {set depth 0} {[llength $todo] > 0} {incr depth} {
+    if {$depth == 64} {
+      lappend found "over 64 buffers deep"
+      break
+    }
     set next {}
-    foreach current $todo {
+    foreach item $todo {
+      lassign $item current parity
       foreach iterm [$current getITerms] {
         if {![$iterm isInputSignal]} {
           continue
         }
         set inst [$iterm getInst]
+        set name [plain_name $inst]
         set master [[$inst getMaster] getName]
         set pin [[$iterm getMTerm] getName]
-        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
-          lappend found [plain_name $inst]
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        set inversion [repeater $master]
+        if {([string match SDFH* $master] && $pin eq "SI")
+            || ([string match DLL* $master] && $pin eq "D" && [string match scan_lockup_* $name])} {
+          lappend found [list $name $parity]
+        } elseif {$inversion ne ""} {
           set out [[$inst findITerm Y] getNet]
           if {$out ne "NULL"} {
-            lappend next $out
+            lappend next [list $out [expr {$parity ^ $inversion}]]
           }
         }
       }
       foreach bterm [$current getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT"} {
-          lappend found "port [$bterm getName]"
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend found [list "port [$bterm getName]" $parity]
         }
       }
     }
@@ -382,7 +423,8 @@ proc scan_sinks {net} {
   return $found
 }
 
-set chain_misses 0
+set chain_misses [llength $unparsed]
+set latches 0
 set on_chain {}
 set per_group {0 0 0 0}
 set lengths {}
@@ -405,49 +447,59 @@ dict for {chain info} $chains {
     continue
   }
   set net [$port getNet]
+  set parity_out 0
+  set off_root {}
   set previous_tree {}
   set latch_pending 0
   foreach element $elements {
-    lassign $element kind name tree
+    lassign $element kind name tree parity
     if {![dict exists $by_name $name]} {
       miss "chain $chain: $name is not in the database"
       incr chain_misses
       break
     }
     set inst [dict get $by_name $name]
-    set sinks [scan_sinks $net]
-    if {$sinks ne [list $name]} {
-      miss "chain $chain: [$net getName] reaches {$sinks}, wants $name"
+    set sinks [scan_sinks $net $parity_out]
+    if {$sinks ne [list [list $name $parity]]} {
+      set reached [join [lmap sink $sinks {join $sink " at parity "}] ", "]
+      miss "chain $chain: [$net getName] reaches [expr {$reached eq "" ? "no scan sink" : $reached}], wants $name at parity $parity"
       incr chain_misses
       break
     }
-    if {$kind eq "latch"} {
-      set latch_pending 1
-      set net [[$inst findITerm Q] getNet]
-      continue
-    }
-    incr flops
-    dict incr on_chain $name
     set root [clock_root [$inst findITerm CLK]]
-    if {[lindex $root 0] ne $group || [lindex $root 1] ne $tree} {
-      miss "chain $chain: $name is clocked from {$root}, wants group $group $tree tree"
-      incr chain_misses
+    if {$root ne [list $group $tree]} {
+      lappend off_root "$kind $name from {$root}, wants group $group $tree tree"
     }
-    if {$previous_tree ne "" && $previous_tree ne $tree && !$latch_pending} {
-      miss "chain $chain: no lockup latch ahead of $name between the $previous_tree and $tree trees"
-      incr chain_misses
+    if {$kind eq "latch"} {
+      incr latches
+      set latch_pending 1
+      set output Q
+      set parity_out $parity
+    } else {
+      incr flops
+      dict incr on_chain $name
+      if {$previous_tree ne "" && $previous_tree ne $tree && !$latch_pending} {
+        miss "chain $chain: no lockup latch ahead of $name between the $previous_tree and $tree trees"
+        incr chain_misses
+      }
+      set previous_tree $tree
+      set latch_pending 0
+      set output QN
+      set parity_out [expr {1 - $parity}]
     }
-    set previous_tree $tree
-    set latch_pending 0
-    set net [[$inst findITerm QN] getNet]
+    set net [[$inst findITerm $output] getNet]
     if {$net eq "NULL"} {
       miss "chain $chain: $name drives nothing"
       incr chain_misses
       break
     }
   }
-  if {$net ne "NULL" && [scan_sinks $net] ne [list "port $scan_out"]} {
-    miss "chain $chain: does not end on $scan_out"
+  if {[llength $off_root] > 0} {
+    miss "chain $chain: [llength $off_root] cells clocked off their root, first [lindex $off_root 0]"
+    incr chain_misses
+  }
+  if {$net ne "NULL" && [scan_sinks $net $parity_out] ne [list [list "port $scan_out" $out_parity]]} {
+    miss "chain $chain: does not end on $scan_out at parity $out_parity"
     incr chain_misses
   }
   if {$flops != $length} {
@@ -490,7 +542,8 @@ if {[llength $lengths] > 0} {
     incr chain_misses
   }
   if {$chain_misses == 0} {
-    pass [format "32 chains, 8 a group, lengths %d to %d (%.2f%%), %d scan flops each on one chain" $shortest $longest $spread $scan_flops]
+    pass [format "32 chains, 8 a group, lengths %d to %d (%.2f%%), %d scan flops each on one chain, %d lockup latches" \
+      $shortest $longest $spread $scan_flops $latches]
   }
 }
 

@@ -307,7 +307,7 @@ for {set group 0} {$group < 4} {incr group} {
         set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_$vt] "scan_lockup_${chain}_$latches"]
         [$latch findITerm CLK] connect [dict get $root_net $previous_tree,$group]
         [$latch findITerm D] connect $previous_net
-        set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_$latches"]
+        set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_${latches}_q"]
         [$latch findITerm Q] connect $previous_net
         lassign [scan_center $previous_inst] x y
         $latch setLocation $x $y

@@ -3,8 +3,10 @@ CHECK_CONFIG ?= $(CURDIR)/flow/config.mk
 CHECK_CHAINS ?= $(dir $(PLACED_ODB))scan_chains.txt
 CHECK_VARS = MAX_ROUTING_LAYER MIN_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 CHECK_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
+FINAL_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/6_final.odb
+FINAL_CHAINS ?= $(dir $(FINAL_ODB))scan_chains.txt
 
-.PHONY: check-floorplan check-floorplan-bad check-settings
+.PHONY: check-floorplan check-floorplan-bad check-settings check-final check-final-bad
 
 # the flow's own values, as ORFS resolves them
 check-settings:
@@ -35,3 +37,88 @@ check-floorplan-bad: check-settings
 	  $(CHECK_RUN) flow/check_floorplan.tcl > $(CHECK_WORK)/bad-flip.log
 	grep 'MISS  bank 0: .* is R0, wants MY' $(CHECK_WORK)/bad-flip.log
 	@echo "check-floorplan-bad: both faults caught"
+
+$(CHECK_WORK):
+	mkdir -p $@
+
+# both checks run, so that a miss in one does not hide the other's report
+check-final: check-settings
+	status=0; \
+	CHECK_ODB=$(FINAL_ODB) CHECK_SETTINGS=$(CHECK_WORK)/settings.txt CHECK_CHAINS=$(FINAL_CHAINS) \
+	  $(CHECK_RUN) flow/check_floorplan.tcl || status=1; \
+	CHECK_ODB=$(FINAL_ODB) $(CHECK_RUN) flow/check_cells.tcl || status=1; \
+	exit $$status
+
+# LVT cells swapped to their SLVT twins until a third of the cells are SLVT
+define CHECK_SLVT_FAULT
+read_db $::env(FAULT_IN)
+set db [ord::get_db]
+set cells {}
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    lappend cells $inst
+    incr slvt [string match *_SL [$master getName]]
+  }
+}
+foreach inst $cells {
+  if {$slvt > [llength $cells] / 3} {
+    break
+  }
+  if {[regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_SL twin]} {
+    if {![$inst swapMaster [$db findMaster $twin]]} {
+      error "[$inst getName] cannot take $twin"
+    }
+    incr slvt
+  }
+}
+puts "$slvt of [llength $cells] cells on SLVT"
+write_db $::env(FAULT_OUT)
+endef
+
+# every hold buffer swapped to BUFx24, then more of them until they take a
+# tenth of the cell area
+define CHECK_HOLD_FAULT
+read_db $::env(FAULT_IN)
+set block [ord::get_db_block]
+set large [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set large_area [expr {double([$large getWidth]) * [$large getHeight]}]
+set cell_area 0.0
+set hold_area 0.0
+set last 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} {
+    continue
+  }
+  if {[regexp {^hold(\d+)$} [$inst getName] -> number]} {
+    if {![$inst swapMaster $large]} {
+      error "[$inst getName] cannot take [$large getName]"
+    }
+    set master $large
+    set hold_area [expr {$hold_area + $large_area}]
+    set last [expr {max($last, $number)}]
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+}
+while {$hold_area < 0.1 * $cell_area} {
+  odb::dbInst_create $block $large hold[incr last]
+  set hold_area [expr {$hold_area + $large_area}]
+  set cell_area [expr {$cell_area + $large_area}]
+}
+puts "hold buffers up to hold$last, [format %.1f%% [expr {100 * $hold_area / $cell_area}]] of the cell area"
+write_db $::env(FAULT_OUT)
+endef
+
+# passes only when check_cells.tcl catches both faults
+check-final-bad: | $(CHECK_WORK)
+	$(file > $(CHECK_WORK)/slvt-fault.tcl,$(value CHECK_SLVT_FAULT))
+	$(file > $(CHECK_WORK)/hold-fault.tcl,$(value CHECK_HOLD_FAULT))
+	FAULT_IN=$(FINAL_ODB) FAULT_OUT=$(CHECK_WORK)/slvt.odb $(CHECK_RUN) $(CHECK_WORK)/slvt-fault.tcl
+	! CHECK_ODB=$(CHECK_WORK)/slvt.odb $(CHECK_RUN) flow/check_cells.tcl > $(CHECK_WORK)/bad-slvt.log
+	grep 'MISS  Vt mix of .* SLVT at most 28%' $(CHECK_WORK)/bad-slvt.log
+	FAULT_IN=$(FINAL_ODB) FAULT_OUT=$(CHECK_WORK)/hold.odb $(CHECK_RUN) $(CHECK_WORK)/hold-fault.tcl
+	! CHECK_ODB=$(CHECK_WORK)/hold.odb $(CHECK_RUN) flow/check_cells.tcl > $(CHECK_WORK)/bad-hold.log
+	grep 'MISS  hold buffers: .* under 8%' $(CHECK_WORK)/bad-hold.log
+	@echo "check-final-bad: both faults caught"
