@@ -2,63 +2,75 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join $::env(MRB_ROOT) flow cts_groups.tcl]
 
-# ungated clock paths
-# the nets from a leaf up to its group root, leaf first, or nothing where the
-# walk meets a clock gate
-proc cts_path {net} {
-  set path {}
-  while {$net ne "NULL"} {
-    lappend path $net
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {[string match *_mux.u_cell [$inst getName]]} {
-      return $path
-    }
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      return {}
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return {}
-}
-
-# SRAM taps by group
-# a tap is an ungated net two buffers above a register leaf
-set tap_level 2
-set taps {}
-set register_nets {}
-set seen {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  dict set register_nets [$inst getName] $net
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  set path [cts_path $net]
-  if {[llength $path] > $tap_level} {
-    set tap [lindex $path $tap_level]
-    dict set taps [clock_group_of $tap] [$tap getName] $tap
-  }
-}
-
 # SRAM clocks onto the register tree
-# each macro's clock pin is driven by a buffer of its own, placed at the
-# nearest tap of the group subtree that clocks most of its bank's registers;
-# the fakeram hold time of 50 ps is the same at every corner, so the macro is
-# clocked about a buffer ahead of the registers that launch its inputs, which
-# its 218 ps clock-to-output leaves room for at the capturing registers
-# the buffer keeps the pin and its stub off the tap net, because hung there
-# directly they slowed the registers below it by up to 130 ps
+# each macro's clock pin gets a buffer of its own beside the pin, fed from the
+# tree a gate ahead of the registers that launch the macro's inputs, because
+# the fakeram needs 50 ps of hold at every corner; a tap chosen by the bank's
+# registers instead clocked a descriptor macro 130 ps after its launchers
+proc sram_launch_registers {inst} {
+  set registers {}
+  set seen {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set master [$source getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[regexp {^(SDFH|DFF|DLL|DHL)} [$master getName]]} {
+        dict set registers [$source getName] $source
+        continue
+      }
+      foreach input [$source getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict values $registers]
+}
+
+# the walk goes up through the tree buffers to the register's clock gate and
+# takes its ungated side, since a macro behind the bank's write gate would see
+# no clock for its reads; an ungated register gives the net above its leaf
+proc sram_feed_net {register} {
+  set leaf [[$register findITerm CLK] getNet]
+  set net $leaf
+  set above NULL
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set source [[$net getFirstOutput] getInst]
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$source findITerm CLK] getNet]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set net [[$source findITerm A] getNet]
+    if {$above eq "NULL"} {
+      set above $net
+    }
+  }
+  return $above
+}
+
 set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sram_index 0
 foreach inst [$block getInsts] {
@@ -69,39 +81,33 @@ foreach inst [$block getInsts] {
   if {[$pin getNet] ne "NULL"} {
     continue
   }
-  regsub {\.u_sram[^.]*\.u_macro$} [$inst getName] "" bank
+  set launch [sram_launch_registers $inst]
   set votes {}
-  dict for {name net} $register_nets {
-    if {[string first "$bank." $name] == 0} {
-      dict incr votes [clock_group_of $net]
+  foreach register $launch {
+    set net [sram_feed_net $register]
+    if {$net ne "NULL" && [clock_group_of $net] ne "-"} {
+      dict incr votes [$net getName]
     }
   }
-  set group [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
-  if {![dict exists $taps $group]} {
-    utl::error FLW 810 "no clock tap in group $group for $bank"
+  if {![dict size $votes]} {
+    utl::error FLW 810 "no clock net found above the [llength $launch] registers that launch [$inst getName]"
   }
+  set feed_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  set feed [$block findNet $feed_name]
   set pin_box [$pin getBBox]
-  set best NULL
-  set best_distance 0
-  dict for {name net} [dict get $taps $group] {
-    set driver_box [[[$net getFirstOutput] getInst] getBBox]
-    set distance [expr {abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set driver_box [[[$best getFirstOutput] getInst] getBBox]
+  set driver_box [[[$feed getFirstOutput] getInst] getBBox]
+  set distance [expr {(abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])) / double($dbu)}]
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$sram_index]
-  $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
   $sram_net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $sram_net
   $pin connect $sram_net
   incr sram_index
-  utl::info FLW 811 "[$inst getName] clocked through [$buffer getName] from [$best getName] of $group, [expr {$best_distance / double($dbu)}] um from its driver"
+  utl::info FLW 811 [format "%s clocked through %s from %s (%s, %d of %d launching registers), %.1f um from its driver" \
+    [$inst getName] [$buffer getName] $feed_name [clock_group_of $feed] [dict get $votes $feed_name] [llength $launch] $distance]
 }
 
 # constraints with the built tree
