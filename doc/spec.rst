@@ -504,8 +504,10 @@ the root of its ring_clk subtree, selecting the group's shift clock while
 scan_mode is high. The four core muxes sit together at the centre of the
 register area and are fed by one trunk from the core_clk port. The four
 subtree latencies are matched within 20 ps at SS and FF, so the port
-registers stay within the clock window of 5% of the period (47 ps). The SRAM
-clock pins hang on their bank's register subtree.
+registers stay within the clock window of 5% of the period (47 ps). Each SRAM
+clock pin has a buffer of its own beside the pin, fed from the ungated side of
+the clock gate of the registers that launch the macro's inputs, so the macro
+is clocked a gate ahead of them and its 50 ps hold needs few buffers.
 
 .. list-table::
    :header-rows: 1
@@ -1007,7 +1009,44 @@ scripts cover what it does not measure. These exist and run in CI:
   macro orientation and channels, routing layers and the chains, with a
   bad-input run (``make check-floorplan-bad``) that shows it failing
 
-These are still to be written, and until they exist each target stands open:
-the scan shift simulation through all 32 chains of the final netlist on the
-staggered shift clocks, the shift-mode drop, the Vt mix on the final netlist,
-the hold-buffer area, and the clock-pin slew where the SDC limits it.
+``make signoff`` runs the rest on the final layout after the sign-off run:
+
+* the staggered scan shift simulation (``make scan-sim``, below), with a
+  bad-input run (``make scan-sim-bad``)
+* the floorplan and scan check again and a cell check (``make check-final``)
+  that holds SLVT to 28% of the standard cells and the hold buffers
+  (hold repair's ``hold<N>`` cells) to under 8% of their area, with a
+  bad-input run (``make check-final-bad``)
+* the shift power case, ``signoff run signoff/trowel_mrb_shift.toml --only
+  power,ir``, whose power comes from the shift run between FIGURE
+  shift_start_ns and shift_end_ns, 2,000 test_clk edges of random scan data
+
+The SDC sets no slew limit on clock paths, so the clock-pin slew is judged by
+the sign-off clock check alone and has no own script.
+
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+The shift simulation runs the gate-level netlist in Icarus with the kit's
+behavioural cell models, the LVT and SLVT cells taking the RVT models under
+their own names. Shift mode is entered with scan_en high and test_clk held
+low for 12.5 ns on either side of the rising edge of scan_mode. test_clk then
+runs at 2.5 ns for the longest chain length plus 64 shifts of each group.
+
+The testbench watches the clock pin of every register and lockup latch in the
+chains, grouped as the chain description gives them. Each test_clk edge must
+clock every element of group n mod 4 and nothing else, and the first edge
+must clock group 0. Registers, clock gates and macros outside the chains must
+be clocked on every edge of one phase, and scan_phase must show the group of
+the next edge. Every chain is shifted with its own pseudo-random pattern. Its
+length and output polarity are measured as the delay at which scan_out
+repeats scan_in, and must equal the length and output parity in the chain
+description. scan_out must never be unknown once the chain is full.
+
+The simulation has no delays, so each flop and latch output is delayed by
+20 ps in the testbench's cell models. This keeps a register at the end of a
+long clock branch from taking the new value of a register on a shorter
+branch. The netlist is not changed. Both trees of a group switch at once in
+this simulation, so a missing lockup latch or a hold miss between the trees
+is left to timing analysis, and leaving shift mode and capture are not
+simulated.

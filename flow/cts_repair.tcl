@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
   set pin_box [$pin getBBox]
   set driver_box [[[$feed getFirstOutput] getInst] getBBox]
   set distance [expr {(abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])) / double($dbu)}]
-  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_$sram_index]
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$sram_index]
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block sram_clock_$sram_index]

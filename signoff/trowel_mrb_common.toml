@@ -1,5 +1,8 @@
 design = "design.json"
 
+# a flat design of about 64,000 cells, so every tool gets three times its time-out
+patience = 3
+
 # the flow's work folder, which a trial run may move (-D flow=build/...)
 [vars]
 flow = "build/flow"
