@@ -60,9 +60,10 @@ export POST_CTS_TCL = $(MRB_ROOT)/flow/cts_repair.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # global and detailed routing
-# the timing repair of the global-route stage is left out, since the tree
-# stage has repaired both corners and the router is judged on that database
-export SKIP_INCREMENTAL_REPAIR = 1
+# the global-route stage repairs again on routed parasitics, because timing
+# read at global route was 60 ps worse in setup and 80 ps in hold than the
+# placement estimates after the tree
+export SKIP_INCREMENTAL_REPAIR = 0
 
 export NUM_CORES = 4
 export MRB_SCAN_DIR ?= $(MRB_ROOT)/flow

@@ -3,10 +3,13 @@ set dbu [$block getDbUnitsPerMicron]
 source [file join $::env(MRB_ROOT) flow cts_groups.tcl]
 
 # SRAM clocks onto the register tree
-# each macro's clock pin gets a buffer of its own beside the pin, fed from the
-# tree a gate ahead of the registers that launch the macro's inputs, because
-# the fakeram needs 50 ps of hold at every corner; a tap chosen by the bank's
-# registers instead clocked a descriptor macro 130 ps after its launchers
+# each macro's clock pin gets a buffer of its own, fed from the tree a gate
+# ahead of the registers that launch the macro's inputs, because the fakeram
+# needs 50 ps of hold at every corner; a tap chosen by the bank's registers
+# instead clocked a descriptor macro 130 ps after its launchers
+# the buffer stands beside the feed net's driver and drives the long wire to
+# the macro itself, because a buffer at the macro pin hung up to 140 um of wire
+# on a leaf net and made that leaf's registers 100 ps late at global route
 proc sram_launch_registers {inst} {
   set registers {}
   set seen {}
@@ -98,7 +101,7 @@ foreach inst [$block getInsts] {
   set driver_box [[[$feed getFirstOutput] getInst] getBBox]
   set distance [expr {(abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])) / double($dbu)}]
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$sram_index]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setLocation [$driver_box xMin] [$driver_box yMin]
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
   $sram_net setSigType CLOCK
