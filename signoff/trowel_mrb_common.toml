@@ -89,3 +89,51 @@ name = "*"
 modes = ["shift"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# clock-domain crossings (specification, Register ring crossing and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.csr_ack", "u_ring_node.csr_req"]
+reason = "four-phase handshake between the ring node and the core registers, each side's request or acknowledgment through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.meta_n", "u_core_rst_ring_sync.meta_n"]
+reason = "asynchronous core reset, released through a synchronizer in the core domain and seen by the ring side through one of its own"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta_n"]
+reason = "asynchronous ring reset, released through a synchronizer in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.csr_addr", "u_ring_node.csr_write", "u_ring_node.csr_wdata"]
+reason = "held by the ring side from raising csr_req until csr_ack returns, and taken by the core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.csr_rdata", "u_csr.csr_error"]
+reason = "held by the core side while csr_ack is high, and sampled by the ring side only behind the synchronized acknowledgment"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the chain that ends on a ring register drives scan_out, which carries data only in shift mode; in func mode the SDC leaves scan_out false and the tester ignores it"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) where a chain passes from a core tree to a ring tree, transparent while the launching clock is low"
+
+# scan as the flow inserts it
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces the registers by scan flops, regroups them onto the four group clock muxes and stitches the chains after synthesis; in func mode scan_mode and scan_en are low"
