@@ -1,5 +1,5 @@
 include = ["signoff/trowel_mrb.limits.toml", "signoff/bumps.toml", "signoff/trowel_mrb_common.toml"]
-name = "trowel_mrb_shift"
+name = "trowel_mrb-shift"
 
 # the shift power case, run only for power and ir: the chains shift random
 # data at test_clk's period from the first edge to the core reset
