@@ -79,13 +79,15 @@ bumps: floorplan
 	  MRB_BUMP_ODB=$(MRB_RESULTS)/2_floorplan.odb MRB_BUMP_FILE=$(MRB_ROOT)/signoff/bumps.toml
 	grep -q '^VSS = ' $(MRB_ROOT)/signoff/bumps.toml
 
+MRB_SIGNOFF_JOBS ?= 8
+
 # every script runs even when one before it fails, so that a run measures
 # every miss; the shift power case is a variant of the configuration that
 # runs only power and ir on the shift run's activity
 signoff: gds bumps
 	status=0 ; \
-	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb.toml --out build/signoff-full || status=1 ; \
-	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb_shift.toml --only power,ir --out build/signoff-shift || status=1 ; \
+	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb.toml -j $(MRB_SIGNOFF_JOBS) --out build/signoff-full || status=1 ; \
+	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb_shift.toml -j $(MRB_SIGNOFF_JOBS) --only power,ir --out build/signoff-shift || status=1 ; \
 	$(MAKE) --no-print-directory -C $(MRB_ROOT) scan-sim scan-sim-bad || status=1 ; \
 	$(MAKE) --no-print-directory -C $(MRB_ROOT) check-final check-final-bad || status=1 ; \
 	exit $$status
