@@ -41,7 +41,7 @@ views are estimates.
      - 21,139
      - Trial placement
    * - trial-cts-grt
-     - this commit
+     - 8402cfa
      - clock tree and global route
      - -99.3 / +810.0
      - -8,070 (func)
@@ -51,7 +51,7 @@ views are estimates.
      - not measured
      - Trial clock tree and global route
    * - trial-cts-hold
-     - this commit
+     - b00eb14
      - clock tree
      - -17.1 / +818.5
      - -31.7 (func)
@@ -60,3 +60,13 @@ views are estimates.
      - not routed
      - not measured
      - Clock tree: ring balance and hold repair
+   * - trial-grt-sram
+     - 7e46f7e
+     - global route, no repair there
+     - -61.5 / +815.3
+     - -11,050 (func)
+     - -70.3 (func FF)
+     - 0
+     - not routed
+     - not measured
+     - Global route with SRAM clocks on their launching registers' tree
