@@ -81,12 +81,16 @@ bumps: floorplan
 
 MRB_SIGNOFF_JOBS ?= 8
 
+# MRB_SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv, which the
+# record check of later runs compares against
+MRB_SIGNOFF_RECORD ?=
+
 # every script runs even when one before it fails, so that a run measures
 # every miss; the shift power case is a variant of the configuration that
 # runs only power and ir on the shift run's activity
 signoff: gds bumps
 	status=0 ; \
-	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb.toml -j $(MRB_SIGNOFF_JOBS) --out build/signoff-full || status=1 ; \
+	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb.toml -j $(MRB_SIGNOFF_JOBS) $(if $(MRB_SIGNOFF_RECORD),--record) --out build/signoff-full || status=1 ; \
 	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb_shift.toml -j $(MRB_SIGNOFF_JOBS) --only power,ir --out build/signoff-shift || status=1 ; \
 	$(MAKE) --no-print-directory -C $(MRB_ROOT) scan-sim scan-sim-bad || status=1 ; \
 	$(MAKE) --no-print-directory -C $(MRB_ROOT) check-final check-final-bad || status=1 ; \
