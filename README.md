@@ -66,7 +66,23 @@ the four-state reset simulation, the flow through placement (which fails on an
 unconstrained endpoint, an unmatched constraint, an illegal macro or a floating
 supply), the floorplan and scan check with its bad-input counterpart, and
 `signoff run --early` on the placed database. Other targets: `make bench`,
-`make model` (outside CI), `make synth`, `make floorplan`, `make place`.
+`make model` (outside CI), `make synth`, `make floorplan`, `make place`,
+`make cts`, `make route`, `make final`, `make gds`.
+
+`make signoff` rebuilds everything from synthesis to GDS and then runs, each
+whatever the one before gave:
+
+| step | what it judges |
+|---|---|
+| `signoff run signoff/trowel_mrb.toml` | every sign-off check, both modes, SS and FF |
+| `signoff run signoff/trowel_mrb_shift.toml --only power,ir` | power and static drop on the shift run's activity |
+| `make scan-sim`, `make scan-sim-bad` | staggered shift through all 32 chains of the final netlist (Icarus), and three planted faults caught |
+| `make check-final`, `make check-final-bad` | utilization, keep-out, pins, macros, routing layers and chains on the final layout, SLVT share and hold-buffer area, and two planted faults caught |
+
+The SDC sets no slew limit on clock paths, so the clock-pin slew has no own
+script and is judged by the sign-off clock check alone. The flow writes the
+chain description for hand-off to
+`build/flow/results/asap7/trowel_mrb/base/scan_chains.txt`.
 
 ## Tools
 
