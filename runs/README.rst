@@ -70,3 +70,13 @@ views are estimates.
      - not routed
      - not measured
      - Global route with SRAM clocks on their launching registers' tree
+   * - first-pass
+     - 57e0272 (layout), 546b451 (sign-off)
+     - GDS and the whole sign-off run
+     - -16.6 / +820.3 (sign-off)
+     - -122 and -33 (func setup and output setup)
+     - -8.1 (func FF), -5.7 (shift FF)
+     - 0 at global route
+     - 1 router marker, no DRC marker beyond the stock ones
+     - 9,075 cells, 21,715 with macros
+     - First full pass to GDS and sign-off

@@ -11,49 +11,65 @@ The block is implemented flat as `trowel_mrb` in ASAP7 at 1.0625 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks, with four staggered
 scan shift groups.
 
-![placed trial run](runs/img/trial-placed.png)
+![final layout, first full pass](runs/img/first-pass.png)
 
-The design is not signed off. The layout has been taken through placement and
-timing repair, and two trials have gone on through the clock tree, one of them
-through global route with no overflow (runs/). Hold at the fast corner still
-misses at the tree, and detailed routing, GDS and the full sign-off run are
-open.
+The design is not signed off. The first whole `make signoff` run (run record
+"First full pass to GDS and sign-off", layout from commit 57e0272, sign-off
+step at 546b451) took a clean checkout to GDS at the derived outline and ran
+every sign-off check and the project's own scripts. Sign-off gave SIGNOFF
+FAIL with 22 checks passing. The misses (setup and hold by up to 16.6 ps,
+clock-pin and data slew, port-register skew, one router marker, the VSS drop
+at the broadcast workload) all stand in `signoff/pending` with their figures,
+and the run record traces them to the clock tree's leaf nets after routing.
+
+RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
+reason from a report, a review finding or a failing test, and is listed in
+the specification's section RTL freeze.
 
 ## Targets and results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | bench `+test=broadcast`, ab84903 |
-| uncontended latency | at most 8 cycles | 6 | bench `+test=broadcast`, ab84903 |
-| full rate after staggered credit stalls | 1,000 | 1,000 | bench `+test=stagger`, ab84903 |
-| synthesized cells | about 50,000 | 57,969 at queue depth 32 | synth-64 and trial-place, 37c334d |
-| placed setup WNS at SS, func | no worse than -47 ps | +4.5 ps | trial-place, 37c334d |
-| placed setup WNS at SS, shift | no worse than -47 ps | +814.7 ps | trial-place, 37c334d |
-| placed hold WNS | 0 | +0.6 ps | trial-place, 37c334d |
-| utilization of the core less the keep-out | 53% | 54.2% at 220 x 184 um | trial-place, 37c334d |
-| scan chains | 32, lengths within 1% | 32 of 302 to 303 flops (0.33%) | trial-place, 37c334d |
-| SLVT share | at most 28% of cells | about 11% at synthesis | trial-place, 37c334d |
-| mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 (open), 15 of 20 | signoff mutants check, ab84903 |
-| line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | signoff coverage check, ab84903 |
-| setup and hold at the clock tree, func | 0 | setup -17.1 ps at SS, hold -88.5 ps at FF | trial-cts-hold, b00eb14 |
-| setup and hold after routing, IR drop, DRC, LVS | specification | not run | |
+| broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | first-pass, 546b451 |
+| uncontended latency | at most 8 cycles | 6 | first-pass, 546b451 |
+| full rate after staggered credit stalls | 1,000 | 1,000 | first-pass, 546b451 |
+| synthesized cells | about 50,000 | 57,959 | first-pass, 546b451 |
+| outline | aspect ratio at most 1.2 at 53% | 220 x 187.92 um die, core 1.17, 53.0% at placement | first-pass, 57e0272 |
+| utilization of the core less the keep-out, final | 53% (window 50% to 60%) | 54.9% | first-pass, `make check-final` |
+| setup WNS at SS, func / shift | 0 | -16.6 ps (open) / +820.3 ps | first-pass, sign-off slack |
+| hold WNS, func / shift | 0 | -8.1 ps at FF (open) / -5.7 ps at FF (open) | first-pass, sign-off slack |
+| core group latencies matched | within 20 ps at SS and FF | 13.9 / 3.5 ps after the tree, 51.5 / 33.2 ps after routing (open) | first-pass |
+| port registers against the mean | within 47.1 ps | 78.7 ps at SS, 18 of 2,104 over (open) | first-pass, sign-off clocks |
+| clock-pin slew at TT | at most 60 ps | 241.8 ps, 196 pins over (open) | first-pass, sign-off clocks |
+| scan chains | 32, lengths within 1%, lockup latches | 32 of 302 to 303 flops (0.33%), 2 lockup latches | first-pass, `make check-final` |
+| staggered shift simulation | passes on the final netlist | 32 of 32 chains, first edge on group 0 only, no edge on two groups | first-pass, `make scan-sim` |
+| SLVT share | at most 28% of cells | 5.1% of 67,274 | first-pass, `make check-final` |
+| hold-buffer area | under 8% of cell area | 4.24% (4,886 buffers) | first-pass, `make check-final` |
+| static drop, broadcast workload | at most 2.4% | VDD 2.29%, VSS 3.146% (open), at 94.5 mW | first-pass, sign-off ir |
+| static drop, shift | at most 2.4% | 1.37% at 38.7 mW | first-pass, shift variant |
+| routing and DRC | no marker | 1 router marker (open), DRC no marker beyond the stock ones, LVS clean | first-pass, sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 (open), 16 of 20 | first-pass, sign-off mutants |
+| line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | first-pass, sign-off coverage |
 
 The run records in `runs/` give the reports behind each figure.
 
 ## What is closed and what is open
 
 Closed: the specification, interface manual and review table (`doc/`), the
-Murphi protocol models (`make model`), the full RTL (`rtl/`), the
-self-checking testbench with its reference model (`tb/`), the four-state
-reset simulation (`make xcheck`), the constraints of both modes
-(`constraints/`), and the flow through synthesis, floorplan, power grid, scan
-insertion, placement and timing repair (`flow/`, `make place`), held to the
-floorplan and scan targets by `make check-floorplan`.
+Murphi protocol models (`make model`), the RTL (`rtl/`, frozen at commit
+37c334d), the self-checking testbench with its reference model (`tb/`), the
+four-state reset simulation (`make xcheck`), the constraints of both modes
+(`constraints/`), and the flow from synthesis to GDS (`flow/`, `mk/flow.mk`)
+with the die outline derived from the measured cell area. The staggered scan
+shift simulation, the shift-mode drop, the Vt mix, the hold-buffer area and
+the floorplan and scan targets pass on the final layout.
 
-Open: every item in `signoff/pending` with its figure, the clock tree,
-routing, GDS and hand-off views, the scan shift simulation on the final
-netlist, power and IR drop in both modes, and the RTL freeze with the die
-outline derived from the measured cell area.
+Open: every item in `signoff/pending` with its figure, which are the timing,
+slew and clock misses after routing, one router marker between the
+descriptor macros, the VSS drop at the broadcast workload, the mutant score,
+and the locked cell count. The next steps are in the run record. No ECO stage
+exists yet, and hand-off views other than the GDS, netlist, constraints and
+chain description (an abstract) are not built.
 
 ## Tests
 
