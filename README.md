@@ -20,7 +20,8 @@ every sign-off check and the project's own scripts. Sign-off gave SIGNOFF
 FAIL with 22 checks passing. The misses (setup and hold by up to 16.6 ps,
 clock-pin and data slew, port-register skew, one router marker, the VSS drop
 at the broadcast workload) all stand in `signoff/pending` with their figures,
-and the run record traces them to the clock tree's leaf nets after routing.
+and the run record gives their causes, most of them long clock leaf nets after
+routing.
 
 RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed in
