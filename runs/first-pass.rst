@@ -116,7 +116,9 @@ those estimates held at the tree (group means within 13.9 ps). After routing,
 some leaf nets are long and resistive. The worst clock-pin slew, 241.8 ps at
 TT, is at the egress 1 data registers, a leaf of bank 3's command registers
 already showed 116 ps at SS on global-route parasitics, and core group 2's
-skew grew from 53.8 to 150.7 ps at SS. The registers
+skew grew from 53.8 to 150.7 ps at SS. The worst leaf, a leaf of egress 1's
+gated data clock, drives 7 registers spread over 46 x 30 um from a BUFx8 at
+one end of the spread. The registers
 behind those leaves are clocked late, so the eg1_data outputs lose their port
 budget and the eg2 acknowledgment inputs gain hold misses at FF. The data
 slew misses sit on the bank and descriptor command registers, whose nets
