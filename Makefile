@@ -10,6 +10,10 @@ PLACED_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_6_place_repair_timing.od
 
 export TMPDIR := /tmp
 
+# recipes call make through this name, so that a dry run (make -n) runs no
+# recipe line; make runs every line that names $(MAKE) even under -n
+SUBMAKE = $(MAKE) --no-print-directory
+
 include $(wildcard mk/*.mk)
 
 .PHONY: help ci ci-signoff ci-flow early bench mutants coverage signoff clean
@@ -42,16 +46,16 @@ early: | $(BUILD)
 
 # the flow half runs beside the simulation half, each step after the last
 ci-flow: | $(BUILD)
-	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
-	$(MAKE) --no-print-directory early
+	$(SUBMAKE) xcheck
+	$(SUBMAKE) place
+	$(SUBMAKE) check-floorplan check-floorplan-bad
+	$(SUBMAKE) early
 
 # ORFS is not safe under a parallel make, so the simulation half runs as a
 # background job of its own and its log is printed when both halves are done
 ci: | $(BUILD)
-	( $(MAKE) --no-print-directory ci-signoff > $(BUILD)/ci-signoff.log 2>&1 ; echo $$? > $(BUILD)/ci-signoff.rc ) & \
-	$(MAKE) --no-print-directory ci-flow ; flow=$$? ; \
+	( $(SUBMAKE) ci-signoff > $(BUILD)/ci-signoff.log 2>&1 ; echo $$? > $(BUILD)/ci-signoff.rc ) & \
+	$(SUBMAKE) ci-flow ; flow=$$? ; \
 	wait ; cat $(BUILD)/ci-signoff.log ; \
 	echo "ci: flow half exit $$flow, simulation half exit $$(cat $(BUILD)/ci-signoff.rc)" ; \
 	test $$flow -eq 0 && test "$$(cat $(BUILD)/ci-signoff.rc)" = 0

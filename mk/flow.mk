@@ -92,6 +92,6 @@ signoff: gds bumps
 	status=0 ; \
 	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb.toml -j $(MRB_SIGNOFF_JOBS) $(if $(MRB_SIGNOFF_RECORD),--record) --out build/signoff-full || status=1 ; \
 	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb_shift.toml -j $(MRB_SIGNOFF_JOBS) --only power,ir --out build/signoff-shift || status=1 ; \
-	$(MAKE) --no-print-directory -C $(MRB_ROOT) scan-sim scan-sim-bad || status=1 ; \
-	$(MAKE) --no-print-directory -C $(MRB_ROOT) check-final check-final-bad || status=1 ; \
+	$(SUBMAKE) -C $(MRB_ROOT) scan-sim scan-sim-bad || status=1 ; \
+	$(SUBMAKE) -C $(MRB_ROOT) check-final check-final-bad || status=1 ; \
 	exit $$status
