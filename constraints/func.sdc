@@ -8,6 +8,12 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# clock-path slew
+# the tree is built to 60 ps at the slow corner, the typical corner's limit at
+# every register clock pin, because the wire's share of a leaf's slew is the
+# same at both corners
+set_max_transition -clock_path 60 [get_clocks {core_clk ring_clk}]
+
 # mode
 # the flow leaves the test pins free so that both modes are repaired at once
 if {![info exists ::mrb_test_pins_free]} {

@@ -14,6 +14,7 @@ foreach group {0 1 2 3} {
   set_clock_uncertainty -setup 28 [get_clocks shift_clk$group]
   set_clock_uncertainty -hold 8 [get_clocks shift_clk$group]
 }
+set_max_transition -clock_path 60 [get_clocks {test_clk shift_clk*}]
 
 # mode
 if {![info exists ::mrb_test_pins_free]} {

@@ -11,7 +11,7 @@ FINAL_CHAINS ?= $(dir $(FINAL_ODB))scan_chains.txt
 # the flow's own values, as ORFS resolves them
 check-settings:
 	mkdir -p $(CHECK_WORK)
-	$(MAKE) --no-print-directory -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CHECK_CONFIG) \
+	$(SUBMAKE) -s -C $(FLOW_HOME) DESIGN_CONFIG=$(CHECK_CONFIG) \
 	  WORK_HOME=$(CURDIR)/$(CHECK_WORK)/orfs $(addprefix print-,$(CHECK_VARS)) > $(CHECK_WORK)/settings.txt
 	grep -q '^MAX_ROUTING_LAYER' $(CHECK_WORK)/settings.txt
 
@@ -122,3 +122,41 @@ check-final-bad: | $(CHECK_WORK)
 	! CHECK_ODB=$(CHECK_WORK)/hold.odb $(CHECK_RUN) flow/check_cells.tcl > $(CHECK_WORK)/bad-hold.log
 	grep 'MISS  hold buffers: .* under 8%' $(CHECK_WORK)/bad-hold.log
 	@echo "check-final-bad: both faults caught"
+
+# clock-path slew on the final layout, every pin that a clock reaches, one
+# session for each mode and corner, against the limit of the mode's SDC
+FINAL_SPEF ?= $(dir $(FINAL_ODB))6_final.spef
+CLOCK_SLEW_CORNERS = slow typical fast
+CLOCK_SLEW_RUN = $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/check_clock_slew.tcl \
+  MRB_SLEW_ODB=$(abspath $(FINAL_ODB)) MRB_SLEW_SPEF=$(abspath $(FINAL_SPEF))
+
+.PHONY: check-clock-slew check-clock-slew-bad
+
+check-clock-slew: | $(CHECK_WORK)
+	status=0; \
+	for mode in func shift; do for corner in $(CLOCK_SLEW_CORNERS); do \
+	  ( $(CLOCK_SLEW_RUN) CORNERS=$$corner MRB_SLEW_MODE=$$mode MRB_SLEW_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	      MRB_SLEW_REPORT=$(abspath $(CHECK_WORK))/clock_slew_$${mode}_$$corner.txt \
+	      RUN_LOG_NAME_STEM=7_clock_slew_$${mode}_$$corner > $(CHECK_WORK)/clock_slew_$${mode}_$$corner.log 2>&1 ) & \
+	done; done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for mode in func shift; do for corner in $(CLOCK_SLEW_CORNERS); do \
+	  grep -h '^MRB clock-path slew' $(CHECK_WORK)/clock_slew_$${mode}_$$corner.log || \
+	    { echo "MISS  clock-path slew $$mode $$corner: no result, see $(CHECK_WORK)/clock_slew_$${mode}_$$corner.log"; status=1; }; \
+	done; done; \
+	exit $$status
+
+# a limit of 20 ps must fail, and so must constraints without a limit
+check-clock-slew-bad: | $(CHECK_WORK)
+	sed 's/-clock_path 60 /-clock_path 20 /' constraints/func.sdc > $(CHECK_WORK)/func_tight.sdc
+	grep -q 'clock_path 20 ' $(CHECK_WORK)/func_tight.sdc
+	grep -v 'set_max_transition -clock_path' constraints/func.sdc > $(CHECK_WORK)/func_nolimit.sdc
+	! $(CLOCK_SLEW_RUN) CORNERS=slow MRB_SLEW_MODE=func MRB_SLEW_SDC=$(abspath $(CHECK_WORK))/func_tight.sdc \
+	  MRB_SLEW_REPORT=$(abspath $(CHECK_WORK))/clock_slew_tight.txt RUN_LOG_NAME_STEM=7_clock_slew_tight \
+	  > $(CHECK_WORK)/clock_slew_tight.log 2>&1
+	grep -q 'FLW-0972' $(CHECK_WORK)/clock_slew_tight.log
+	! $(CLOCK_SLEW_RUN) CORNERS=slow MRB_SLEW_MODE=func MRB_SLEW_SDC=$(abspath $(CHECK_WORK))/func_nolimit.sdc \
+	  MRB_SLEW_REPORT=$(abspath $(CHECK_WORK))/clock_slew_nolimit.txt RUN_LOG_NAME_STEM=7_clock_slew_nolimit \
+	  > $(CHECK_WORK)/clock_slew_nolimit.log 2>&1
+	grep -q 'FLW-0970' $(CHECK_WORK)/clock_slew_nolimit.log
+	@echo "check-clock-slew-bad: both faults caught"
