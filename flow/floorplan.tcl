@@ -54,10 +54,12 @@ for {set bank 0} {$bank < 4} {incr bank} {
   place_macro -macro_name [lindex $payload [expr {2 * $bank + 1}]] \
     -location [list [expr {$west + $macro_width + $bank_channel}] $core_bottom] -orientation R0
 }
-set descriptor_height 42.0
+# the upper descriptor macro stands 1.08 um clear of the lower one, because
+# abutted, its lowest pin met the lower macro's obstruction at M4 spacing
+set descriptor_pitch [expr {42.0 + 1.08}]
 foreach name $descriptor index {0 1} {
   place_macro -macro_name $name \
-    -location [list $descriptor_left [expr {$core_bottom + $index * $descriptor_height}]] -orientation MY
+    -location [list $descriptor_left [expr {$core_bottom + $index * $descriptor_pitch}]] -orientation MY
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

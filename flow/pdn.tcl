@@ -20,7 +20,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / double($dbu)}]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # standard cells and straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -31,19 +30,19 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.4 -pitch 10.8 -offset 1.0
 
 # bump mesh
-# each rail's M8 and M9 straps run in pairs under its own bumps (VDD on the
-# 50 um grid from 25 um, VSS on the grid offset by 25 um), so that a bump's
-# 16 um pad lands on two straps of its own net in each direction
+# M8 and M9 carry only supplies. M8 is an even mesh of both rails, because the
+# first pass dropped 3.1% on VSS at the west end, where the nearest VSS bump
+# line is up to 50 um away and the current reached it over M7 and two narrow
+# M8 straps. M9 keeps each rail under its own bump columns, three straps a
+# column inside the 16 um pad, so that a pad lands on its own net only.
 set mesh_width 1.6
-set pair_offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing 2.4 -pitch 8.0 -offset 2.0
+
 set bump_pitch $::env(BUMP_PITCH)
 foreach net {VDD VSS} first [list $::env(BUMP_VDD_FIRST) $::env(BUMP_VSS_FIRST)] {
-  foreach side {-1 1} {
-    set centre [expr {$first + $side * $pair_offset}]
-    add_pdn_stripe -grid core -layer M8 -nets $net -width $mesh_width -pitch $bump_pitch \
-      -offset [expr {$centre - $core_bottom}]
+  foreach shift {-6.4 0 6.4} {
     add_pdn_stripe -grid core -layer M9 -nets $net -width $mesh_width -pitch $bump_pitch \
-      -offset [expr {$centre - $core_left}]
+      -offset [expr {$first + $shift - $core_left}]
   }
 }
 
