@@ -2,6 +2,8 @@ package mrb_ref_model;
 
   localparam int PORTS = 4;
   localparam int TAGS = 64;
+  localparam int LINES = 512;
+  localparam int HIGHEST_LINE = 2 * TAGS + 1;
 
   typedef enum int {
     FRAME_HEAD,
@@ -32,6 +34,8 @@ package mrb_ref_model;
     logic [3:0] left1;
     logic [3:0][7:0] latency0;
     logic [3:0][7:0] latency1;
+    int line;
+    bit line_held;
   } message_t;
 
   typedef struct {
@@ -65,9 +69,28 @@ package mrb_ref_model;
     int latency_bound;
     watched_t watched[$];
 
+    // line allocator as seen from the ports
+    int line_owner[LINES];
+    int prefetch[2];
+    longint refill_due[2];
+    int commit_parity;
+    int commit_waiting[$];
+    int lines_held;
+    int lines_held_peak;
+    int highest_line;
+    longint lines_taken;
+    longint now;
+    string line_fault;
+    string line_problems[$];
+
     function new();
       queue_depth = 32;
       latency_bound = 8;
+      lines_held_peak = 0;
+      highest_line = -1;
+      lines_taken = 0;
+      now = 0;
+      line_fault = "";
       reset();
     endfunction
 
@@ -94,6 +117,17 @@ package mrb_ref_model;
       stacked = 0;
       bound_checks = 0;
       watched.delete();
+      for (int l = 0; l < LINES; l++) begin
+        line_owner[l] = -1;
+      end
+      prefetch[0] = 0;
+      prefetch[1] = 1;
+      refill_due[0] = -1;
+      refill_due[1] = -1;
+      commit_parity = 0;
+      commit_waiting.delete();
+      lines_held = 0;
+      line_problems.delete();
     endfunction
 
     static function bit is_malformed(logic [63:0] hdr, bit last);
@@ -189,12 +223,105 @@ package mrb_ref_model;
       message.left1 = 4'd0;
       message.latency0 = '1;
       message.latency1 = '1;
+      message.line = -1;
+      message.line_held = 0;
       if (open_by_tag[hdr[9:4]].size() != 0) begin
         stacked++;
       end
       messages.push_back(message);
       open_by_tag[hdr[9:4]].push_back(messages.size() - 1);
+      commit_waiting.push_back(messages.size() - 1);
+      commit_in_order();
       return messages.size() - 1;
+    endfunction
+
+    // headers issue in ingress order, each once no older message of its tag is open. a line is taken at issue,
+    // one cycle after acceptance when nothing holds the header, and the prefetch register of its parity refills
+    // one cycle later from the lines free at that time, so the refill waits for the releases of that cycle.
+    function void commit_in_order();
+      int id;
+      while (commit_waiting.size() != 0) begin
+        id = commit_waiting[0];
+        if (open_by_tag[messages[id].tag][0] != id) begin
+          return;
+        end
+        void'(commit_waiting.pop_front());
+        if (!messages[id].malformed) begin
+          take_line(id);
+        end
+      end
+    endfunction
+
+    function void take_line(int id);
+      int line;
+      line = prefetch[commit_parity];
+      if (refill_due[commit_parity] >= 0) begin
+        line_problems.push_back($sformatf("line model: message %0d issued before the prefetch register of parity %0d refilled",
+                                          id, commit_parity));
+        return;
+      end
+      if (line < 0) begin
+        line_problems.push_back($sformatf("no free line of parity %0d for message %0d", commit_parity, id));
+        return;
+      end
+      messages[id].line = line;
+      messages[id].line_held = 1;
+      line_owner[line] = id;
+      lines_held++;
+      lines_taken++;
+
+      // each bound is reported where it is first crossed
+      if (lines_held == TAGS + 1) begin
+        line_problems.push_back($sformatf("%0d lines hold data after message %0d took line %0d, more than the %0d tags",
+                                          lines_held, id, line, TAGS));
+      end
+      if (line > HIGHEST_LINE && highest_line <= HIGHEST_LINE) begin
+        line_problems.push_back($sformatf("message %0d took line %0d, above line %0d that the lowest free line of a parity can reach",
+                                          id, line, HIGHEST_LINE));
+      end
+      if (lines_held > lines_held_peak) begin
+        lines_held_peak = lines_held;
+      end
+      if (line > highest_line) begin
+        highest_line = line;
+      end
+      prefetch[commit_parity] = -1;
+      refill_due[commit_parity] = now + 1;
+      commit_parity ^= 1;
+    endfunction
+
+    // the leak fault forgets to return the line to the bitmap
+    function void release_line(int id);
+      if (!messages[id].line_held) begin
+        return;
+      end
+      messages[id].line_held = 0;
+      if (line_fault != "leak") begin
+        line_owner[messages[id].line] = -1;
+        lines_held--;
+      end
+    endfunction
+
+    // once a cycle, after the egress beats and before the ingress beat of that cycle
+    function string tick(longint cycle);
+      string problem;
+      now = cycle;
+      for (int q = 0; q < 2; q++) begin
+        if (refill_due[q] >= 0 && refill_due[q] <= cycle) begin
+          refill_due[q] = -1;
+          for (int l = q; l < LINES; l += 2) begin
+            if (line_owner[l] < 0) begin
+              prefetch[q] = l;
+              break;
+            end
+          end
+        end
+      end
+      if (line_problems.size() == 0) begin
+        return "";
+      end
+      problem = line_problems.pop_front();
+      return problem;
     endfunction
 
     // one accepted ingress beat, with credit_ok marking the ports that certainly have a credit
@@ -330,6 +457,9 @@ package mrb_ref_model;
       copy_beat[p] = 0;
       messages[id].sent[p] = 1;
       copy_done = 1;
+      if (messages[id].sent == messages[id].mask && line_fault != "late") begin
+        release_line(id);
+      end
       return late;
     endfunction
 
@@ -379,6 +509,8 @@ package mrb_ref_model;
     // an accepted completion, with an empty string when it is expected
     function string completion(logic [5:0] tag, bit error);
       int id;
+      string late;
+      late = "";
       id = current(tag);
       if (id < 0) begin
         return $sformatf("completion of tag %0d, which has no open message", tag);
@@ -390,13 +522,20 @@ package mrb_ref_model;
       if (error != messages[id].error) begin
         return $sformatf("completion of tag %0d (message %0d) has cpl_error %0d, expected %0d", tag, id, error, messages[id].error);
       end
+      if (messages[id].line_held) begin
+        late = $sformatf("completion of tag %0d (message %0d) while its line %0d still holds data", tag, id, messages[id].line);
+      end
+      if (line_fault == "late") begin
+        release_line(id);
+      end
       messages[id].completed = 1;
       void'(open_by_tag[tag].pop_front());
       if (open_by_tag[tag].size() != 0) begin
         stacked--;
       end
       completions++;
-      return "";
+      commit_in_order();
+      return late;
     endfunction
 
     // messages accepted and not yet completed

@@ -529,10 +529,15 @@ module trowel_mrb_tb;
 
   always @(negedge core_clk) begin
     longint earlier;
+    string problem;
     check_reset_outputs();
     if (links_up()) begin
       earlier = ingress_beats;
       watch_egress();
+      problem = model.tick(cycle);
+      if (problem != "") begin
+        fail(problem);
+      end
       watch_completion();
       drive_acks();
       drive_credits();
@@ -958,6 +963,8 @@ module trowel_mrb_tb;
              test_name, port_beats[0], port_beats[1], port_beats[2], port_beats[3], epoch, cycle, errors);
     $display("summary %s: %0d uncontended beats held to 6 to %0d cycles since the last core reset", test_name, model.bound_checks,
              model.latency_bound);
+    $display("summary %s: %0d lines taken, at most %0d holding data at once", test_name, model.lines_taken, model.lines_held_peak);
+    $display("FIGURE highest_line %0d", model.highest_line);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1176,10 +1183,11 @@ module trowel_mrb_tb;
     finish_test();
   endtask
 
-  // messages at one parity of commit position stay queued on ports 2 and 3, so one parity of lines fills far
-  // past the first 32 lines while the other parity keeps moving, and the held messages from the 34th to the 48th
-  // go to every port, so that ports 0 and 1 take two counts off lines around the 41st of that parity
-  task automatic parity_fill(int held_position);
+  // messages on lines of one parity stay queued on ports 2 and 3, so that parity fills far past the first 32
+  // lines while the other keeps moving, and the held messages from the 34th to the 48th go to every port, so that
+  // ports 0 and 1 take two counts off lines around the 41st of that parity. lines alternate in parity from the core
+  // reset on, so the parity of a message is that of the number of messages before it.
+  task automatic parity_fill(int held_parity);
     int next_tag;
     int cursor;
     int position;
@@ -1197,7 +1205,7 @@ module trowel_mrb_tb;
     while ((queued[2] < 30 || queued[3] < 30) && position < 400) begin
       wait_accepted(ingress_beats + ingress_queue.size(), 4000, "parity fill");
       free_tag(cursor, tag);
-      if (position % 2 == held_position) begin
+      if (model.msg_count % 2 == held_parity) begin
         if (held >= 34 && held <= 48 && queued[2] < 30 && queued[3] < 30) begin
           mask = 4'b1111;
           queued[2]++;
@@ -1216,10 +1224,52 @@ module trowel_mrb_tb;
     end
     wait_accepted(ingress_beats + ingress_queue.size(), 4000, "parity fill");
     wait_cycles(20);
-    $display("parity fill at position %0d: %0d messages held on ports 2 and 3 after %0d commits", held_position, held, position);
+    $display("parity fill of parity %0d: %0d messages held on ports 2 and 3 after %0d commits, highest line %0d so far",
+             held_parity, held, position, model.highest_line);
     credit_hold[2] = 0;
     credit_hold[3] = 0;
     wait_drained(8000, "parity fill");
+  endtask
+
+  // every tag goes to a write of one parity that stays queued on port 2 or 3, so that the prefetch register of that
+  // parity loads line 128 + parity. two more messages wait behind the tags of the first held writes, and the second,
+  // of the held parity, takes that line once the ports are released.
+  task automatic fill_to_the_bound(int held_parity);
+    int next_tag;
+    int cursor;
+    int held;
+    logic [5:0] tag;
+    logic [5:0] first_tag [2];
+    next_tag = 0;
+    cursor = 0;
+    held = 0;
+    spend_credits(4'b1100, next_tag);
+    while (held < 64) begin
+      wait_accepted(ingress_beats + ingress_queue.size(), 4000, "fill to the bound");
+      free_tag(cursor, tag);
+      if (model.msg_count % 2 == held_parity) begin
+        if (held < 2) begin
+          first_tag[held] = tag;
+        end
+        push_write(4'(1 << (2 + held % 2)), tag);
+        held++;
+      end else begin
+        push_write(4'(rand_range(1, 3)), tag);
+      end
+    end
+    wait_accepted(ingress_beats + ingress_queue.size(), 4000, "fill to the bound");
+    push_snoop(4'(rand_range(1, 3)), first_tag[0]);
+    push_write(4'(rand_range(1, 3)), first_tag[1]);
+    wait_cycles(20);
+    $display("fill to the bound: %0d lines hold data, %0d messages open", model.lines_held, model.open_messages());
+    credit_hold[2] = 0;
+    credit_hold[3] = 0;
+    wait_drained(8000, "fill to the bound");
+    $display("fill to the bound: highest line %0d", model.highest_line);
+    if (model.highest_line != 2 * 64 + held_parity) begin
+      fail($sformatf("bench: the fill to the bound took line %0d at most, expected line %0d", model.highest_line,
+                     2 * 64 + held_parity));
+    end
   endtask
 
   task automatic test_slow_destination();
@@ -1283,6 +1333,7 @@ module trowel_mrb_tb;
     wait_drained(6000, "traffic after recovery");
     parity_fill(0);
     parity_fill(1);
+    fill_to_the_bound(1);
     check_counters();
     finish_test();
   endtask
@@ -1886,21 +1937,21 @@ module trowel_mrb_tb;
 
   // a port catching up on an older write must not wait for a newer write that ingress is still filling,
   // so the network-on-chip may hold the newer write's second beat until the older one completes
-  task automatic behind_filling_write(ref int next_tag);
+  task automatic behind_filling_write(int lag_port, ref int next_tag);
     int waited;
-    spend_credits(4'b1000, next_tag);
+    spend_credits(4'(1 << lag_port), next_tag);
     push_write(4'b1111, 6'd56);
-    push_beat(make_hdr(4'b0111, 6'd57, 2'd0), rand_data(), 0, 0);
+    push_beat(make_hdr(~4'(1 << lag_port), 6'd57, 2'd0), rand_data(), 0, 0);
     wait_accepted(ingress_beats + ingress_queue.size(), 200, "write ahead of a filling write");
     wait_cycles(12);
-    credit_hold[3] = 0;
+    credit_hold[lag_port] = 0;
     waited = 0;
     while (model.current(6'd56) >= 0 && waited < 3000) begin
       @(posedge core_clk);
       waited++;
     end
     if (waited >= 3000) begin
-      fail("a write did not complete while ingress held the second beat of the next write");
+      fail($sformatf("a write did not complete on port %0d while ingress held the second beat of the next write", lag_port));
     end
     push_beat({rand32(), rand32()}, rand_data(), 1, 0);
     wait_drained(2000, "write behind a filling write");
@@ -2025,6 +2076,112 @@ module trowel_mrb_tb;
     end
   endtask
 
+  // the head on held_port becomes the oldest when a head 65 commits older leaves the next port, so the base must
+  // move up to it across the gap. heads 61 and 63 commits younger, within 64 of the new base, then contend for one
+  // bank on the two other ports, where a base left at the departed head would put the younger first.
+  task automatic base_after_gap(int held_port, ref int next_tag);
+    int leaving_port;
+    int old_port;
+    int young_port;
+    int start;
+    int early_id;
+    int old_id;
+    int young_id;
+    int spare;
+    int waited;
+    longint old_leaves;
+    longint young_leaves;
+    leaving_port = (held_port + 1) % PORTS;
+    old_port = (held_port + 2) % PORTS;
+    young_port = (held_port + 3) % PORTS;
+    spend_credits(4'(1 << held_port) | 4'(1 << leaving_port), next_tag);
+
+    // a head on the leaving port, 64 messages that complete on the old port, then the head on the held port
+    start = int'(model.msg_count);
+    early_id = model.messages.size();
+    push_write(4'(1 << leaving_port), 6'd56);
+    for (int i = 0; i < 64; i++) begin
+      push_snoop(4'(1 << old_port), 6'(next_tag % 48));
+      next_tag++;
+    end
+    waited = 0;
+    while ((model.msg_count != start + 65 || model.open_messages() != 1) && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    push_write(4'(1 << held_port), 6'd57);
+    wait_accepted(ingress_beats + ingress_queue.size(), 200, "head behind a gap");
+    wait_cycles(10);
+    credit_hold[leaving_port] = 0;
+    while (!model.messages[early_id].sent[leaving_port] && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    // the contending ports spend their credits, and the leaving port takes the messages up to the pair
+    credit_hold[old_port] = 1;
+    credit_hold[young_port] = 1;
+    wait_cycles(4);
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != old_port && p != young_port) begin
+        continue;
+      end
+      spare = loaded_depth[p] - occupancy[p];
+      for (int i = 0; i < spare; i++) begin
+        push_snoop(4'(1 << p), 6'(next_tag % 48));
+        next_tag++;
+      end
+    end
+    while (model.msg_count < start + 126 && waited < 4000) begin
+      if (ingress_queue.size() == 0) begin
+        push_snoop(4'(1 << leaving_port), 6'(next_tag % 48));
+        next_tag++;
+      end
+      @(posedge core_clk);
+      waited++;
+    end
+    while ((occupancy[old_port] != loaded_depth[old_port] || occupancy[young_port] != loaded_depth[young_port])
+           && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 4000 || model.msg_count != start + 126) begin
+      fail($sformatf("bench: %0d messages behind a head on port %0d in %0d cycles, expected 126", model.msg_count - start,
+                     held_port, waited));
+    end
+    old_id = model.messages.size();
+    push_write(4'(1 << old_port), 6'd58);
+    push_snoop(4'(1 << leaving_port), 6'(next_tag % 48));
+    next_tag++;
+    young_id = old_id + 2;
+    push_write(4'(1 << young_port), 6'd59);
+    wait_accepted(ingress_beats + ingress_queue.size(), 200, "pair behind a gap");
+    wait_cycles(30);
+
+    // one credit on both ports in the same cycle
+    credit_hold[old_port] = 0;
+    credit_hold[young_port] = 0;
+    waited = 0;
+    while ((!model.messages[old_id].left0[old_port] || !model.messages[young_id].left0[young_port]) && waited < 100) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 100) begin
+      fail($sformatf("with the oldest head on port %0d, flit 0 of the pair did not leave within 100 cycles", held_port));
+    end else begin
+      old_leaves = model.messages[old_id].accept_cycle0 + longint'(model.messages[old_id].latency0[old_port]);
+      young_leaves = model.messages[young_id].accept_cycle0 + longint'(model.messages[young_id].latency0[young_port]);
+      $display("base after a gap of 65 on port %0d: flit 0 left port %0d in cycle %0d and port %0d in cycle %0d", held_port,
+               old_port, old_leaves, young_port, young_leaves);
+      if (old_leaves >= young_leaves) begin
+        fail($sformatf("with the oldest head on port %0d, ports %0d and %0d got a credit in the same cycle and the message 2 commits younger left first",
+                       held_port, old_port, young_port));
+      end
+    end
+    credit_hold[held_port] = 0;
+    wait_drained(3000, "base after a gap");
+  endtask
+
   // flit 1 of a write keeps its uncontended timing while ingress waits for the second beat of the next write
   task automatic flit_before_gap(int offset, int gap);
     int id;
@@ -2053,13 +2210,16 @@ module trowel_mrb_tb;
     oldest_first(1, 0, 126, next_tag);
     oldest_first(3, 2, 127, next_tag);
     oldest_first(0, 3, 60, next_tag);
-    behind_filling_write(next_tag);
+    behind_filling_write(3, next_tag);
+    behind_filling_write(0, next_tag);
     distant_heads(64, 0, 1, next_tag);
     distant_heads(128, 0, 1, next_tag);
     distant_heads(64, 1, 0, next_tag);
     distant_heads(128, 1, 0, next_tag);
     idle_port_base(40, next_tag);
     idle_port_base(100, next_tag);
+    base_after_gap(0, next_tag);
+    base_after_gap(2, next_tag);
     for (int offset = 0; offset < 3; offset++) begin
       flit_before_gap(offset, 12);
     end
@@ -2213,6 +2373,7 @@ module trowel_mrb_tb;
   initial begin
     int seed;
     int latency_bound;
+    string line_fault;
     real watchdog_us;
     model = new();
     errors = 0;
@@ -2251,6 +2412,16 @@ module trowel_mrb_tb;
     latency_bound = 8;
     void'($value$plusargs("latency_bound=%d", latency_bound));
     model.latency_bound = latency_bound;
+
+    // a broken line model for the line check to catch (tb/line_check.mk), never used by the runs
+    if ($value$plusargs("line_fault=%s", line_fault)) begin
+      if (line_fault != "leak" && line_fault != "late") begin
+        $display("BENCH FAIL: unknown line fault %s", line_fault);
+        $finish;
+      end
+      model.line_fault = line_fault;
+      $display("line model fault '%s' injected", line_fault);
+    end
     measuring = 0;
     measure_cycles = 0;
     measure_blocks = 0;
