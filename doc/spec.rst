@@ -509,6 +509,19 @@ clock pin has a buffer of its own beside the pin, fed from the ungated side of
 the clock gate of the registers that launch the macro's inputs, so the macro
 is clocked a gate ahead of them and its 50 ps hold needs few buffers.
 
+The tree is built for its routed wires. Every clock gate is placed at the
+centre of the registers it clocks before the tree is built. Leaf clusters
+hold at most 12 registers within 20 um. Clock nets are routed on M4 to M7
+only (M4 and M5 have about half the resistance per um of M2 and M3), and the
+tree is estimated on M5. Each clock port has a BUFx12 at its pin, since the
+root buffer stands among the group muxes up to 110 um away, and each SRAM
+clock buffer is a BUFx12. Both SDCs limit the clock-path slew to 60 ps. This
+limit is met at the slow corner so that every register clock pin stays within
+sign-off's 60 ps at the typical corner whatever share of the slew the wire
+takes, and after the tree is built each tree cell that drives a pin over it
+is sized up. ``make check-clock-slew`` measures every pin that a clock
+reaches on the final layout, each mode at SS, TT and FF.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -617,11 +630,12 @@ to M5 straps.
 
 VDD bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um from the die origin,
 and VSS bumps on their own 50 um grid offset by 25 um in x and y. Each bump
-lands on a 16 um square pad. In M8 and M9, each rail has a pair of 1.6 um
-straps, 8 um apart, centred on each of its bump lines, so that every pad
-covers two straps of its own net in each direction. A bump feeds the M9
-straps only inside its pad, and the block pins are those strap segments. No
-supply wire and no bump lies over the keep-out.
+lands on a 16 um square pad. M8 is an even mesh of both rails, 1.6 um straps
+with one VDD and one VSS strap in every 8 um. In M9, each rail has three
+1.6 um straps, 6.4 um apart, centred on each of its bump columns, so that a
+pad covers M9 straps of its own net only. A bump feeds those straps inside
+its pad, and the block pins are those strap segments. No supply wire and no
+bump lies over the keep-out.
 
 RTL freeze
 ----------
@@ -897,57 +911,54 @@ IR drop
 ~~~~~~~
 
 Static drop is linear in current, so the limit of 3% at 1.25 times the power
-is 3% / 1.25 = 2.4% at the power itself. The broadcast workload draws more
-than the shift activity (about 57 mW against about 33 mW), so it sets the
-power, and the shift case is held to the same 2.4% at its own power. The drop
-is analysed at the typical corner, where 2.4% of 0.70 V is 16.8 mV.
+is 3% / 1.25 = 2.4% at the power itself, 16.8 mV of 0.70 V at the typical
+corner. The broadcast workload sets the power, and the shift case is held to
+the same 2.4% at its own power.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+The sign-off power at the broadcast workload is 94.5 mW, of which 57.9 mW is
+in the macros (run record "First full pass to GDS and sign-off"). It counts
+each SRAM's own Liberty power and the specified per-macro figure on top of
+it, where the estimate of this section took the specified figure alone
+(about 57 mW in all). The double count is on the safe side and is kept, so
+the mesh is sized for 94.5 mW.
 
-   * - item
-     - value
-   * - macros, 8 x 3.0 mW + 2 x 1.6 mW
-     - 27.2 mW
-   * - logic at the broadcast workload (estimate)
-     - 30 mW, of which clock 16, crossbar wires 7, datapath registers 4, other logic and leakage 3
-   * - current density over the macro row
-     - 3.0 mW / 1,404 um2 / 0.70 V = 3.05 uA/um2
-   * - current density elsewhere (estimate)
-     - 30 mW / 28,500 um2 / 0.70 V = 1.5 uA/um2
-   * - M8 and M9 sheet resistance (platform extraction rules)
-     - 0.34 and 0.36 ohm/sq
-
-The drop was estimated with a 1 um grid model of the die at 226 x 188 um,
-taking the M8 and M9 straps as drawn, M6 and M7 as sheets of their strap
-coverage, feeds on the M9 strap segments inside each pad, and neither mesh
-nor current in the keep-out. The rails, M5 and the via stacks add about
-1.9 mV, computed strap by strap.
+The mesh was sized with ``flow/drop_estimate.py``, a 1 um grid model of each
+rail. It rasterises the straps of M5 to M9 as drawn, takes the cell rails and
+the SRAM supply bars as sheets, lumps the vias at strap crossings, spreads
+the cell power evenly over the standard-cell area and gives each macro its
+share of the macro power on one node, and feeds each rail at the M9 feed
+points of ``signoff/bumps.toml``. M8 and M9 take 0.401 ohm/sq, the value that
+sign-off's ir check uses. On the first pass's mesh the model came within
+0.2 mV of sign-off's VDD drop and read VSS 3.5 mV low, so that gap is added to
+its VSS figures below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - case
+   * - mesh (broadcast workload)
      - VDD
      - VSS
      - limit
-   * - broadcast workload
-     - 5.8 mV
-     - 13.1 mV (1.9%)
+   * - first pass: two 1.6 um straps a rail under each bump line in M8 and M9 (sign-off)
+     - 16.0 mV
+     - 22.0 mV (3.15%)
      - 16.8 mV
-   * - shift activity (logic about 6 mW)
-     - 5.8 mV
-     - 11.2 mV (1.6%)
+   * - even M8 mesh, three M9 straps a bump column (model, VSS with the gap)
+     - 7.4 mV
+     - 11.0 mV (1.57%)
+     - 16.8 mV
+   * - the same with 2.0 um M8 straps at a 6 um pitch (model)
+     - 5.7 mV
+     - 9.6 mV
      - 16.8 mV
 
-The worst point is VSS at the southwest corner of the macro row, because the
-first VSS bump line lies 50 um from the south and west edges of the die. The shift case
-stays close to the functional one because the macro figures apply to every
-macro in both cases. If the ir check finds less margin, the M8 and M9 straps
-of each rail move to a 10 um pitch (1.6 um wide, one strap through each pad),
-which brings the VSS estimate to about 11.5 mV.
+The first pass's worst point lay at the west end between VSS bump rows, where
+the current reached the nearest VSS bump line over M7 and two narrow M8
+straps. The even M8 mesh shortens that path and gives each rail about 20% of
+M8, and M9 is not the limit (wider M9 straps gain 0.2 mV). The 2.0 um M8
+straps would sit at the wide-metal spacing minimum of 1.0 um and are kept in
+reserve.
 
 Protocol model check
 --------------------

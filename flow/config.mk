@@ -20,6 +20,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -58,12 +59,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(MRB_ROOT)/flow/cts_roots.tcl
 export POST_CTS_TCL = $(MRB_ROOT)/flow/cts_repair.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# leaves of at most 12 registers within 20 um, because the tool's own choice
+# (20 to 30 within 50 um) left leaf nets whose routed wire set the clock slew
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 20
 
 # global and detailed routing
 # the global-route stage repairs again on routed parasitics, because timing
 # read at global route was 60 ps worse in setup and 80 ps in hold than the
 # placement estimates after the tree
 export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(MRB_ROOT)/flow/grt_layers.tcl
+export MRB_CLOCK_MIN_LAYER = M4
 
 export NUM_CORES = 4
 export MRB_SCAN_DIR ?= $(MRB_ROOT)/flow

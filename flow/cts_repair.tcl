@@ -74,7 +74,7 @@ proc sram_feed_net {register} {
   return $above
 }
 
-set sram_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set sram_index 0
 foreach inst [$block getInsts] {
   if {![string match fakeram_* [[$inst getMaster] getName]]} {
@@ -127,6 +127,62 @@ set_false_path -hold -from [get_ports scan_en]
 
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# clock port buffers
+# the tree's root buffer stands among the group muxes, up to 110 um from the
+# clock port, and the port's own driver cannot drive that wire within the
+# clock-path slew limit, so each clock port gets a buffer at its pin
+foreach port {core_clk ring_clk test_clk} {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
+    -buffer_name clock_port_buffer_$port
+}
+detailed_placement
+estimate_parasitics -placement
+
+# clock-path slew
+# each tree cell that drives a pin over the limit at the slow corner is sized
+# up one step, before the groups are balanced
+set sdc [open [file join $::env(MRB_ROOT) constraints func.sdc]]
+if {![regexp -line {^set_max_transition -clock_path ([0-9.]+) } [read $sdc] -> slew_limit_ps]} {
+  utl::error FLW 818 "constraints/func.sdc sets no clock-path slew limit"
+}
+close $sdc
+set ladders {BUF {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24} ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin] || [get_property $pin slew_max] <= $slew_limit_ps} {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set sized 0
+  foreach inst [dict values $drivers] {
+    if {![regexp {^(BUF|ICG)(x[0-9]+f?)_(.*)$} [[$inst getMaster] getName] -> family size suffix]} {
+      continue
+    }
+    set ladder [dict get $ladders $family]
+    set step [lsearch $ladder $family$size]
+    if {$step >= 0 && $step < [llength $ladder] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]_$suffix]
+      incr sized
+    }
+  }
+  utl::info FLW 817 "clock-path slew pass $pass: [dict size $drivers] drivers of pins over $slew_limit_ps ps, $sized sized up"
+  if {!$sized} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # delay chain at a group root
 proc delay_root {mux prefix count} {

@@ -66,5 +66,48 @@ if {[dict exists $latencies core_clk]} {
     puts $output [format "  %-6s mean %7.1f  port registers %5d  spread %+7.1f %+7.1f  outside %d" $corner $mean $count $early $late $outside]
   }
 }
+# leaf nets and clock-pin slew
+# the longest leaf by the bounding box of its pins, and the worst slew at a
+# register clock pin over the loaded corners
+set dbu [$block getDbUnitsPerMicron]
+set longest 0.0
+set longest_net -
+set longest_fanout 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+    if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {!$registers} {
+    continue
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $longest} {
+    set longest $span
+    set longest_net [$net getName]
+    set longest_fanout $registers
+  }
+}
+puts $output [format "longest leaf net %s, %d registers over %.1f um (half perimeter)" $longest_net $longest_fanout $longest]
+set worst_slew 0.0
+set worst_slew_pin -
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+puts $output [format "worst register clock-pin slew %.1f ps at %s" $worst_slew $worst_slew_pin]
 close $output
 puts [exec cat $report_file]
