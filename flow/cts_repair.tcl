@@ -145,41 +145,14 @@ detailed_placement
 estimate_parasitics -placement
 
 # clock-path slew
-# each tree cell that drives a pin over the limit at the slow corner is sized
-# up one step, before the groups are balanced
+# repaired at the slow corner before the groups are balanced
 set sdc [open [file join $::env(MRB_ROOT) constraints func.sdc]]
 if {![regexp -line {^set_max_transition -clock_path ([0-9.]+) } [read $sdc] -> slew_limit_ps]} {
   utl::error FLW 818 "constraints/func.sdc sets no clock-path slew limit"
 }
 close $sdc
-set ladders {BUF {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24} ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}}
-for {set pass 0} {$pass < 3} {incr pass} {
-  set drivers {}
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin] || [get_property $pin slew_max] <= $slew_limit_ps} {
-      continue
-    }
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set drivers [[$driver getInst] getName] [$driver getInst]
-    }
-  }
-  set sized 0
-  foreach inst [dict values $drivers] {
-    if {![regexp {^(BUF|ICG)(x[0-9]+f?)_(.*)$} [[$inst getMaster] getName] -> family size suffix]} {
-      continue
-    }
-    set ladder [dict get $ladders $family]
-    set step [lsearch $ladder $family$size]
-    if {$step >= 0 && $step < [llength $ladder] - 1} {
-      $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]_$suffix]
-      incr sized
-    }
-  }
-  utl::info FLW 817 "clock-path slew pass $pass: [dict size $drivers] drivers of pins over $slew_limit_ps ps, $sized sized up"
-  if {!$sized} {
-    break
-  }
+source [file join $::env(MRB_ROOT) flow clock_slew.tcl]
+clock_slew_repair $slew_limit_ps {
   detailed_placement
   estimate_parasitics -placement
 }
