@@ -1,0 +1,121 @@
+Clock tree for the routed result
+================================
+
+The first full pass (run record "First full pass to GDS and sign-off") lost
+its timing after routing: the worst register clock pin reached 241.8 ps of
+slew at TT against sign-off's 60 ps, and core group 2's skew grew from 53.8
+to 150.7 ps at SS. This record follows the tree from that diagnosis to the
+trials of this round, each judged at the tree or at global route.
+
+Cause
+-----
+
+The routed clock wire of the first pass, read from ``6_final.odb`` layer by
+layer (1,476 clock nets, 31.6 mm in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - clock wire (mm)
+     - 8.3
+     - 9.0
+     - 5.6
+     - 6.3
+     - 2.1
+     - 0.2
+
+54% of the clock wire lay on M2 and M3, at 46 and 36 ohm/um against the
+19 ohm/um of M5 that the tree was estimated on. On its global-route
+parasitics the first pass already showed the longest leaf net, a leaf of
+egress 1's gated data clock, with 6 registers over 101.8 um of half
+perimeter and 269.0 ps at its worst register clock pin (SS). Three more
+causes showed once the tree was read pin by pin:
+
+- Every clock gate stood where the placer had left it, beside its enable
+  logic. Descriptor macro 1's write gate sat at (123.4, 78.6) um, 65 to 85 um
+  from its 64 registers, and its tree carried that distance on long upper
+  nets.
+- The core_clk port on the south edge fed the tree's root buffer, 110 um
+  away among the group muxes, through the port's own driver: 149 ps at the
+  root buffer's input (SS, placement estimate).
+- Each SRAM clock buffer (BUFx4) drove up to 76 um of wire to its macro:
+  up to 181 ps at the macro's clock pin.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - cts-exp1, first pass's placement
+     - leaves of at most 12 registers within 20 um
+     - core group means within 14.7 ps at SS after the tree, but group 2's skew 86.6 ps (first pass 53.8); 2,711 hold buffers
+   * - cts-exp1, global route A
+     - clock nets on M4 to M7
+     - 0 overflow, 912,446 um (first pass 923,570); setup before repair -37.5 ps on 248 endpoints (first pass -64.9 ps on 384); 226 hold buffers at global route (first pass 1,247); but group means 559.4 to 590.6 ps at SS (31.2 ps apart), group 2's skew 222.5 ps, worst register clock pin 241.7 ps
+   * - cts-exp1, global route B
+     - A with a rule of double width and spacing on every clock net
+     - the router dropped the rule on 143 nets to relieve congestion and the wire grew to 977,467 um (+7%); stopped after global routing
+   * - fp-exp, new floorplan
+     - the descriptor macro gap and the new supply mesh; the tree as in cts-exp1
+     - placement 53.0% of the core less the keep-out; core group means within 7.1 ps at SS; 452 clock pins over 60 ps at SS (placement estimate); 3,144 hold buffers
+   * - fp2, new floorplan
+     - clock gates at the centre of their registers, BUFx12 clock port buffers, BUFx12 SRAM clock buffers, tree cells sized up over 60 ps (commit 2fbe222)
+     - core group means 521.7 to 531.1 ps at SS (9.4 ps apart) and 312.8 to 315.2 ps at FF; 185 clock pins over 60 ps at SS, worst 144 ps at the inputs of bank 3's read-clock leaf buffers; 2,823 hold buffers
+   * - fp2, global route
+     - clock nets on M4 to M7, repair as before
+     - 0 overflow, 921,623 um; setup +0.2 ps and hold +10.0 ps with the flow's constraints after 592 hold buffers (first pass 1,247); read again with the func constraints (one session, both corners): setup -31.2 ps at SS (eg1_data outputs), hold -10.3 ps at FF; core group means 534.8 to 546.3 ps at SS (11.5 ps apart) and 321.5 to 329.7 ps at FF; worst register clock pin 208.9 ps at SS (bank 2 read register); longest leaf 167.2 um, descriptor macro 1's write-gate leaf with one register placed 150 um from the other six
+   * - fp2 tree, clock-path slew repair
+     - sizing, then a BUFx12 halfway along each wire that no size can drive (``flow/clock_slew.tcl``), run once in a session on fp2's tree
+     - 30 nets with pins over 60 ps fell to 2 (63.7 and 65.1 ps) with 35 buffers
+
+The clock layers halved the setup repair and cut the hold buffers at global
+route by a factor of five, so they stay. The rule of double width and
+spacing cost more wire than the clock nets gained and is not used. The
+smaller leaves do not by themselves shorten the wires that set the slew,
+because the tree's upper nets and the leaf buffers' placement carry the
+distance from a far clock gate or port; the clock gate placement, the port
+buffers and the slew repair address that.
+
+Port budgets at global route
+----------------------------
+
+The flow's global-route repair met setup on fp2, but the same database read
+with the func constraints missed by 31.2 ps on the eg1_data outputs. The
+port delays count from the register clock pin nearest the mean arrival
+(``-reference_pin``), and the global-route stage reads the constraints that
+the tree stage wrote, with the pin chosen on placement estimates (egress 0's
+eg_data[207]); on global-route parasitics sign-off's choice is egress 2's
+eg_data[172], 1.5 ps later than the mean, where the frozen pin had become
+later still and loosened every output budget. The first pass's output setup
+miss at sign-off (-16.6 ps on eg1_data) has the same cause. The fix is to
+read the constraints again after global routing and before the repair, as
+the tree stage does after the tree; the ECO stage reads them again on the
+extracted parasitics.
+
+Hold repair with both corners loaded
+------------------------------------
+
+On the first pass's tree, hold was read at FF in two sessions of the flow's
+constraints, one with both corners loaded and one with FF alone. Both found
+the same shift-clock endpoints with the same slack, so the slow corner's
+latency up to the shift clock gates did not change any shift-mode hold
+figure at the tree. The functional input ports differed: with both corners
+loaded the worst FF hold was -6.3 ps (TNS -700.5 ps), with FF alone -8.5 ps
+(TNS -1,365.9 ps), at ing_data into the ingress skid registers and at
+eg3_ack_tag. The two-corner session hides about 2 ps of hold at the ports,
+because the port delays' reference pin is the one nearest the mean over the
+loaded corners, so the pin and its FF arrival differ from those that
+sign-off, one corner at a time, takes; sign-off found -8.1 ps at
+eg2_ack_tag. The stages keep both corners, and the last hold repair belongs in
+a session with FF alone.
