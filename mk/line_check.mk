@@ -6,7 +6,7 @@ LINE_CHECK_BENCH := $(shell python3 -c "import json; print(' '.join(json.load(op
 # kit models
 LINE_CHECK_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 LINE_CHECK_SRAMS := fakeram_256x128.v fakeram_256x64.v
-LINE_CHECK_CELLS := $(wildcard tests/xcheck/cells/*.v) \
+LINE_CHECK_CELLS := $(wildcard tests/cases/xcheck_cells/*.v) \
   $(LINE_CHECK_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   $(LINE_CHECK_KIT)/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
   $(LINE_CHECK_KIT)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v

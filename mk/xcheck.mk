@@ -4,7 +4,7 @@ XCHECK_OUT ?= build/xcheck
 XCHECK_RTL_DIR ?= rtl
 XCHECK_RTL ?= $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(shell jq -r '.files[]' design.json 2>/dev/null))
 XCHECK_TB := tests/xcheck/trowel_mrb_xcheck_tb.sv
-XCHECK_SHIMS := $(wildcard tests/xcheck/cells/*.v)
+XCHECK_SHIMS := $(wildcard tests/cases/xcheck_cells/*.v)
 
 # kit models
 XCHECK_KIT := $(FLOW_HOME)/platforms/asap7/verilog

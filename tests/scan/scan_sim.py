@@ -170,7 +170,7 @@ def prepare_models(kit, out, masters):
     available |= kit_sequential
 
     # delayed flop and latch models, with SLVT copies of the LVT ones
-    shims = os.path.join(HERE, "cells.v")
+    shims = os.path.join(HERE, "..", "cases", "scan_cells.v")
     with open(shims) as stream:
         text = stream.read()
     target = os.path.join(models, "SL_cells.v")
@@ -201,7 +201,7 @@ def prepare_models(kit, out, masters):
         if master not in available:
             problems.append(f"no simulation model for {master}")
         elif master in kit_sequential and master not in delayed:
-            problems.append(f"no delayed model for {master} in tests/scan/cells.v")
+            problems.append(f"no delayed model for {master} in tests/cases/scan_cells.v")
     return files, problems
 
 
