@@ -1,14 +1,4 @@
-set misses 0
-
-proc miss {text} {
-  global misses
-  incr misses
-  puts "MISS  $text"
-}
-
-proc pass {text} {
-  puts "ok    $text"
-}
+source [file join [file dirname [info script]] .. .. flow check_report.tcl]
 
 proc finish {} {
   global misses

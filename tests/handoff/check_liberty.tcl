@@ -1,17 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join $::env(MRB_ROOT) flow handoff_figures.tcl]
-set misses 0
-
-proc miss {text} {
-  global misses
-  incr misses
-  puts "MISS  $text"
-}
-
-proc pass {text} {
-  puts "ok    $text"
-}
+source [file join [file dirname [info script]] .. .. flow check_report.tcl]
 
 proc finish {} {
   global misses

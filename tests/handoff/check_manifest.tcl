@@ -1,15 +1,5 @@
 lassign $argv folder database
-set misses 0
-
-proc miss {text} {
-  global misses
-  incr misses
-  puts "MISS  $text"
-}
-
-proc pass {text} {
-  puts "ok    $text"
-}
+source [file join [file dirname [info script]] .. .. flow check_report.tcl]
 
 set path [file join $folder manifest.json]
 if {![file readable $path]} {

@@ -1,16 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-set misses 0
-
-proc miss {text} {
-  global misses
-  incr misses
-  puts "MISS  $text"
-}
-
-proc pass {text} {
-  puts "ok    $text"
-}
+source [file join [file dirname [info script]] .. .. flow check_report.tcl]
 
 # reads a view and counts the warnings and errors that it raises
 proc read_view {command path} {
