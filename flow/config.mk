@@ -67,8 +67,10 @@ export CTS_CLUSTER_DIAMETER = 20
 # global and detailed routing
 # the global-route stage repairs again on routed parasitics, because timing
 # read at global route was 60 ps worse in setup and 80 ps in hold than the
-# placement estimates after the tree
-export SKIP_INCREMENTAL_REPAIR = 0
+# placement estimates after the tree; the repair runs in the stage's own hook,
+# after the constraints are read again on those parasitics
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(MRB_ROOT)/flow/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MRB_ROOT)/flow/grt_layers.tcl
 export MRB_CLOCK_MIN_LAYER = M4
 

@@ -101,7 +101,15 @@ later still and loosened every output budget. The first pass's output setup
 miss at sign-off (-16.6 ps on eg1_data) has the same cause. The fix is to
 read the constraints again after global routing and before the repair, as
 the tree stage does after the tree; the ECO stage reads them again on the
-extracted parasitics.
+extracted parasitics. Trial fp2g repeated fp2's global route with the
+constraints read again after routing and the repair in the stage's own hook
+(``flow/grt_repair.tcl``): before the repair the flow's constraints showed
+-76.1 ps of setup where the frozen ones had shown -41.6 ps, and after it the
+func constraints read -5.4 ps of setup at SS (TNS -10.1 ps) and -9.5 ps of
+hold at FF on one endpoint (TNS -9.5 ps), against -31.2 ps (TNS -77.6 ps)
+and -10.3 ps (TNS -1,732.1 ps) for fp2. It took 855 hold buffers at global
+route (fp2: 592). The flow's settings take the hook from here on; fp2 itself
+was routed from its own global route.
 
 Hold repair with both corners loaded
 ------------------------------------
