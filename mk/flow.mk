@@ -94,4 +94,5 @@ signoff: gds bumps
 	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb_shift.toml -j $(MRB_SIGNOFF_JOBS) --only power,ir --out build/signoff-shift || status=1 ; \
 	$(SUBMAKE) -C $(MRB_ROOT) scan-sim scan-sim-bad || status=1 ; \
 	$(SUBMAKE) -C $(MRB_ROOT) check-final check-final-bad || status=1 ; \
+	$(SUBMAKE) -C $(MRB_ROOT) check-clock-slew check-clock-slew-bad || status=1 ; \
 	exit $$status

@@ -95,10 +95,16 @@ whatever the one before gave:
 | `signoff run signoff/trowel_mrb_shift.toml --only power,ir` | power and static drop on the shift run's activity |
 | `make scan-sim`, `make scan-sim-bad` | staggered shift through all 32 chains of the final netlist (Icarus), and three planted faults caught |
 | `make check-final`, `make check-final-bad` | utilization, keep-out, pins, macros, routing layers and chains on the final layout, SLVT share and hold-buffer area, and two planted faults caught |
+| `make check-clock-slew`, `make check-clock-slew-bad` | slew at every pin that a clock reaches on the final layout, each mode at SS, TT and FF in a session of its own, against the SDC's clock-path limit of 60 ps, and a 20 ps limit and a missing limit caught |
 
-The SDC sets no slew limit on clock paths, so the clock-pin slew has no own
-script and is judged by the sign-off clock check alone. The flow writes the
-chain description for hand-off to
+Other targets: `make handoff` builds the hand-off views (GDS, netlist, LEF
+abstract, Liberty of func at SS and FF, SPEF, SDC of both modes, chain
+description, manifest) into `build/handoff` and reads each one back
+(`make handoff-check`, and `make handoff-check-bad` on damaged copies);
+`make images` draws the unit-coloured layout, the clock tree and the drop map
+of a routed database; `make line-check-bad` shows the bench's occupancy
+assertion failing on two injected faults; `python3 flow/drop_estimate.py`
+is the supply mesh's drop estimate. The flow writes the chain description to
 `build/flow/results/asap7/trowel_mrb/base/scan_chains.txt`.
 
 ## Tools
@@ -106,6 +112,7 @@ chain description for hand-off to
 The project needs the installed `signoff` command, which is its sign-off;
 only SIGNOFF PASS is signed off. It also needs OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
-read_slang, Verilator, Icarus Verilog, jq, and rumur (the Murphi model
-checker, for `make model` only). `.ci/run` installs the Debian packages that
+read_slang, Verilator, Icarus Verilog, jq, rumur (the Murphi model
+checker, for `make model` only), and Python 3 with matplotlib (`make images`)
+and scipy (the drop estimate). `.ci/run` installs the Debian packages that
 are missing.
