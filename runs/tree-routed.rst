@@ -127,3 +127,67 @@ loaded corners, so the pin and its FF arrival differ from those that
 sign-off, one corner at a time, takes; sign-off found -8.1 ps at
 eg2_ack_tag. The stages keep both corners, and the last hold repair belongs in
 a session with FF alone.
+
+fp2 to GDS
+----------
+
+fp2 was routed from its own global route (the frozen constraints) with
+commit 2fbe222's tree: detailed routing took 1 h 51 min at eight threads
+(30.6 GB peak, beside other runs) and left one marker, an M2 spacing between
+VDD and the ring clock's first delay net at (84.68, 104.45) um; the M4
+marker between the descriptor macros is gone. The flow's final timing, both
+corners in one session on the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - fp2
+   * - func setup at SS
+     - -18.9 ps, TNS -162.2 ps
+     - -48.9 ps, TNS -174.8 ps (eg1_data and eg0_data outputs)
+   * - func hold at FF
+     - -6.7 ps, TNS -58.6 ps
+     - -14.2 ps, TNS -1,265.9 ps (ing_data into the ingress skid registers)
+   * - shift setup at SS, hold at FF
+     - +820.3 ps, +3.5 ps
+     - +789.4 ps, +5.1 ps
+   * - core group means at SS
+     - 501.4 to 552.9 ps
+     - 509.7 to 531.6 ps (21.9 ps apart)
+   * - port registers from the mean at SS
+     - up to 78.7 ps (sign-off)
+     - -33.3 to +49.2 ps, 13 outside 47.1 ps
+   * - worst register clock pin at SS
+     - 252.6 ps
+     - 225.3 ps (descriptor macro 1's command_data[59], placed 150 um from its six siblings)
+   * - clock pins over 60 ps at TT (``make check-clock-slew``)
+     - not run with this limit
+     - 319 of 12,609 pins, 234 of them register clock pins, worst 221.9 ps
+   * - routed wire
+     - 782,890 um
+     - 782,514 um
+   * - hold buffers (``make check-final``)
+     - 4,886, 4.24% of the cell area
+     - 4,641, 4.12%
+
+The port paths dominate both timing misses, which is the frozen reference
+pin of the global-route repair described above; fp2g and the flow's settings
+from commit efc894b address it. The clock-pin slew is still set by a few
+long wires: bank 3's read-clock upper net (216 ps at the leaf buffers'
+inputs), bank 2's read-register leaves and the outlying command register;
+the slew repair of ``flow/clock_slew.tcl``, which fp2 did not have, took
+those nets below the limit on placement estimates.
+
+.. image:: img/fp2-units.png
+
+Standard cells of fp2 by unit. The egress registers sit partly along the
+east edge and partly in the crossbar band above the macro row, up to about
+100 um from their output pins, which is where the output budgets are lost.
+
+.. image:: img/fp2-clock.png
+
+fp2's clock tree by group. Core group 2's registers lie in the band above
+the macro row and in the channels between the macros from x = 35 to 210 um,
+so its tree carries the longest trunks and the largest skew (126.7 ps at SS).
