@@ -80,3 +80,53 @@ views are estimates.
      - 1 router marker, no DRC marker beyond the stock ones
      - 9,075 cells, 21,715 with macros
      - First full pass to GDS and sign-off
+   * - mutants-tests
+     - 19fe65c
+     - bench and mutants
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - Bench tests for the surviving mutants
+   * - cts-exp1
+     - 2fbe222 settings on the first pass's placement
+     - clock tree and global route
+     - +0.8 after repair at global route (flow constraints)
+     - 0
+     - +10.0 (flow constraints)
+     - 0
+     - not routed
+     - not measured
+     - Clock tree for the routed result
+   * - fp2
+     - 2fbe222 (tree), dd8db58 (floorplan and mesh)
+     - GDS and the sign-off run
+     - -52.3 (output setup, sign-off) / +789.4 (flow)
+     - -174.8 (func)
+     - -14.2 (func FF), +5.1 (shift FF)
+     - 0 at global route
+     - 1 router marker
+     - 8,913 um2 of cells
+     - Clock tree for the routed result
+   * - fp2g
+     - efc894b on fp2's tree
+     - global route
+     - -5.4 (func constraints)
+     - -10.1 (func)
+     - -9.5 (func FF)
+     - 0
+     - not routed
+     - not measured
+     - Clock tree for the routed result
+   * - handoff-trial
+     - 060f310 on the first pass's layout
+     - hand-off views read back
+     - -18.9 / +820.3 (views)
+     - 
+     - -6.7 (func FF, views)
+     -
+     -
+     -
+     - Hand-off views on the first pass's layout

@@ -180,6 +180,72 @@ inputs), bank 2's read-register leaves and the outlying command register;
 the slew repair of ``flow/clock_slew.tcl``, which fp2 did not have, took
 those nets below the limit on placement estimates.
 
+fp2 sign-off
+------------
+
+``signoff run signoff/trowel_mrb.toml -D flow=build/fp2`` on fp2's layout
+(configuration of commit 03a407e less its last crossing entry): SIGNOFF FAIL
+with 21 checks passing, failed crossings, routing, ir, slack and record, and
+mutants, clocks and electrical open under their pending rows. Routing and ir
+failed only because their pending rows from the first pass no longer had a
+miss under them, and crossings because fp2's chain 7 ends on the ring reset
+synchronizer's output register, which the scan_out entry did not name; with
+that entry, ``--only crossings`` passed (8 of 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first pass
+     - fp2
+   * - slack, func setup at SS
+     - -14.8 ps, 24 endpoints
+     - -1.7 ps, 1 endpoint
+   * - slack, output setup at SS
+     - -16.6 ps, 3 endpoints
+     - -52.3 ps, 10 endpoints (eg1_data, eg0_data)
+   * - slack, func hold at FF / TT / SS
+     - -8.1 ps (64) / pass / -1.3 ps
+     - -13.4 ps (212) / -0.8 ps (1) / pass
+   * - slack, shift hold at FF
+     - -5.7 ps
+     - pass
+   * - clocks, register clock-pin slew at TT
+     - 241.8 ps, 196 of 9,699 over 60 ps
+     - 221.9 ps, 234 of 9,699 over
+   * - clocks, port registers from the mean at SS
+     - 78.7 ps, 18 over 47.1 ps
+     - 49.2 ps, 13 over
+   * - electrical, data pins over 320 ps at SS
+     - 118, worst 456.7 ps
+     - 166, worst 593.8 ps (bank 3 command_data[88])
+   * - routing
+     - 1 M4 spacing marker between the descriptor macros
+     - pass
+   * - ir, VDD / VSS at the broadcast workload
+     - 2.29% / 3.146%
+     - 1.31% (9.18 mV) / 1.49% (10.4 mV)
+   * - power, broadcast workload at TT
+     - 94.5 mW
+     - 91.7 mW
+   * - drc, lvs, gatesim, equiv, goals (die area 41,342 um2)
+     - pass
+     - pass
+   * - mutants
+     - 20 of 30
+     - 22 of 30
+
+The drop estimate of ``flow/drop_estimate.py`` had given VDD 7.4 mV and VSS
+11.0 mV for this mesh. The own scripts on the same layout:
+``make scan-sim`` passed (32 of 32 chains), ``make check-final`` passed
+(54.5% of the core less the keep-out, SLVT 5.1% of 65,993 cells, 4,641 hold
+buffers, 4.12% of the cell area), and ``make check-clock-slew`` failed as
+listed above.
+
+.. image:: img/fp2-drop.png
+
+fp2's static drop from sign-off's ir output.
+
 .. image:: img/fp2-units.png
 
 Standard cells of fp2 by unit. The egress registers sit partly along the
