@@ -11,17 +11,27 @@ The block is implemented flat as `trowel_mrb` in ASAP7 at 1.0625 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks, with four staggered
 scan shift groups.
 
-![final layout, first full pass](runs/img/first-pass.png)
+![standard cells by unit, run fp2](runs/img/fp2-units.png)
 
-The design is not signed off. The first whole `make signoff` run (run record
-"First full pass to GDS and sign-off", layout from commit 57e0272, sign-off
-step at 546b451) took a clean checkout to GDS at the derived outline and ran
-every sign-off check and the project's own scripts. Sign-off gave SIGNOFF
-FAIL with 22 checks passing. The misses (setup and hold by up to 16.6 ps,
-clock-pin and data slew, port-register skew, one router marker, the VSS drop
-at the broadcast workload) all stand in `signoff/pending` with their figures,
-and the run record gives their causes, most of them long clock leaf nets after
-routing.
+The design is not signed off. The latest layout, run fp2 (run record "Clock
+tree for the routed result"), was built to GDS from the floorplan and supply
+mesh of commit dd8db58 and the clock tree of commit 2fbe222, in stages in a
+work folder rather than by one `make signoff` from a clean checkout, and
+signed with `signoff run signoff/trowel_mrb.toml -D flow=build/fp2`. It gave
+SIGNOFF FAIL with 21 checks passing. Against the first full pass (run
+record "First full pass to GDS and sign-off"), the static drop now meets the
+limit (VSS 1.49% from 3.146%), the router marker between the descriptor
+macros is gone, register-to-register setup misses by 1.7 ps on one endpoint
+(from 14.8 ps on 24) and SS and shift hold are met. Still open: the port
+paths (output setup -52.3 ps, FF hold -13.4 ps), which came from a port-budget
+reference pin that the global-route repair took from the tree stage and
+which the flow now reads again after global routing (trial fp2g); the
+clock-pin slew (221.9 ps at TT against 60 ps) on a few long clock wires,
+which the slew repair added after fp2 addresses; 166 data pins over the
+320 ps slew limit, for the ECO stage, which is not finished; group
+latencies 21.9 ps apart against 20 ps; and the mutant score (22 of 30). Each
+stands in `signoff/pending` with its figure and cause. The flow's settings
+after fp2 (commits 178d0b6 and efc894b) have not yet been run to GDS.
 
 RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed in
@@ -31,46 +41,50 @@ the specification's section RTL freeze.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | first-pass, 546b451 |
-| uncontended latency | at most 8 cycles | 6 | first-pass, 546b451 |
-| full rate after staggered credit stalls | 1,000 | 1,000 | first-pass, 546b451 |
-| synthesized cells | about 50,000 | 57,959 | first-pass, 546b451 |
-| outline | aspect ratio at most 1.2 at 53% | 220 x 187.92 um die, core 1.17, 53.0% at placement | first-pass, 57e0272 |
-| utilization of the core less the keep-out, final | 53% (window 50% to 60%) | 54.9% | first-pass, `make check-final` |
-| setup WNS at SS, func / shift | 0 | -16.6 ps (open) / +820.3 ps | first-pass, sign-off slack |
-| hold WNS, func / shift | 0 | -8.1 ps at FF (open) / -5.7 ps at FF (open) | first-pass, sign-off slack |
-| core group latencies matched | within 20 ps at SS and FF | 13.9 / 3.5 ps after the tree, 51.5 / 33.2 ps after routing (open) | first-pass |
-| port registers against the mean | within 47.1 ps | 78.7 ps at SS, 18 of 2,104 over (open) | first-pass, sign-off clocks |
-| clock-pin slew at TT | at most 60 ps | 241.8 ps, 196 pins over (open) | first-pass, sign-off clocks |
-| scan chains | 32, lengths within 1%, lockup latches | 32 of 302 to 303 flops (0.33%), 2 lockup latches | first-pass, `make check-final` |
-| staggered shift simulation | passes on the final netlist | 32 of 32 chains, first edge on group 0 only, no edge on two groups | first-pass, `make scan-sim` |
-| SLVT share | at most 28% of cells | 5.1% of 67,274 | first-pass, `make check-final` |
-| hold-buffer area | under 8% of cell area | 4.24% (4,886 buffers) | first-pass, `make check-final` |
-| static drop, broadcast workload | at most 2.4% | VDD 2.29%, VSS 3.146% (open), at 94.5 mW | first-pass, sign-off ir |
-| static drop, shift | at most 2.4% | 1.37% at 38.7 mW | first-pass, shift variant |
-| routing and DRC | no marker | 1 router marker (open), DRC no marker beyond the stock ones, LVS clean | first-pass, sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 20 of 30 (open), 16 of 20 | first-pass, sign-off mutants |
-| line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | first-pass, sign-off coverage |
+| broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | fp2 sign-off, bench |
+| uncontended latency | at most 8 cycles | 6 | fp2 sign-off, bench |
+| full rate after staggered credit stalls | 1,000 | 1,000 | fp2 sign-off, bench |
+| synthesized cells | about 50,000 planned (the locked size setting is a ceiling of 100,000) | 57,959, 16% over the plan | fp2 sign-off, size |
+| outline | aspect ratio at most 1.2 at 53%; die at most 41,343 um2 | 220 x 187.92 um die (41,342 um2), core 1.17, 53.0% at placement | fp2, dd8db58 |
+| utilization of the core less the keep-out, final | 53% (window 50% to 60%) | 54.5% | fp2, `make check-final` |
+| setup WNS at SS, func / shift | 0 | -1.7 ps register to register and -52.3 ps at the outputs (open) / +789.4 ps | fp2, sign-off slack |
+| hold WNS, func / shift | 0 | -13.4 ps at FF, -0.8 ps at TT (open), met at SS / met | fp2, sign-off slack |
+| core group latencies matched | within 20 ps at SS and FF | 9.4 / 2.4 ps after the tree, 21.9 / 15.3 ps after routing (open) | fp2 |
+| port registers against the mean | within 47.1 ps | 49.2 ps at SS, 13 of 2,104 over (open) | fp2, sign-off clocks |
+| clock-pin slew | at most 60 ps at TT (sign-off); the SDC's 60 ps at every clock pin, every corner (own check) | 221.9 ps at TT, 234 register clock pins over (open); 319 of 12,609 pins over at TT | fp2, sign-off clocks and `make check-clock-slew` |
+| data slew | at most 320 ps | 166 pins over at SS, worst 593.8 ps (open) | fp2, sign-off electrical |
+| scan chains | 32, lengths within 1%, lockup latches | 32 of 302 to 303 flops (0.33%), 2 lockup latches | fp2, `make check-final` |
+| staggered shift simulation | passes on the final netlist | 32 of 32 chains | fp2, `make scan-sim` |
+| SLVT share | at most 28% of cells | 5.1% of 65,993 | fp2, `make check-final` |
+| hold-buffer area | under 8% of cell area | 4.12% (4,641 buffers) | fp2, `make check-final` |
+| static drop, broadcast workload | at most 2.4% | VDD 1.31%, VSS 1.49%, at 91.7 mW | fp2, sign-off ir |
+| static drop, shift | at most 2.4% | 1.37% at 38.7 mW on the first pass's mesh; fp2's shift case not finished | first-pass, shift variant |
+| routing and DRC | no marker | sign-off routing, drc and lvs pass (the router's own log kept one M2 marker) | fp2, sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 22 of 30 (open), 17 of 20 | fp2, sign-off mutants |
+| line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | fp2, sign-off coverage |
 
 The run records in `runs/` give the reports behind each figure.
 
 ## What is closed and what is open
 
-Closed: the specification, interface manual and review table (`doc/`), the
-Murphi protocol models (`make model`), the RTL (`rtl/`, frozen at commit
-37c334d), the self-checking testbench with its reference model (`tb/`), the
-four-state reset simulation (`make xcheck`), the constraints of both modes
-(`constraints/`), and the flow from synthesis to GDS (`flow/`, `mk/flow.mk`)
-with the die outline derived from the measured cell area. The staggered scan
-shift simulation, the shift-mode drop, the Vt mix, the hold-buffer area and
-the floorplan and scan targets pass on the final layout.
+Closed: the specification, interface manual, review table and integration
+notes (`doc/`), the Murphi protocol models (`make model`), the RTL (`rtl/`,
+frozen at commit 37c334d), the self-checking testbench with its reference
+model and occupancy assertion (`tb/`), the four-state reset simulation
+(`make xcheck`), the constraints of both modes with a clock-path slew limit
+(`constraints/`), the flow from synthesis to GDS (`flow/`, `mk/flow.mk`) with
+the die outline derived from the measured cell area and a supply mesh sized
+by a drop estimate, and the hand-off views with their read-back tests
+(`make handoff`, tried on the first pass's layout). On fp2 the drop, the
+routing, DRC, LVS, the staggered shift simulation, the Vt mix, the
+hold-buffer area and the floorplan and scan targets pass.
 
-Open: every item in `signoff/pending` with its figure, which are the timing,
-slew and clock misses after routing, one router marker between the
-descriptor macros, the VSS drop at the broadcast workload, the mutant score,
-and the locked cell count. The next steps are in the run record. No ECO stage
-exists yet, and hand-off views other than the GDS, netlist, constraints and
-chain description (an abstract) are not built.
+Open: every item in `signoff/pending` with its figure: the port-path setup
+and hold, the clock-pin and data slew, the port-register spread, the group
+latencies after routing, the mutant score and the recorded figures. The ECO
+stage on the routed database is written but not finished and not part of
+`make signoff`; the shift power case was not finished on fp2; no clean-checkout
+`make signoff` has run since the first pass; release 1.0 has not been made.
 
 ## Tests
 
