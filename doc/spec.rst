@@ -1032,8 +1032,19 @@ scripts cover what it does not measure. These exist and run in CI:
   power,ir``, whose power comes from the shift run between FIGURE
   shift_start_ns and shift_end_ns, 2,000 test_clk edges of random scan data
 
-The SDC sets no slew limit on clock paths, so the clock-pin slew is judged by
-the sign-off clock check alone and has no own script.
+* the clock-path slew check (``make check-clock-slew``), which reads the
+  slew at every pin that a clock reaches, each mode at SS, TT and FF in a
+  session of its own, against the SDC's clock-path limit of 60 ps, with a
+  bad-input run (``make check-clock-slew-bad``) of a 20 ps limit and of
+  constraints without a limit. In shift mode OpenSTA passes no rising edge
+  through a functional clock gate whose SE is held high, so that mode's run
+  misses the registers behind those gates; the func run reads the same tree
+  cells and wires below the group muxes.
+
+The bench's occupancy assertion (at most 64 lines hold data, no tag completes
+while its line holds data, no line above 129 is taken, FIGURE highest_line)
+runs in every bench run, and ``make line-check-bad`` shows it failing on two
+injected faults of its line model.
 
 Scan shift simulation
 ~~~~~~~~~~~~~~~~~~~~~
