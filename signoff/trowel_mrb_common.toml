@@ -122,10 +122,10 @@ reason = "held by the core side while csr_ack is high, and sampled by the ring s
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.*", "u_ring_rst_sync.*", "u_core_rst_ring_sync.*"]
+from = ["u_ring_node.*", "u_ring_rst_sync.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "a chain that ends on a ring_clk register (the ring node or the second stage of a ring-side reset synchronizer, as the stitching order of the placement gives) drives scan_out, which carries data only in shift mode; in func mode the SDC leaves scan_out false and the tester ignores it"
+reason = "a chain that ends on a ring_clk register (a ring node register or the second stage of the ring reset synchronizer, as the stitching order of the placement gives) drives scan_out, which carries data only in shift mode; in func mode the SDC leaves scan_out false and the tester ignores it"
 
 # lockup latches of the scan chains
 [[allow]]
