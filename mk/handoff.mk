@@ -41,7 +41,7 @@ endef
 .PHONY: handoff handoff-views handoff-check handoff-check-bad
 
 handoff: handoff-views
-	$(MAKE) --no-print-directory handoff-check
+	$(SUBMAKE) handoff-check
 
 handoff-views: $(HANDOFF_OUT)/manifest.json
 
