@@ -257,3 +257,13 @@ east edge and partly in the crossbar band above the macro row, up to about
 fp2's clock tree by group. Core group 2's registers lie in the band above
 the macro row and in the channels between the macros from x = 35 to 210 um,
 so its tree carries the longest trunks and the largest skew (126.7 ps at SS).
+
+Next
+----
+
+A clean ``make signoff`` of the flow as it now stands: the global-route
+repair on reread constraints and the clock-path slew repair after the tree,
+both tried here only at global route or in a session. Still to write: group
+rebalancing on routed parasitics, the ECO stage's first complete run (data
+slew on the bank command registers, the last hold misses in a session with
+FF alone), and placement of the egress output registers near their pins.
