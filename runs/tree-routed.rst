@@ -236,7 +236,9 @@ that entry, ``--only crossings`` passed (8 of 8).
      - 22 of 30
 
 The drop estimate of ``flow/drop_estimate.py`` had given VDD 7.4 mV and VSS
-11.0 mV for this mesh. The own scripts on the same layout:
+11.0 mV for this mesh. The shift variant (``signoff run
+signoff/trowel_mrb_shift.toml --only power,ir -D flow=build/fp2``) passed:
+38.5 mW on the shift run, VDD 0.64% and VSS 0.56% (first pass 1.37%). The own scripts on the same layout:
 ``make scan-sim`` passed (32 of 32 chains), ``make check-final`` passed
 (54.5% of the core less the keep-out, SLVT 5.1% of 65,993 cells, 4,641 hold
 buffers, 4.12% of the cell area), and ``make check-clock-slew`` failed as

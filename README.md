@@ -58,7 +58,7 @@ the specification's section RTL freeze.
 | SLVT share | at most 28% of cells | 5.1% of 65,993 | fp2, `make check-final` |
 | hold-buffer area | under 8% of cell area | 4.12% (4,641 buffers) | fp2, `make check-final` |
 | static drop, broadcast workload | at most 2.4% | VDD 1.31%, VSS 1.49%, at 91.7 mW | fp2, sign-off ir |
-| static drop, shift | at most 2.4% | 1.37% at 38.7 mW on the first pass's mesh; fp2's shift case not finished | first-pass, shift variant |
+| static drop, shift | at most 2.4% | VDD 0.64%, VSS 0.56% at 38.5 mW | fp2, shift variant |
 | routing and DRC | no marker | sign-off routing, drc and lvs pass (the router's own log kept one M2 marker) | fp2, sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 22 of 30 (open), 17 of 20 | fp2, sign-off mutants |
 | line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | fp2, sign-off coverage |
@@ -83,7 +83,7 @@ Open: every item in `signoff/pending` with its figure: the port-path setup
 and hold, the clock-pin and data slew, the port-register spread, the group
 latencies after routing, the mutant score and the recorded figures. The ECO
 stage on the routed database is written but not finished and not part of
-`make signoff`; the shift power case was not finished on fp2; no clean-checkout
+`make signoff`; no clean-checkout
 `make signoff` has run since the first pass; release 1.0 has not been made.
 
 ## Tests
