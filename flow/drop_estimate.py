@@ -684,7 +684,7 @@ def main():
     parser.add_argument("--macro-pins", choices=("joined", "bars"), default="joined",
                         help="joined: each macro's bars meet at one node, as in sign-off; bars: current spread over the bars")
     parser.add_argument("--floorplan-log",
-                        default=str(root / "build/fp-exp/logs/asap7/trowel_mrb/base/2_1_floorplan.log"))
+                        default=str(root / "build/flow/logs/asap7/trowel_mrb/base/2_1_floorplan.log"))
     parser.add_argument("--platform", default=str(flow_home / "platforms/asap7"))
     parser.add_argument("--reference", help="a sign-off run folder of the old mesh, to compare the model with its ir check")
     parser.add_argument("--placed-power", action="store_true",

@@ -1,6 +1,6 @@
 MRB_HANDOFF_RESULTS ?= $(if $(wildcard $(MRB_FLOW_WORK)/results/asap7/trowel_mrb/eco/6_final.odb),$(MRB_FLOW_WORK)/results/asap7/trowel_mrb/eco,$(MRB_FLOW_WORK)/results/asap7/trowel_mrb/base)
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_WORK ?= $(BUILD)/h-handoff
+HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 4
 
 # ports whose Liberty arcs are compared with the block's own timing, and the
