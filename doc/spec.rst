@@ -558,7 +558,8 @@ the outline is derived in section Area and outline.
 
 The ten macros form one row along the south edge of the core, pushed against
 the east edge. West to east the row holds bank 0 to bank 3 and then the two
-descriptor macros stacked.
+descriptor macros stacked, the upper one 1.08 um clear of the lower one so
+that its lowest pin keeps M4 spacing from the lower macro's obstruction.
 
 .. list-table::
    :header-rows: 1
