@@ -27,7 +27,7 @@ paths (output setup -52.3 ps, FF hold -13.4 ps), which came from a port-budget
 reference pin that the global-route repair took from the tree stage and
 which the flow now reads again after global routing (trial fp2g); the
 clock-pin slew (221.9 ps at TT against 60 ps) on a few long clock wires,
-which the slew repair added after fp2 addresses; 166 data pins over the
+for which a slew repair was added to the tree stage after fp2; 166 data pins over the
 320 ps slew limit, for the ECO stage, which is not finished; group
 latencies 21.9 ps apart against 20 ps; and the mutant score (22 of 30). Each
 stands in `signoff/pending` with its figure and cause. The flow's settings
