@@ -18,8 +18,8 @@ endef
 
 .PHONY: eco
 
-# repair on the extracted parasitics of the routed database, route the changed
-# nets again, then the stock final report and GDS of the eco variant
+# repair on the extracted parasitics of the routed database, route every net
+# again, then the stock final report and GDS of the eco variant
 eco: final
 	mkdir -p $(MRB_ECO_RESULTS) $(MRB_ECO_REPORTS) $(MRB_ECO_LOGS)
 	rm -f $(MRB_ECO_REPORTS)/mrb_eco_* $(MRB_ECO_RESULTS)/6_*
