@@ -6,6 +6,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 4
 CI_SIM_JOBS ?= 6
+# the layout that sign-off and the checks of the final layout read: the ECO
+# stage's, which that stage makes from the routed database
+MRB_SIGNOFF_LAYOUT ?= eco
 PLACED_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_6_place_repair_timing.odb
 
 export TMPDIR := /tmp

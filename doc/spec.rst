@@ -638,6 +638,17 @@ pad covers M9 straps of its own net only. A bump feeds those straps inside
 its pad, and the block pins are those strap segments. No supply wire and no
 bump lies over the keep-out.
 
+Release
+-------
+
+This specification describes Release 1.0 of Trowel-MRB. The release is the
+commit at which this section first names it. Its release run is one
+``make signoff`` followed by one ``make handoff`` from a clean checkout of that
+commit, and the verdict of ``signoff run signoff/trowel_mrb.toml --release``
+on that run's layout; the run record "Release 1.0 run" gives what it measured
+and what stays open. The hand-off views and the integration manual describe
+that run's layout.
+
 RTL freeze
 ----------
 

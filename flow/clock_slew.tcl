@@ -17,8 +17,10 @@ proc clock_slew_misses {limit} {
 # each tree cell that drives a pin over the limit is sized up one step; where
 # its driver is at the largest size or is no buffer or gate, the pins over the
 # limit sit at the end of a wire that it cannot drive within the limit, so a
-# buffer halfway along that wire takes them over
-proc clock_slew_repair {limit update} {
+# buffer halfway along that wire takes them over; with insert at 0 the repair
+# only sizes, for a session whose parasitics were read from a SPEF, where a
+# new net has none
+proc clock_slew_repair {limit update {insert 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ladders {BUF {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24} ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}}
@@ -47,6 +49,9 @@ proc clock_slew_repair {limit update} {
       utl::info FLW 817 "clock-path slew pass $pass: [dict size $misses] nets with pins over $limit ps, $sized drivers sized up"
       eval $update
       continue
+    }
+    if {!$insert} {
+      break
     }
 
     dict for {name pins} $misses {

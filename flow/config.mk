@@ -73,6 +73,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MRB_ROOT)/flow/grt_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(MRB_ROOT)/flow/grt_layers.tcl
 export MRB_CLOCK_MIN_LAYER = M4
+# fp2's router spent its last 40 minutes, iterations 8 to 64, on one marker
+# that it never cleared (sign-off's deck passed the layout); the iterations
+# stop at 20, and sign-off's routing and drc checks judge what is left
+export DETAILED_ROUTE_END_ITERATION = 20
+# repair_design aims 10% under the slew limit at every stage, because fp2 had
+# 166 data pins over the limit at SS once its nets were extracted
+export SLEW_MARGIN = 10
 
 export NUM_CORES = 4
 export MRB_SCAN_DIR ?= $(MRB_ROOT)/flow

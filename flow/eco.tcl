@@ -4,8 +4,44 @@ set base $::env(MRB_ECO_BASE)
 read_db $base/6_1_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+source $::env(MRB_ROOT)/flow/grt_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+
+# parasitics and constraints for the clock-path repair
+foreach corner {slow fast} {
+  read_spef -corner $corner $base/6_final.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(MRB_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $base/6_final.spef
+}
+
+# cells before the repair
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# clock-path slew on the extracted parasitics
+# the tree stage repaired it on placement estimates; drivers of leaf wires
+# that came out longer after routing are sized up here, before the data
+# repair sees the new clock arrivals; no buffer is inserted, because a net
+# split here would keep the whole wire of its SPEF (insert_buffer also stops
+# with EST-0104 after a swap in a session whose parasitics were read); the
+# sizing comes before the incremental global route starts, since a swap under
+# it left the estimator inconsistent (EST-0104 in the next repair)
+set sdc [open [file join $::env(MRB_ROOT) constraints func.sdc]]
+if {![regexp -line {^set_max_transition -clock_path ([0-9.]+) } [read $sdc] -> slew_limit_ps]} {
+  utl::error FLW 818 "constraints/func.sdc sets no clock-path slew limit"
+}
+close $sdc
+source [file join $::env(MRB_ROOT) flow clock_slew.tcl]
+if {[catch {clock_slew_repair $slew_limit_ps {} 0} message]} {
+  utl::warn FLW 848 "clock-path slew repair stopped: $message"
+}
 
 # routed state
 # nets that the repair changes get incremental global routes as parasitics,
@@ -31,17 +67,13 @@ report_worst_slack -min
 report_tns
 utl::info FLW 840 "[sta::max_slew_violation_count] slew misses before the repair"
 
-# cells before the repair
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
 # repair on the extracted parasitics
-# the margins cover the detailed routes that every net gets again below; the
-# buffer cap stops the repair, not the stage
-repair_design -verbose
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# the margins cover the detailed routes that every net gets again below (the
+# first trial left 14 data pins up to 13.7 ps over the slew limit and an
+# output 2.9 ps short with margins of 0 and 10 ps); the buffer cap stops the
+# repair, not the stage
+repair_design -slew_margin 10 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 1 -verbose} message]} {
   utl::warn FLW 841 "hold repair stopped: $message"
 }

@@ -20,7 +20,7 @@ if {$available_kb < $needed_kb} {
 # detailed route
 set drc_report $::env(REPORTS_DIR)/5_eco_route_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 set markers 0
 if {[file exists $drc_report]} {
   set markers [regexp -all -line {^violation type:} [exec cat $drc_report]]

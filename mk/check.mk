@@ -3,7 +3,7 @@ CHECK_CONFIG ?= $(CURDIR)/flow/config.mk
 CHECK_CHAINS ?= $(dir $(PLACED_ODB))scan_chains.txt
 CHECK_VARS = MAX_ROUTING_LAYER MIN_ROUTING_LAYER IO_PLACER_H IO_PLACER_V
 CHECK_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
-FINAL_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/6_final.odb
+FINAL_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/$(MRB_SIGNOFF_LAYOUT)/6_final.odb
 FINAL_CHAINS ?= $(dir $(FINAL_ODB))scan_chains.txt
 
 .PHONY: check-floorplan check-floorplan-bad check-settings check-final check-final-bad

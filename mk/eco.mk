@@ -36,7 +36,7 @@ eco: final
 	$(ORFS_ECO) do-gds
 	{ printf '%-36s %10s %10s\n' figure before after && \
 	  cat $(foreach mode,func shift flow,$(foreach corner,slow fast,$(MRB_ECO_REPORTS)/mrb_eco_$(mode)_$(corner).summary)) && \
-	  grep -h -o 'FLW-084[36].*' $(MRB_ECO_LOGS)/5_4_eco.log $(MRB_ECO_LOGS)/5_5_eco_route.log && \
+	  grep -h -o -E 'FLW-08(19|4[368]).*' $(MRB_ECO_LOGS)/5_4_eco.log $(MRB_ECO_LOGS)/5_5_eco_route.log && \
 	  echo "repair: $$(cat $(MRB_ECO_LOGS)/5_4_eco.time)" && \
 	  echo "route: $$(cat $(MRB_ECO_LOGS)/5_5_eco_route.time)" ; } > $(MRB_ECO_REPORTS)/mrb_eco.summary
 	cat $(MRB_ECO_REPORTS)/mrb_eco.summary

@@ -88,10 +88,11 @@ MRB_SIGNOFF_RECORD ?=
 # every script runs even when one before it fails, so that a run measures
 # every miss; the shift power case is a variant of the configuration that
 # runs only power and ir on the shift run's activity
-signoff: gds bumps
+signoff: eco bumps
 	status=0 ; \
-	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb.toml -j $(MRB_SIGNOFF_JOBS) $(if $(MRB_SIGNOFF_RECORD),--record) --out build/signoff-full || status=1 ; \
-	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb_shift.toml -j $(MRB_SIGNOFF_JOBS) --only power,ir --out build/signoff-shift || status=1 ; \
+	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb.toml -D layout=$(MRB_SIGNOFF_LAYOUT) -j $(MRB_SIGNOFF_JOBS) $(if $(MRB_SIGNOFF_RECORD),--record) --out build/signoff-full || status=1 ; \
+	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb_shift.toml -D layout=$(MRB_SIGNOFF_LAYOUT) -j $(MRB_SIGNOFF_JOBS) --only power,ir --out build/signoff-shift || status=1 ; \
+	$(SUBMAKE) -C $(MRB_ROOT) eco-bad || status=1 ; \
 	$(SUBMAKE) -C $(MRB_ROOT) scan-sim scan-sim-bad || status=1 ; \
 	$(SUBMAKE) -C $(MRB_ROOT) check-final check-final-bad || status=1 ; \
 	$(SUBMAKE) -C $(MRB_ROOT) check-clock-slew check-clock-slew-bad || status=1 ; \

@@ -1,4 +1,4 @@
-IMAGES_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/6_final.odb
+IMAGES_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/$(MRB_SIGNOFF_LAYOUT)/6_final.odb
 IMAGES_IR ?= $(BUILD)/signoff-full/ir
 IMAGES_BUMPS ?= signoff/bumps.toml
 IMAGES_OUT ?= $(BUILD)/images

@@ -1,6 +1,6 @@
 # staggered scan shift simulation of the gate-level netlist (Icarus)
 
-SCAN_RESULTS ?= $(BUILD)/flow/results/asap7/$(TOP)/base
+SCAN_RESULTS ?= $(BUILD)/flow/results/asap7/$(TOP)/$(MRB_SIGNOFF_LAYOUT)
 SCAN_NETLIST ?= $(SCAN_RESULTS)/6_final.v
 SCAN_CHAINS ?= $(SCAN_RESULTS)/scan_chains.txt
 SCAN_OUT ?= $(BUILD)/scan-sim

@@ -13,6 +13,11 @@ scan shift groups.
 
 ![standard cells by unit, run fp2](runs/img/fp2-units.png)
 
+Release 1.0 is the commit at which this paragraph first names it. Its
+release run is one `make signoff` and one `make handoff` from a clean
+checkout of that commit; the run record "Release 1.0 run" gives its results
+once the run has completed, and the text below describes the runs before it.
+
 The design is not signed off. The latest layout, run fp2 (run record "Clock
 tree for the routed result"), was built to GDS from the floorplan and supply
 mesh of commit dd8db58 and the clock tree of commit 2fbe222, in stages in a
