@@ -793,15 +793,16 @@ first pass ``make check-final`` found the keep-out empty.
    * - signals
      - M2 to M7 (M1 carries only cell pins and rails)
    * - clock nets
-     - M4 to M7
+     - M4 to M7, with short pieces on M2 and M3 at the register clock pins
    * - supplies
      - rails on M1 and M2, straps on M5 to M7, meshes on M8 and M9
    * - macro obstructions
      - M1 to M4, so signals and the M5 to M7 straps pass over the macros
 
-The first pass routed its clock nets on M2 to M7, with 54% of the clock wire
-on M2 and M3 (run record "Clock tree for the routed result"). The current
-flow holds clock nets to M4 to M7.
+About half of the routed clock wire lies on M2 and M3, almost all of it in
+pieces of a few um or less that reach the register clock pins on M1 (run
+record "Clock tree for the routed result", section Clock wire by layer on
+fp2).
 
 The SRAM macros (fakeram_256x128 and fakeram_256x64) have one typical Liberty
 view, which is used at every corner with 10% derates instead of 5%. Every

@@ -511,9 +511,10 @@ is clocked a gate ahead of them and its 50 ps hold needs few buffers.
 
 The tree is built for its routed wires. Every clock gate is placed at the
 centre of the registers it clocks before the tree is built. Leaf clusters
-hold at most 12 registers within 20 um. Clock nets are routed on M4 to M7
-only (M4 and M5 have about half the resistance per um of M2 and M3), and the
-tree is estimated on M5. Each clock port has a BUFx12 at its pin, since the
+hold at most 12 registers within 20 um. Clock nets are global-routed on M4
+to M7 (M4 and M5 have about half the resistance per um of M2 and M3), and
+the tree is estimated on M5. M2 and M3 carry only the short pieces that
+reach the register clock pins on M1, at a median of under 0.5 um each. Each clock port has a BUFx12 at its pin, since the
 root buffer stands among the group muxes up to 110 um away, and each SRAM
 clock buffer is a BUFx12. Both SDCs limit the clock-path slew to 60 ps. This
 limit is met at the slow corner so that every register clock pin stays within

@@ -260,6 +260,68 @@ fp2's clock tree by group. Core group 2's registers lie in the band above
 the macro row and in the channels between the macros from x = 35 to 210 um,
 so its tree carries the longest trunks and the largest skew (126.7 ps at SS).
 
+Clock wire by layer on fp2
+--------------------------
+
+The first pass's diagnosis counted 54% of the clock wire on M2 and M3, and
+fp2, routed with the clock nets given M4 to M7, still has 57% there (8.5 and
+9.6 mm of 31.9 mm, ``make integration-figures`` on fp2). The platform
+already gives clock nets M4 as their lowest layer, so the first pass had the
+same setting. Read from fp2's ``6_final.def`` segment by segment, the M2 and
+M3 clock wire lies in 25,809 segments with a median length of 0.47 and
+0.27 um and a 99th percentile of 4.5 and 6.2 um; only 1.15 mm of it is in
+segments over 10 um. It is the access to about 9,700 register clock pins on
+M1 and the hops between them, not trunk wire. The setting is kept, and the
+record's earlier reading of the 54% as routing on the wrong layers is
+withdrawn.
+
+ECO on fp2
+----------
+
+The ECO stage of commit 0322eee (clock-path drivers sized on the extracted
+parasitics, then repair with a 10% slew margin, a 15 ps setup margin and a
+10 ps hold margin) was run on a copy of fp2's routed database in
+``build/eco-fp2``. Sizing clock-path drivers in a session whose parasitics
+came from a SPEF needed two changes before it ran: a buffer inserted after a
+swap stopped with EST-0104 (inconsistent parasitics state), and so did the
+next repair when the swaps came after the incremental global route had
+started, so the stage only sizes, and does so before that route starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow constraints, both corners in the repair session)
+     - before
+     - after clock sizing
+     - after repair
+   * - nets with clock pins over 60 ps at SS
+     - 59
+     - 45
+     - not read
+   * - setup WNS / TNS at SS
+     - -49.8 / -183.9 ps
+     - -59.3 / -287.9 ps
+     - +9.5 / 0 ps
+   * - hold WNS at FF
+     - -14.9 ps
+     - -12.1 ps
+     - +10.0 ps
+   * - data pins over the slew limit
+     - 192
+     - 192
+     - 0
+
+The repair inserted 211 buffers in 145 nets for slew, 7 buffers and 24
+resized cells for setup (20 of them Vt swaps) and 57 hold buffers for 604
+endpoints under the margin. The stage's own count of new cells says 800,
+against 275 in the repair's messages; the difference was not traced. The
+sizing of 35 clock-path drivers made setup 9.5 ps worse before the repair,
+because the sized leaves moved their registers' arrivals against the port
+budgets' reference pin. The detailed route of every signal net reached its
+ninth iteration with one marker left, 1 h 12 min in at eight threads, and
+was then stopped to leave memory to the release run's detailed route, so no
+routed database and no sign-off of it exist.
+
 Next
 ----
 
