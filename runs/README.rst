@@ -130,3 +130,23 @@ views are estimates.
      -
      -
      - Hand-off views on the first pass's layout
+   * - slew-a
+     - tree stage of this record on the release run's placement (17969a4)
+     - clock tree and global route
+     - -1.7 after repair at global route (flow constraints)
+     -
+     - +0.4 (flow constraints)
+     - 0
+     - not routed
+     - not measured
+     - Clock-path slew repair without chains
+   * - slew-b
+     - the same, buffers halfway (flow from the commit of its record)
+     - clock tree and global route
+     - +2.9 after repair at global route (flow constraints)
+     -
+     - -27.0 (flow constraints)
+     - 0
+     - not routed
+     - not measured
+     - Clock-path slew repair without chains
