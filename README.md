@@ -11,12 +11,29 @@ The block is implemented flat as `trowel_mrb` in ASAP7 at 1.0625 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks, with four staggered
 scan shift groups.
 
-![standard cells by unit, run fp2](runs/img/fp2-units.png)
+![standard cells by unit, release 1.0 run at 17969a4, ECO layout](runs/img/release-1.0-units.png)
 
-Release 1.0 is the commit at which this paragraph first names it. Its
-release run is one `make signoff` and one `make handoff` from a clean
-checkout of that commit; the run record "Release 1.0 run" gives its results
-once the run has completed, and the text below describes the runs before it.
+Release 1.0 is commit 17969a4, the first commit whose `make signoff` signs
+the ECO stage's layout. Its release run, one `make signoff` and one
+`make handoff` from a clean checkout with an empty build folder, has not
+completed. Two attempts were cut off, the first by the machine's shutdown in
+the ECO stage and the second, at commit 17969a4, when the work session ended during its sign-off runs, after the ECO stage. Up to the
+final timing of the base layout both gave the same figures: zero overflow,
+zero router markers, and on extracted parasitics func setup -37.9 ps at SS
+and hold -4.7 ps at FF. The second attempt completed the ECO stage, whose
+own timing on the routed ECO layout leaves one setup endpoint at -2.0 ps at
+SS and one hold endpoint at -2.0 ps at FF, meets shift mode and leaves no
+data pin over the slew limit (run record "Release 1.0 run"). These are the
+flow's figures. The sign-off runs, `make handoff` and the release sign-off of that
+layout, started together, had given no verdict when the session ended. By
+then sign-off's checks of lvs, routing, gatesim, equiv, bench, coverage,
+power and ir had passed (static drop VDD 1.31% and VSS 1.38% against 2.4%),
+and slack and electrical had failed: one output setup endpoint at -2.0 ps at
+SS (eg1_data[143]) and one hold endpoint at -2.0 ps at FF in both modes.
+The staggered shift simulation on the ECO netlist passes on all 32 chains,
+and the final-layout checks meet every target (`make scan-sim` and
+`make check-final`, run by hand on that layout). The table below still gives run
+fp2, the last layout with a complete sign-off run.
 
 The design is not signed off. The latest layout, run fp2 (run record "Clock
 tree for the routed result"), was built to GDS from the floorplan and supply
@@ -86,10 +103,20 @@ hold-buffer area and the floorplan and scan targets pass.
 
 Open: every item in `signoff/pending` with its figure: the port-path setup
 and hold, the clock-pin and data slew, the port-register spread, the group
-latencies after routing, the mutant score and the recorded figures. The ECO
-stage on the routed database is written but not finished and not part of
-`make signoff`; no clean-checkout
-`make signoff` has run since the first pass; release 1.0 has not been made.
+latencies after routing, the mutant score and the recorded figures. The
+rows still give fp2's figures, since no later layout has been signed. The ECO
+stage is part of `make signoff` from commit 0322eee and has repaired the
+release run's layout in its own session, but its route has not completed in
+a whole run. No clean-checkout `make signoff` has completed since the first
+pass, and release 1.0 has not been made.
+
+After the release commit, the clock-path slew repair after the tree no longer
+builds chains of buffers, and the core groups are balanced again on
+global-route parasitics (run record "Clock-path slew repair without chains").
+On the release run's placement this took the port registers outside the
+window at SS from 189 to 23 and let hold repair finish with 2,824 buffers
+instead of stopping at 4,091, but it was tried only to global route, where
+it left a flow hold miss of -27.0 ps that is not yet traced.
 
 ## Tests
 
