@@ -12,9 +12,9 @@ exactly. From 21:25 to 00:03 the trials of run record "Clock-path slew
 repair without chains" ran beside it at four threads, which made its stages
 slower than the first attempt's.
 
-The run did not complete. It reached the sign-off runs at 02:11, with
-``make handoff`` and the release sign-off started beside them, and the work
-session ended before any of them gave a verdict, which stopped the run. The
+The run did not complete. Its sign-off run ended with SIGNOFF FAIL, and the
+work session ended while the shift power run, ``make handoff`` and the
+release sign-off were still running, which stopped them. The
 ECO stage completed, and its figures, with those of the shift simulation and
 the final-layout checks run by hand on its layout, are the run's last.
 
@@ -46,8 +46,8 @@ Stages
      - repair 16 min (8); route from 00:32, 1 h 24 min (8), 29.2 GB
      - before the repair, on the base layout's extracted parasitics: func setup -38.0 ps at SS (output paths, TNS -124.6 ps), hold -4.7 ps at FF, 76 data pins over the slew limit at SS and 10 at FF; after it, in the repair session: setup +15.2 ps, hold +10.0 ps, no slew miss; route of every signal net: 0 markers after 8 iterations, 784,698 um
    * - sign-off
-     - from 02:11 (8), cut off
-     - no verdict when the session ended; section "Sign-off runs when the session ended"
+     - 34 min (8)
+     - SIGNOFF FAIL, section "Sign-off"
 
 Pictures of the ECO layout, from ``make images`` on its ``6_final.odb`` and
 the ir check's node voltages: ``img/release-1.0-units.png`` (cells by unit,
@@ -154,100 +154,42 @@ their own (``build/scan-sim-early``, ``build/check-early``).
    * - ``make check-final``
      - all targets met: utilization 55.0% of the core less the keep-out (window 50% to 60%), 32 chains with lengths within 0.33% and 2 lockup latches, 68,185 cells with 5.0% SLVT, 6,464 hold buffers at 5.47% of the standard-cell area
 
-Sign-off runs when the session ended
-------------------------------------
+Sign-off
+--------
 
 ``signoff run signoff/trowel_mrb.toml -D layout=eco -j 8 --record`` of
-``make signoff`` started at 02:11. The lines below are every check that had
-ended when the session ended, copied from its console output. The run had
-not written ``report.json``. Its timing reports (``build/signoff-full/timing``)
-show one setup endpoint at -2.0 ps in func mode at SS, the output
-eg1_data[143] from egress 1's data register, and one hold endpoint at -2.0 ps
-at FF in func and shift mode, from bank 3's command register bit 113 into
-u_ingress.wr_data[58]. The electrical item that failed is in none of the
-slew, capacitance, fanout and pulse-width reports read, and is not named
-here. The static drop on the broadcast workload read from the
-ir check's logs is 1.31% on VDD and 1.38% on VSS, against 2.4%
-(``build/signoff-full/ir/VDD.log`` and ``VSS.log``). The release sign-off
-(``--release -j 6``) had reached the same failing counts for slack (33 of 38)
-when the session ended, and ``make handoff`` was still writing its views.
+``make signoff`` started at 02:11 and ended at 02:45 with SIGNOFF FAIL: 24
+checks passed (among them lvs, drc, routing, gatesim, equiv, bench, coverage,
+power and ir), slack, electrical and record failed, and mutants and clocks
+are open under their pending rows. Its items that did not pass, from
+``report.json``:
 
 .. list-table::
    :header-rows: 1
 
-   * - check
-     - status
-     - summary line
-   * - frozen
-     - N/A
-     - the configuration freezes nothing
-   * - lock
-     - PASS
-     - 2 of 2 items passed, 0 s
-   * - rebuilt
-     - N/A
-     - no [[rebuilt]] view is listed
-   * - antenna
-     - N/A
-     - the kit has no antenna rules
-   * - placement
-     - PASS
-     - 4 of 4 items passed, 34 s
-   * - size
-     - PASS
-     - 2 of 2 items passed, 37 s
-   * - structure
-     - PASS
-     - 7 of 7 items passed, 40 s
-   * - design
-     - PASS
-     - 14 of 14 items passed, 56 s
-   * - grid
-     - PASS
-     - 7 of 7 items passed, 57 s
-   * - crossings
-     - PASS
-     - 8 of 8 items passed, 99 s
-   * - electrical
-     - FAIL
-     - 13 of 14 items passed, 297 s
-   * - parasitics
-     - PASS
-     - 3 of 3 items passed, 298 s
-   * - corners
-     - PASS
-     - 11 of 11 items passed, 298 s
-   * - slack
-     - FAIL
-     - 33 of 38 items passed, 299 s
-   * - lvs
-     - PASS
-     - 7 of 7 items passed, 311 s
-   * - macros
-     - PASS
-     - 11 of 11 items passed, 438 s
-   * - equiv
-     - PASS
-     - 6 of 6 items passed, 440 s
-   * - power
-     - PASS
-     - 4 of 4 items passed, 588 s
-   * - bench
-     - PASS
-     - 17 of 17 items passed, 644 s
-   * - coverage
-     - PASS
-     - 3 of 3 items passed, 727 s
-   * - ir
-     - PASS
-     - 2 of 2 items passed, 860 s
-   * - routing
-     - PASS
-     - 6 of 6 items passed, 947 s
-   * - gatesim
-     - PASS
-     - 24 of 24 items passed, 1075 s
+   * - item
+     - figure
+   * - slack output_setup/func/SS
+     - -2.0 ps, 1 of 1,306 endpoints, egress 1's data register to eg1_data[143]
+   * - slack hold/func/FF and hold/shift/FF
+     - -2.0 ps, 1 endpoint, bank 3 command_data[113] to the scan input of u_ingress.wr_data[58]
+   * - clocks port_skew/func (SS, TT, FF)
+     - 104.0 ps at SS against 47.1 ps, 199 of 2,104 port registers over (194 at TT, 180 at FF), egress 0 and 1 data registers (open)
+   * - clocks slew/func/TT and slew/shift/TT
+     - 65.9 ps against 60 ps, 12 of 9,699 register clock pins, egress 1 data registers (open; fp2 221.9 ps, 234 pins)
+   * - mutants all
+     - 22 of 30 caught against 26 (open)
+   * - pending rows setup/func/SS, hold/func/TT, electrical slew/*, record/*
+     - nothing fails under them any more: the data slew is met in every corner and mode, and the rows must go
+   * - record
+     - the recorded figures of runs/signoff.csv are those of the first pass
 
+The static drop on the broadcast workload is 1.31% on VDD and 1.38% on VSS
+against 2.4% (``ir/VDD.log``, ``ir/VSS.log``). The shift power run, the
+release sign-off and ``make handoff`` were still running when the session
+ended, and ``make signoff``'s later steps (eco-bad, scan-sim, check-final,
+check-clock-slew) were not reached, so the hand-off views and the release
+verdict do not exist for this run.
 
 First attempt
 -------------

@@ -17,23 +17,26 @@ Release 1.0 is commit 17969a4, the first commit whose `make signoff` signs
 the ECO stage's layout. Its release run, one `make signoff` and one
 `make handoff` from a clean checkout with an empty build folder, has not
 completed. Two attempts were cut off, the first by the machine's shutdown in
-the ECO stage and the second, at commit 17969a4, when the work session ended during its sign-off runs, after the ECO stage. Up to the
+the ECO stage and the second, at commit 17969a4, when the work session ended after its sign-off run, with the hand-off views and the release verdict unfinished. Up to the
 final timing of the base layout both gave the same figures: zero overflow,
 zero router markers, and on extracted parasitics func setup -37.9 ps at SS
 and hold -4.7 ps at FF. The second attempt completed the ECO stage, whose
 own timing on the routed ECO layout leaves one setup endpoint at -2.0 ps at
 SS and one hold endpoint at -2.0 ps at FF, meets shift mode and leaves no
 data pin over the slew limit (run record "Release 1.0 run"). These are the
-flow's figures. The sign-off runs, `make handoff` and the release sign-off of that
-layout, started together, had given no verdict when the session ended. By
-then sign-off's checks of lvs, routing, gatesim, equiv, bench, coverage,
-power and ir had passed (static drop VDD 1.31% and VSS 1.38% against 2.4%),
-and slack and electrical had failed: one output setup endpoint at -2.0 ps at
-SS (eg1_data[143]) and one hold endpoint at -2.0 ps at FF in both modes.
-The staggered shift simulation on the ECO netlist passes on all 32 chains,
-and the final-layout checks meet every target (`make scan-sim` and
-`make check-final`, run by hand on that layout). The table below still gives run
-fp2, the last layout with a complete sign-off run.
+flow's figures. Its sign-off run gave SIGNOFF FAIL with 24 checks passing (lvs, drc,
+routing, gatesim, ir at VDD 1.31% and VSS 1.38%, among others). It failed on
+one output setup endpoint at -2.0 ps at SS (eg1_data[143]), one hold
+endpoint at -2.0 ps at FF in both modes, and four pending rows that no
+longer fail (data slew is now met everywhere). Port-register skew (104.0 ps
+against 47.1 ps), clock-pin slew at TT (65.9 ps against 60 ps, 12 pins) and
+the mutant score stay open. The staggered shift simulation on the ECO netlist
+passes on all 32 chains, and the final-layout checks meet every target
+(`make scan-sim` and `make check-final`, run by hand on that layout). The
+shift power run, `make handoff` and the release verdict had not finished
+when the session ended. The table and the rows of
+`signoff/pending` below still give run fp2 and have not yet been moved to
+the release run's figures.
 
 The design is not signed off. The latest layout, run fp2 (run record "Clock
 tree for the routed result"), was built to GDS from the floorplan and supply
