@@ -643,7 +643,7 @@ Release
 -------
 
 This specification describes Release 1.0 of Trowel-MRB. The release is the
-commit at which this section first names it. Its release run is one
+commit whose clean checkout the run record "Release 1.0 run" names. Its release run is one
 ``make signoff`` followed by one ``make handoff`` from a clean checkout of that
 commit, and the verdict of ``signoff run signoff/trowel_mrb.toml --release``
 on that run's layout; the run record "Release 1.0 run" gives what it measured

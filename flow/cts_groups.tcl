@@ -49,17 +49,3 @@ proc clock_group_latencies {clock} {
 proc clock_mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
-
-# delay chain at a group root
-proc delay_root {mux prefix count} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [$block findInst $mux]
-  set box [$inst getBBox]
-  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  for {set index 0} {$index < $count} {incr index} {
-    set root [[$inst findITerm Y] getNet]
-    insert_buffer -buffer_cell $::delay_cell -net [$root getName] -location $location \
-      -buffer_name ${prefix}_[incr ::delay_buffers($prefix)]
-  }
-}

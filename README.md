@@ -11,32 +11,20 @@ The block is implemented flat as `trowel_mrb` in ASAP7 at 1.0625 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks, with four staggered
 scan shift groups.
 
-![standard cells by unit, release 1.0 run at 17969a4, ECO layout](runs/img/release-1.0-units.png)
+![standard cells by unit, ECO layout of the run of commit 17969a4](runs/img/release-1.0-units.png)
 
-Release 1.0 is commit 17969a4, the first commit whose `make signoff` signs
-the ECO stage's layout. Its release run, one `make signoff` and one
-`make handoff` from a clean checkout with an empty build folder, has not
-completed. Two attempts were cut off, the first by the machine's shutdown in
-the ECO stage and the second, at commit 17969a4, when the work session ended after its sign-off run, with the hand-off views and the release verdict unfinished. Up to the
-final timing of the base layout both gave the same figures: zero overflow,
-zero router markers, and on extracted parasitics func setup -37.9 ps at SS
-and hold -4.7 ps at FF. The second attempt completed the ECO stage, whose
-own timing on the routed ECO layout leaves one setup endpoint at -2.0 ps at
-SS and one hold endpoint at -2.0 ps at FF, meets shift mode and leaves no
-data pin over the slew limit (run record "Release 1.0 run"). These are the
-flow's figures. Its sign-off run gave SIGNOFF FAIL with 24 checks passing (lvs, drc,
-routing, gatesim, ir at VDD 1.31% and VSS 1.38%, among others). It failed on
-one output setup endpoint at -2.0 ps at SS (eg1_data[143]), one hold
-endpoint at -2.0 ps at FF in both modes, and four pending rows that no
-longer fail (data slew is now met everywhere). Port-register skew (104.0 ps
-against 47.1 ps), clock-pin slew at TT (65.9 ps against 60 ps, 12 pins) and
-the mutant score stay open. The staggered shift simulation on the ECO netlist
-passes on all 32 chains, and the final-layout checks meet every target
-(`make scan-sim` and `make check-final`, run by hand on that layout). The
-shift power run, `make handoff` and the release verdict had not finished
-when the session ended. The table and the rows of
-`signoff/pending` below still give run fp2 and have not yet been moved to
-the release run's figures.
+This commit is Release 1.0. Its release run is one `make signoff` and one
+`make handoff` from a clean checkout of it with an empty build folder, and
+the verdict of `signoff run signoff/trowel_mrb.toml --release` on that run's
+layout (run record "Release 1.0 run"). Its flow is that of commit 17969a4,
+whose run of the same stages gave, on the ECO stage's layout, one output
+setup endpoint at -2.0 ps at SS, one hold endpoint at -2.0 ps at FF in both
+modes, port-register skew of 104.0 ps against 47.1 ps and clock-pin slew of
+65.9 ps at TT on 12 pins; `signoff/pending` lists these with their causes
+and attempts. The clock-path slew repair of commit 52fec3c, tried only to
+global route, is not part of this release (run record "Clock-path slew
+repair without chains"). The table below still gives run fp2 until the
+release run's figures are recorded.
 
 The design is not signed off. The latest layout, run fp2 (run record "Clock
 tree for the routed result"), was built to GDS from the floorplan and supply
