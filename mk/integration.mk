@@ -41,7 +41,7 @@ integration_tables = python3 $(MRB_ROOT)/flow/integration_tables.py \
   --signoff "$(INTEGRATION_SIGNOFF)" --signoff-shift "$(INTEGRATION_SIGNOFF_SHIFT)" \
   --handoff "$(INTEGRATION_HANDOFF)" --handoff-logs "$(INTEGRATION_HANDOFF_LOGS)"
 
-.PHONY: integration-figures integration-tables integration-figures-bad
+.PHONY: integration-figures integration-tables integration-figures-bad integration-doc
 
 # the layout alone, the final checks, then timing by mode one corner a
 # session, then the tables
@@ -84,6 +84,25 @@ integration-figures:
 # the tables again from the sessions' output, for example once sign-off is done
 integration-tables:
 	$(call integration_tables,$(INTEGRATION_WORK),$(INTEGRATION_OUT))
+
+# copies of the tables beside the manual, which includes each as
+# integration/NAME.rst, all from one database and without the combined file
+INTEGRATION_DOC ?= $(MRB_ROOT)/doc/integration
+INTEGRATION_DOC_TABLES = $(filter-out %/integration_figures.rst,$(wildcard $(INTEGRATION_OUT)/*.rst))
+
+integration-doc:
+	@test -n "$(INTEGRATION_DOC_TABLES)" || { echo "integration-doc: ERROR no table in $(INTEGRATION_OUT)" ; exit 1 ; }
+	@test $$(awk 'FNR == 2' $(INTEGRATION_DOC_TABLES) | sort -u | wc -l) -eq 1 || \
+	  { echo "integration-doc: ERROR the tables in $(INTEGRATION_OUT) name more than one source" ; exit 1 ; }
+	@names=$$(sed -n 's|^\.\. include:: integration/\(.*\)\.rst$$|\1|p' $(INTEGRATION_DOC).rst) ; \
+	test -n "$$names" || { echo "integration-doc: ERROR $(INTEGRATION_DOC).rst includes no table" ; exit 1 ; } ; \
+	for name in $$names ; do \
+	  test -f $(INTEGRATION_OUT)/$$name.rst || \
+	    { echo "integration-doc: ERROR the manual includes $$name.rst, which $(INTEGRATION_OUT) lacks" ; exit 1 ; } ; \
+	done
+	rm -rf $(INTEGRATION_DOC)
+	mkdir -p $(INTEGRATION_DOC)
+	cp $(INTEGRATION_DOC_TABLES) $(INTEGRATION_DOC)/
 
 # passes only when the generator stops on a results folder without its
 # parasitics, on a clock group report that lacks a section and on a line of

@@ -150,13 +150,13 @@ views are estimates.
      - not routed
      - not measured
      - Clock-path slew repair without chains
-   * - release-1.0
+   * - release-1.0 attempt
      - 17969a4, clean checkout
-     - ECO layout; sign-off cut off by the session's end
-     - -2.0 (output setup, sign-off timing report) / +791.7 (ECO stage)
+     - ECO layout; sign-off FAIL, then cut off by the session's end
+     - -2.0 (output setup, sign-off) / +791.7 (sign-off)
      - -2.0 (func, ECO stage)
-     - -2.0 (func and shift FF, sign-off timing report)
+     - -2.0 (func and shift FF, sign-off)
      - 0
-     - 0 router markers, sign-off routing and lvs pass, drc not reached
+     - 0 router markers, sign-off routing, drc and lvs pass
      - 68,185 cells, 55.0% of the core less the keep-out
-     - Release 1.0 run
+     - Release 1.0 run, section Attempt at 17969a4

@@ -1,25 +1,80 @@
 Release 1.0 run
 ===============
 
-The release run is one ``make signoff MRB_SIGNOFF_RECORD=1`` from a clean
-clone of commit 17969a4 with an empty build folder, started at 20:56 and run
-without a stop, with ``make handoff`` and
+Release 1.0 is commit 78a91f5. Its release run is one
+``make signoff MRB_SIGNOFF_RECORD=1`` from a clean clone of that commit with
+an empty build folder, started at 03:21, with ``make handoff`` and
+``signoff run signoff/trowel_mrb.toml -D layout=eco --release -j 6`` to be
+started beside it once the ECO stage has written its GDS. The flow of
+78a91f5 is that of 17969a4 (section "Attempt at 17969a4"), and 78a91f5
+changes only ``signoff/pending``, the README and the specification. When
+this record was written the run was in detailed routing. Its stages so far
+repeated the attempt's figures exactly: the clock tree stage's database has
+the same checksum, and global routing gave the same 922,344 um with +0.3 ps
+setup and -4.8 ps hold after its repair.
+
+Causes of the two -2.0 ps misses
+--------------------------------
+
+Both misses were reproduced on the ECO layout of the attempt at 17969a4
+(section "Attempt at 17969a4") in OpenROAD sessions with one corner
+each, at -1.973 ps and -2.02 ps, with the same five worst endpoints in the
+same order as sign-off's.
+
+Output setup at SS, eg1_data[143]. The output register hangs on a late leaf.
+Behind egress 1's data clock gate, three clock-path slew buffers add 133.3
+ps, among them a 99.9 um net on M4 to M6, and the register's clock arrives
+93.3 ps after the core_clk mean. The register is 178 um from its pin, and the
+data path takes 343.5 ps over 213 um of wire. The same chain of slew buffers
+is in the base layout, where this path was at -9.0 ps. Read in one session
+at SS with the base layout's parasitics, the ECO netlist gives +3.75 ps on
+this path, and the route of every net took 5.7 ps of that. The repair
+session reported +15.2 ps. It loads both corners, reads the flow's
+constraints and estimates the nets around resized cells from global routes,
+and which of these overstated the path by at least 11.4 ps was not
+isolated.
+
+Hold at FF, command_data[113] to wr_data[58]/SI. The hop is a bare scan
+connection between two registers 2.1 um apart, on clock branches that split
+about 150 ps into the tree. The 5% early and late derates on those branches
+leave 23.2 ps of skew after pessimism removal, and with 8 ps uncertainty and
+a 5.4 ps hold time the hop needs 36.6 ps of data delay. It has 34.6 ps. On
+the base layout it passed by 44.2 ps. The ECO's slew repair split the QN
+net, which took the register's load from 22.3 to 2.9 fF and its
+clock-to-output from 58.7 to 34.3 ps, and the route of every net shortened
+the launch branch's net after its driver was upsized (101.5 to 50.3 um),
+which made the launch clock 12.7 ps earlier. An estimate from the session
+reports puts the hop at +10.3 ps in the repair's view, just above its 10 ps
+hold margin, so the repair had no reason to pad it.
+
+Both point to the same fix for a later run. The ECO's repair must time with
+one corner a session on extracted parasitics, and a last hold and setup pass
+after the route of every net must read the routed parasitics, with the
+touched nets routed again.
+
+Attempt at 17969a4
+------------------
+
+The attempt before the release was one ``make signoff MRB_SIGNOFF_RECORD=1``
+from a clean clone of commit 17969a4 with an empty build folder, started at
+20:56 on the previous day, with ``make handoff`` and
 ``signoff run signoff/trowel_mrb.toml -D layout=eco --release -j 6`` started
 beside it once the ECO stage had written its GDS. The flow of 17969a4 is that
-of 0322eee, which a first attempt ran (section "First attempt"). Up to the
-end of detailed routing the release run repeated the first attempt's figures
-exactly. From 21:25 to 00:03 the trials of run record "Clock-path slew
-repair without chains" ran beside it at four threads, which made its stages
-slower than the first attempt's.
+of 0322eee, which a first attempt ran (section "First attempt, at
+0322eee"). Up to the end of detailed routing it repeated the first attempt's
+figures exactly. From 21:25 to 00:03 the trials of run record "Clock-path
+slew repair without chains" ran beside it at four threads, which made its
+stages slower than the first attempt's.
 
-The run did not complete. Its sign-off run ended with SIGNOFF FAIL, and the
-work session ended while the shift power run, ``make handoff`` and the
-release sign-off were still running, which stopped them. The
-ECO stage completed, and its figures, with those of the shift simulation and
-the final-layout checks run by hand on its layout, are the run's last.
+The attempt did not complete. Its sign-off run ended with SIGNOFF FAIL, and
+the work session ended while the shift power run and the release sign-off
+were still running, which stopped them. Its ``make handoff`` had ended at
+02:42 with every view read back (found in its log afterwards). Sign-off
+failed on four pending rows that no longer failed and on the misses of the
+release, which therefore took these figures into ``signoff/pending``.
 
-Stages
-------
+Stages of the attempt
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +110,7 @@ keep-out outlined), ``img/release-1.0-clock.png`` (clock tree) and
 ``img/release-1.0-drop.png`` (static drop on the broadcast workload).
 
 Clock tree after routing
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``clock_groups_final_func.rpt`` of the base layout. Core group means lie
 37.6 ps apart at SS (523.5 to 561.1 ps), against 13.6 ps after the tree, and
@@ -77,8 +132,8 @@ delays were matched to group means that these chains had already raised, so
 group 2's tree carries the skew. The run record "Clock-path slew repair
 without chains" gives the change and its trials to global route.
 
-ECO stage
----------
+ECO stage of the attempt
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``mrb_eco_before_*.figures`` and ``mrb_eco_after_*.figures`` (one mode
 and one corner a session, on the SPEF of each layout) and ``5_4_eco.log`` of
@@ -136,7 +191,7 @@ constraints with both corners loaded) did not survive the route. These are
 the flow's figures, not sign-off's.
 
 Checks of the final layout by hand
-----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` runs the staggered shift simulation and the final-layout
 checks after both sign-off runs. To have their figures within the session,
@@ -154,8 +209,8 @@ their own (``build/scan-sim-early``, ``build/check-early``).
    * - ``make check-final``
      - all targets met: utilization 55.0% of the core less the keep-out (window 50% to 60%), 32 chains with lengths within 0.33% and 2 lockup latches, 68,185 cells with 5.0% SLVT, 6,464 hold buffers at 5.47% of the standard-cell area
 
-Sign-off
---------
+Sign-off of the attempt
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/trowel_mrb.toml -D layout=eco -j 8 --record`` of
 ``make signoff`` started at 02:11 and ended at 02:45 with SIGNOFF FAIL: 24
@@ -185,14 +240,18 @@ are open under their pending rows. Its items that did not pass, from
      - the recorded figures of runs/signoff.csv are those of the first pass
 
 The static drop on the broadcast workload is 1.31% on VDD and 1.38% on VSS
-against 2.4% (``ir/VDD.log``, ``ir/VSS.log``). The shift power run, the
-release sign-off and ``make handoff`` were still running when the session
-ended, and ``make signoff``'s later steps (eco-bad, scan-sim, check-final,
-check-clock-slew) were not reached, so the hand-off views and the release
-verdict do not exist for this run.
+against 2.4% (``ir/VDD.log``, ``ir/VSS.log``). The shift power run and the
+release sign-off were still running when the session ended, and
+``make signoff``'s later steps (eco-bad, scan-sim, check-final,
+check-clock-slew) were not reached. In the next session, before the release
+run, the shift power run (38.7 mW, VDD 0.59%, VSS 0.57%), ``make
+check-clock-slew`` (51 pins over 60 ps at SS, worst 170.8 ps at a slew
+buffer's input) and ``make handoff-check-bad`` (all five damaged views rejected) were run on this
+attempt's layout in its clone, and ``make integration-figures`` read it to
+draft the integration manual's tables.
 
-First attempt
--------------
+First attempt, at 0322eee
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first attempt ran ``make signoff MRB_SIGNOFF_RECORD=1`` from a clean
 clone of commit 0322eee from 17:49. Its stages gave the same figures as the

@@ -1,0 +1,20 @@
+.. written by flow/integration_tables.py (make integration-figures)
+.. from /var/cache/trowel_mrb/rel/main/build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+
+.. list-table:: Outline (um)
+   :header-rows: 1
+
+   * - item
+     - extent (um)
+   * - block
+     - 220.00 x 187.92
+   * - die
+     - 0.00 to 220.00 by 0.00 to 187.92
+   * - core
+     - 1.080 to 218.916 by 1.080 to 186.840
+   * - keep-out
+     - 195.00 to 220.00 by 162.92 to 187.92
+   * - macro row
+     - 13.436 to 203.916 by 1.104 to 86.160
+   * - openings of the south edge between macros
+     - 1.080 to 13.436 (west end), 30.156 to 40.156 (bank 0), 73.596 to 83.596 (bank 1), 117.036 to 127.036 (bank 2), 160.476 to 170.476 (bank 3), 203.916 to 218.916 (east channel)

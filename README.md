@@ -139,7 +139,10 @@ abstract, Liberty of func at SS and FF, SPEF, SDC of both modes, chain
 description, manifest) into `build/handoff` and reads each one back
 (`make handoff-check`, and `make handoff-check-bad` on damaged copies);
 `make images` draws the unit-coloured layout, the clock tree and the drop map
-of a routed database; `make line-check-bad` shows the bench's occupancy
+of a routed database; `make integration-figures` writes the integration
+manual's tables from the signed layout and the sign-off and hand-off reports,
+and `make integration-doc` copies them to `doc/integration/`;
+`make line-check-bad` shows the bench's occupancy
 assertion failing on two injected faults; `python3 flow/drop_estimate.py`
 is the supply mesh's drop estimate. The flow writes the chain description to
 `build/flow/results/asap7/trowel_mrb/base/scan_chains.txt`.
