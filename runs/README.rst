@@ -160,3 +160,13 @@ views are estimates.
      - 0 router markers, sign-off routing, drc and lvs pass
      - 68,185 cells, 55.0% of the core less the keep-out
      - Release 1.0 run, section Attempt at 17969a4
+   * - release-1.0
+     - 78a91f5, clean checkout
+     - detailed route; stopped in the final report for the session's end
+     - as the attempt at 17969a4 (same databases after the tree and after detailed routing)
+     -
+     -
+     - 0
+     - not reached
+     - not reached
+     - Release 1.0 run

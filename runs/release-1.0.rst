@@ -3,15 +3,45 @@ Release 1.0 run
 
 Release 1.0 is commit 78a91f5. Its release run is one
 ``make signoff MRB_SIGNOFF_RECORD=1`` from a clean clone of that commit with
-an empty build folder, started at 03:21, with ``make handoff`` and
-``signoff run signoff/trowel_mrb.toml -D layout=eco --release -j 6`` to be
-started beside it once the ECO stage has written its GDS. The flow of
-78a91f5 is that of 17969a4 (section "Attempt at 17969a4"), and 78a91f5
-changes only ``signoff/pending``, the README and the specification. When
-this record was written the run was in detailed routing. Its stages so far
-repeated the attempt's figures exactly: the clock tree stage's database has
-the same checksum, and global routing gave the same 922,344 um with +0.3 ps
-setup and -4.8 ps hold after its repair.
+an empty build folder, with ``make handoff`` and
+``signoff run signoff/trowel_mrb.toml -D layout=eco --release -j 6`` started
+beside it once the ECO stage has written its GDS. The flow of 78a91f5 is
+that of 17969a4 (section "Attempt at 17969a4"), and 78a91f5 changes only
+``signoff/pending``, the README and the specification.
+
+The release run has not completed. The last try started at 03:21 and was
+stopped at 07:08 in the base layout's final report, because the ECO stage
+and sign-off, about 3 h 30 min more at its pace, would not have finished
+within the work session. Each stage repeated the attempt exactly, and ran
+slower on the same work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (threads)
+     - result, against the attempt at 17969a4
+   * - synthesis to placement
+     - 30 min (4), with a run of .ci/run from a clean clone beside it from 03:53
+     - placed database's constraint checks pass in all three modes
+   * - clock tree
+     - 36 min (8), with that run beside it to 04:32
+     - database checksum equal to the attempt's
+   * - global route
+     - 47 min (8)
+     - 922,344 um, +0.3 ps setup and -4.8 ps hold after its repair, as in the attempt; the repair alone took 1,531 s against 1,369 s
+   * - detailed route
+     - 1 h 49 min (8), 29.7 GB, nothing beside it
+     - database checksum equal to the attempt's; 786,993 um; 44,684 s of user CPU time against 32,499 s for the same work in the attempt
+
+The one-corner timing sessions of the next section and
+``make handoff-check-bad`` ran on the attempt's layout during placement and
+global routing. The detailed route ran alone and still took 37% more CPU
+time than the same route in the attempt, so the machine was slower that day.
+The attempt reached the end of its sign-off run 5 h 49 min after its start
+(section "Attempt at 17969a4"), and the whole release run with the hand-off
+views and the later checks needs about 6 h at that pace and more than 7 h at
+this try's.
 
 Causes of the two -2.0 ps misses
 --------------------------------
