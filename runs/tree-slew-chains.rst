@@ -129,12 +129,56 @@ path that sign-off, one corner and one mode at a time, does not see, as with
 the misses of section "Hold repair with both corners loaded" of run record
 "Clock tree for the routed result", but that was not checked.
 
+Trial B's hold miss traced
+--------------------------
+
+Read afterwards from trial B's global-route database at FF, one corner a
+session with global-route parasitics, the miss is real and not an artefact
+of the two-corner view. It is a scan hop on chain 18 from
+``g_egress[2].u_egress.eg_data[83]`` to bank 3's ``command_data[6]/SI``,
+15.9 um apart, through three hold buffers. The capture clock arrives 122.2
+ps after the launch clock. A BUFx16f drives the clock net
+``clknet_1_1__leaf_u_payload_buffer.g_bank[3].u_write_gate.gclk`` over 211.5
+um of routed wire to 13 leaf buffers about 40 um east, which see 212 to 224
+ps of slew at FF against the 60 ps limit. That net was already over the
+limit after the tree (98 to 114 ps on placement estimates), and trial B's
+repair put no buffer on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraints
+     - worst hold at FF at the scan input
+   * - flow (both corners' figures alike)
+     - -27.07 ps, 19 endpoints, all bank 3 scan inputs (TNS -355.2 ps)
+   * - func
+     - -27.07 ps, core_clk to core_clk
+   * - shift, stock flip-flop Liberty
+     - no path: the hop lies behind a functional clock gate
+
+A hold-only repair of the stage's result, rerun in memory, met hold
+everywhere with 95 buffers in an FF-only session and in a two-corner
+session, and took setup to -1.22 ps in the latter (the flow had ended at
++2.87 ps). RSZ-0064 gives no reason for the flow's stop. The twelve other
+failing endpoints behind bank 3's read-clock leaves were not traced.
+
+The shift session shows a gap of the project's own checks. With scan_en
+held at 1 on the functional clock gates' enable, the stock ASAP7 gate's
+conditional arcs pass no rising edge, so 6,040 endpoints of the global-route
+database are unconstrained in shift mode (3,572 of them scan inputs), and
+flow/check_constraints.tcl does not count unconstrained endpoints in shift
+mode. Sign-off times those hops in shift mode (it reported the release
+layout's shift hold miss on one of them).
+
 Outcome
 -------
 
-Trial B's repair and the global-route step are in the flow from the commit
-that adds this record, since trial B ends the tree with the fewest nets over
+Trial B's repair and the global-route step entered the flow with the commit
+that adds this record (52fec3c), since trial B ends the tree with the fewest nets over
 the limit and the narrowest port-register spread. Neither trial was routed
 in detail, so the effect on the routed tree, on the clock-pin slew at
-sign-off and on the ECO stage is not known, and the hold miss above is open.
-The release run used the repair with chains.
+sign-off and on the ECO stage is not known. The hold miss above is traced to
+a write-gate clock net that the repair leaves over the slew limit.
+Release 1.0 (commit 78a91f5) takes the repair without chains out again and
+keeps the repair with chains, whose routed result the attempt at 17969a4
+measured (run record "Release 1.0 run").
