@@ -82,6 +82,55 @@ one corner a session on extracted parasitics, and a last hold and setup pass
 after the route of every net must read the routed parasitics, with the
 touched nets routed again.
 
+ECO route of the touched nets only, trial
+-----------------------------------------
+
+The ECO stage's route of every signal net took 1 h 24 min in the attempt,
+which with the detailed route makes the release run long. A trial in a clone
+of the attempt's base layout kept the ECO repair as it is and destroyed only
+the wires of nets whose pins changed or moved, then ran detailed_route, and
+on DRT-1231 destroyed the named net's wires as well and ran it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - touched nets only
+     - every net (the attempt)
+   * - repair session
+     - 20 min, 7.7 GB; setup +15.2 ps, hold +10.0 ps, 383 cells added, 38 resized (the same repair)
+     - 16 min
+   * - nets routed again
+     - 827 (444 of the base layout and 383 new)
+     - 68,637
+   * - pin access
+     - 3.4 min
+     - 2.5 min
+   * - iteration 0
+     - 18.5 min, 5,098 markers
+     - 22.3 min, 26,849 markers
+   * - iteration 1
+     - 17.7 min, 702 markers
+     - 27.8 min, 3,649 markers
+   * - iteration 2
+     - stopped about 1 min in: DRT-1231, scan input of bank 2 read_data[121] has no access point, on an untouched net 1.35 um from a new hold buffer
+     - 17.7 min, 2,582 markers
+
+Iteration 0 still routes the whole die (its track assignment equals the full
+route's), so the saving comes only from fewer markers. A second round, with
+the failing net's wires destroyed as well, starts from iteration 0 again. It
+repeated round 1's first iteration exactly and was stopped in iteration 1 at
+the end of the time set for the trial, so no route completed and no timing
+after it was read. One clean round would take about 50 min against 84
+(a projection), and a retry after DRT-1231 costs more than it saves. The
+next try would destroy, before the first round, the wires of nets with pins
+within a few um of new or moved cells. The trial also found that the stage's
+count of destroyed wires (FLW-0843) only counts wires its own loop
+destroyed, while the incremental global route had already removed most of
+them.
+
+This was a trial only. The flow keeps the route of every net.
+
 Attempt at 17969a4
 ------------------
 
