@@ -162,11 +162,11 @@ views are estimates.
      - Release 1.0 run, section Attempt at 17969a4
    * - release-1.0
      - 78a91f5, clean checkout
-     - detailed route; stopped in the final report for the session's end
-     - as the attempt at 17969a4 (same databases after the tree and after detailed routing)
-     -
-     -
+     - make signoff and make handoff completed; sign-off OPEN, release verdict FAIL
+     - -2.0 (output setup, sign-off) / +791.7 (sign-off)
+     - -2.0 (func, ECO stage)
+     - -2.0 (func and shift FF, sign-off)
      - 0
-     - not reached
-     - not reached
+     - 0 router markers, sign-off routing, drc and lvs pass
+     - 68,185 cells, 55.0% of the core less the keep-out
      - Release 1.0 run

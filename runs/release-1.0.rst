@@ -1,47 +1,203 @@
 Release 1.0 run
 ===============
 
-Release 1.0 is commit 78a91f5. Its release run is one
+Release 1.0 is commit 78a91f5. Its release run was one
 ``make signoff MRB_SIGNOFF_RECORD=1`` from a clean clone of that commit with
-an empty build folder, with ``make handoff`` and
+an empty build folder, started on 2026-12-26 at 09:16 and run through without
+a stop, with ``make handoff`` and
 ``signoff run signoff/trowel_mrb.toml -D layout=eco --release -j 6`` started
-beside it once the ECO stage has written its GDS. The flow of 78a91f5 is
-that of 17969a4 (section "Attempt at 17969a4"), and 78a91f5 changes only
-``signoff/pending``, the README and the specification.
+beside it once the ECO stage had written its GDS. Nothing else heavy ran on
+the machine. The flow of 78a91f5 is that of 17969a4, whose run (section
+"Attempt at 17969a4") was cut off in sign-off, and 78a91f5 changes only
+``signoff/pending``, the README and the specification. The release run
+repeated that attempt's figures exactly: its clock-tree,
+detailed-route and ECO databases and the ECO netlist are equal to the attempt's by checksum, its ECO GDS differs from the
+attempt's only in the date stamps of the library header and the 165
+structure headers, and every figure in its sign-off report equals the
+attempt's but the RTL simulation's run time.
 
-The release run has not completed. The last try started at 03:21 and was
-stopped at 07:08 in the base layout's final report, because the ECO stage
-and sign-off, about 3 h 30 min more at its pace, would not have finished
-within the work session. Each stage repeated the attempt exactly, and ran
-slower on the same work.
+Sign-off gave SIGNOFF OPEN. 25 checks passed, and slack, clocks and mutants
+are open on items that each stand in ``signoff/pending``; nothing failed outside a
+pending row. The release verdict on the same layout is SIGNOFF FAIL, because
+with ``--release`` nothing may stay open.
+
+Stages
+------
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - time (threads)
-     - result, against the attempt at 17969a4
+     - result
    * - synthesis to placement
-     - 30 min (4), with a run of .ci/run from a clean clone beside it from 03:53
-     - placed database's constraint checks pass in all three modes
+     - 24 min (4)
+     - 57,969 cells synthesized; constraint checks of the placed database pass in all three modes
    * - clock tree
-     - 36 min (8), with that run beside it to 04:32
-     - database checksum equal to the attempt's
+     - 28 min (8)
+     - core group means 536.1 to 549.7 ps at SS (13.6 ps apart) after the group delays; clock-path slew repair: 54 nets over 60 ps to 26, 92 buffers; hold repair stopped at its cap of 4,091 buffers (RSZ-0060) with -29.0 ps left
    * - global route
-     - 47 min (8)
-     - 922,344 um, +0.3 ps setup and -4.8 ps hold after its repair, as in the attempt; the repair alone took 1,531 s against 1,369 s
+     - 36 min (8)
+     - 0 overflow, 922,344 um; after the repair +0.3 ps setup and -4.8 ps hold (flow constraints)
    * - detailed route
-     - 1 h 49 min (8), 29.7 GB, nothing beside it
-     - database checksum equal to the attempt's; 786,993 um; 44,684 s of user CPU time against 32,499 s for the same work in the attempt
+     - 1 h 26 min (8), 30.0 GB
+     - 0 markers after 7 iterations, 786,993 um
+   * - final report and timing
+     - 10 min (8)
+     - func setup -37.9 ps at SS (TNS -125.8 ps), hold -4.7 ps at FF
+   * - ECO stage
+     - 2 h 3 min (8): repair 16 min, route 1 h 21 min at 30.4 GB
+     - before: setup -38.0 ps at SS, hold -4.7 ps at FF, 76 data pins over the slew limit at SS; after the route of every signal net: setup -2.0 ps at SS, hold -2.0 ps at FF, no slew miss, 0 markers after 8 iterations, 784,698 um
+   * - sign-off
+     - 31 min (8)
+     - SIGNOFF OPEN, section "Sign-off"
+   * - shift power and drop
+     - 9 min (8)
+     - 38.7 mW, VDD 0.59% and VSS 0.57% against 2.4%
+   * - eco-bad, scan-sim and check-final with their bad-input targets, check-clock-slew
+     - 9 min, to 15:15
+     - section "Final-layout checks"
+   * - ``make handoff`` (beside sign-off)
+     - 28 min (4)
+     - section "Hand-off views"
+   * - release sign-off (beside sign-off)
+     - 33 min (6)
+     - SIGNOFF FAIL, section "Release verdict"
 
-The one-corner timing sessions of the next section and
-``make handoff-check-bad`` ran on the attempt's layout during placement and
-global routing. The detailed route ran alone and still took 37% more CPU
-time than the same route in the attempt, so the machine was slower that day.
-The attempt reached the end of its sign-off run 5 h 49 min after its start
-(section "Attempt at 17969a4"), and the whole release run with the hand-off
-views and the later checks needs about 6 h at that pace and more than 7 h at
-this try's.
+
+Sign-off
+--------
+
+``signoff run signoff/trowel_mrb.toml -D layout=eco -j 8 --record`` of
+``make signoff`` ran from 14:25 to 14:56 and ended with SIGNOFF
+OPEN: 25 checks passed, and slack, clocks and mutants are open on
+items that stand in ``signoff/pending``. The items that did not pass, from
+``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - slack output_setup/func/SS
+     - -2.0 ps, 1 of 1,306 endpoints, egress 1's data register to eg1_data[143]
+   * - slack hold/func/FF and hold/shift/FF
+     - -2.0 ps, 1 endpoint, bank 3 command_data[113] to the scan input of u_ingress.wr_data[58]
+   * - clocks port_skew/func (SS, TT, FF)
+     - 104.0 ps at SS against 47.1 ps, 199 of 2,104 port registers over (194 at TT, 180 at FF), egress 0 and 1 data registers
+   * - clocks slew/func/TT and slew/shift/TT
+     - 65.9 ps against 60 ps, 12 of 9,699 register clock pins, egress 1 data registers
+   * - mutants all
+     - 22 of 30 caught against 26
+
+Register-to-register setup at SS is +1.1 ps (ing_valid to
+u_ingress.wr_hdr[38]), hold at SS +11.3 ps and at TT +8.0 ps, shift setup at
+SS +791.7 ps. No data pin is over the slew limit (worst 316.6 ps at SS
+against 320 ps). The static drop on the broadcast workload is 1.31% on VDD
+and 1.38% on VSS against 2.4%, at 93.0 mW. The shift variant's run
+(``--only power,ir``) gave 38.7 mW with 0.59% on VDD and 0.57% on VSS.
+``--record`` wrote the run's figures to ``runs/signoff.csv``.
+
+Excerpt of ``make signoff``'s log (the open checks and the verdicts):
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed, 495 s
+   OPEN  mutants      1 of 2 items passed, 1464 s
+   OPEN  clocks       20 of 25 items passed, 1877 s
+   SIGNOFF OPEN trowel_mrb (not signed off): 25 passed; open: mutants, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  power        5 of 5 items passed, 298 s
+   PASS  ir           2 of 2 items passed, 541 s
+   SIGNOFF PARTIAL trowel_mrb-shift (not signed off): 2 passed; not run: ...
+
+Release verdict
+---------------
+
+``signoff run signoff/trowel_mrb.toml -D layout=eco --release -j 6`` on the
+same layout ran from 14:25 to 14:58 and gave SIGNOFF
+FAIL. It passed 26 checks, the 25 of sign-off and record
+(22 of 22 items), and failed slack, clocks and mutants on the same items as
+in the table above, because with ``--release`` a pending row holds nothing
+open. The last line of its log:
+
+.. code-block:: text
+
+   SIGNOFF FAIL trowel_mrb (not signed off): 26 passed; failed: mutants, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Final-layout checks
+-------------------
+
+The steps of ``make signoff`` after both sign-off runs, on the ECO layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make eco-bad``
+     - both faults caught (two corners loaded at once refused with FLW-0850, a before-figure that the report does not give refused with FLW-0851)
+   * - ``make scan-sim``, ``make scan-sim-bad``
+     - SCANSIM PASS, 32 of 32 chains (302 to 303 flops); all three planted faults caught (swapped chains, first test_clk edge, double edge)
+   * - ``make check-final``, ``make check-final-bad``
+     - all targets met: 55.0% of the core less the keep-out, keep-out empty, 1,743 signal pins on their sides, routing layers M2 to M7, 32 chains of 302 to 303 (0.33%) with 2 lockup latches, SLVT 5.0% of 68,185 cells, 6,464 hold buffers at 5.47% of the cell area; both planted faults caught
+   * - ``make check-clock-slew``, ``make check-clock-slew-bad``
+     - fails: pins over 60 ps in func mode 51 at SS, 30 at TT and 32 at FF of
+       12,813 (shift mode 50, 30 and 32 of 12,795), worst 170.8 ps at SS at the
+       input of clock_slew_buffer_2615758, as in the clock-path-slew row. Make
+       stops at the failed target, so ``make check-clock-slew-bad`` did not
+       run inside ``make signoff``, which returned 2. It was run by hand in the
+       release run's clone at 15:18, after ``make signoff`` had ended, and
+       caught both bad inputs (a 20 ps limit with FLW-0972, a missing limit
+       with FLW-0970)
+
+Hand-off views
+--------------
+
+``make handoff`` ran from 14:25 to 14:54 beside sign-off and
+wrote the ten views and the manifest to ``build/handoff`` from the ECO
+layout. ``make handoff-check`` read each one back: the LEF abstract matches
+the layout, the netlist with each corner's SPEF and each mode's SDC reads
+clean in OpenSTA, the manifest lists every file, and both Liberty models read
+in OpenROAD with their port arcs within 1.3 ps of the block's own timing at
+the four compared outputs and within 5.2 ps at the four compared inputs
+(ring_rx_valid the largest), inside the check's tolerances. ``make handoff`` returned 0, and every figure in its
+log equals the attempt's.
+
+.. list-table:: Port arcs, Liberty model against the block's own timing (ps, SS)
+   :header-rows: 1
+
+   * - port
+     - arc, edge
+     - model
+     - block
+   * - ing_valid
+     - setup, rise
+     - -67.75
+     - -67.80
+   * - ing_data[0]
+     - hold, fall
+     - 424.64
+     - 426.09
+   * - ring_rx_valid
+     - setup, fall
+     - 185.10
+     - 179.93
+   * - eg3_data[255]
+     - clock-to-output, rise
+     - 863.35
+     - 863.87
+   * - ring_tx_valid
+     - clock-to-output, rise
+     - 712.67
+     - 713.88
+
+The block's own timing in the hand-off sessions (flow constraints, one
+corner a session) reads func setup -2.0 ps at SS and hold -2.0 ps at FF, and
+shift hold +8.2 ps at FF. The shift figure misses the -2.0 ps hop: with the
+stock flip-flop Liberty, whose clock-gate arc keeps its enable condition, no
+shift clock passes a functional clock gate, so the registers behind those
+gates are not timed in these sessions (section "Causes of the two -2.0 ps
+misses").
 
 Causes of the two -2.0 ps misses
 --------------------------------
@@ -130,6 +286,93 @@ destroyed, while the incremental global route had already removed most of
 them.
 
 This was a trial only. The flow keeps the route of every net.
+
+Closure items at the release
+----------------------------
+
+How each class of miss of the first full pass stood in the release run,
+first pass against release, with the run records that hold the attempts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first pass
+     - release run
+     - state
+   * - 1, clock tree on routed wires
+     - clock-pin slew 241.8 ps at TT (196 pins); group means 51.5 ps apart at SS; port registers 78.7 ps from the mean
+     - 65.9 ps at TT (12 pins); 37.6 ps apart after routing (13.6 ps after the tree); 104.0 ps (199 of 2,104)
+     - open under four rows (port_skew, clock slew, group-latency, clock-path-slew); clock nets on M4 to M7, bounded leaves, gates placed among their registers, a clock-path slew limit in the SDC and make check-clock-slew are in; the slew repair's buffer chains are the cause left, and the repair without chains was tried to global route only (records "Clock tree for the routed result", "Clock-path slew repair without chains")
+   * - 2, setup and hold
+     - func setup -14.8 ps, output setup -16.6 ps at SS; func hold -8.1 ps and shift hold -5.7 ps at FF
+     - register setup +1.1 ps, output setup -2.0 ps (1 endpoint); hold -2.0 ps at FF in both modes (1 endpoint)
+     - open under three rows; the global-route repair reads the constraints again on routed parasitics and the ECO stage repairs on extracted parasitics; hold buffers 4,886 to 6,464, because the tree stage's hold repair stops at its cap against the chained slew buffers' skew (section "Causes of the two -2.0 ps misses")
+   * - 3, data slew and capacitance
+     - 118 pins over 320 ps at SS
+     - 0 pins over, worst 316.6 ps
+     - closed by the ECO stage's repair on extracted parasitics (record "Release 1.0 run")
+   * - 4, routing marker between the descriptor macros
+     - 1 M4 spacing marker
+     - 0 markers; sign-off routing and drc pass
+     - closed by a 1.08 um gap in the floorplan script (record "Clock tree for the routed result")
+   * - 5, static drop
+     - VSS 3.146%, VDD 2.29%
+     - VSS 1.38%, VDD 1.31%
+     - closed by the mesh sized from the drop estimate (record "Clock tree for the routed result")
+   * - 6, ECO stage
+     - none
+     - part of make signoff, signs the ECO layout
+     - closed (its repair margins are overstated by its two-corner session, section "Causes of the two -2.0 ps misses")
+   * - 7, mutants
+     - 20 of 30
+     - 22 of 30, control 16 of 20
+     - open under its row, with the bench's occupancy and highest-line assertion for the unreachable lines (record "Bench tests for the surviving mutants")
+   * - 8, planned-size row
+     - row present
+     - removed; the README compares 57,969 synthesized cells with the planned 50,000
+     - closed
+   * - 9, dry run of make signoff
+     - ran recipes
+     - runs nothing
+     - closed
+
+Stopped try on the previous day
+-------------------------------
+
+A try of the same release run on the previous day started at 03:21 and was
+stopped at 07:08 in the base layout's final report, because the ECO stage
+and sign-off, about 3 h 30 min more at its pace, would not have finished
+in the time left that day. Each of its stages repeated the attempt at
+17969a4 exactly, and ran slower on the same work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (threads)
+     - result, against the attempt at 17969a4
+   * - synthesis to placement
+     - 30 min (4), with a run of .ci/run from a clean clone beside it from 03:53
+     - placed database's constraint checks pass in all three modes
+   * - clock tree
+     - 36 min (8), with that run beside it to 04:32
+     - database checksum equal to the attempt's
+   * - global route
+     - 47 min (8)
+     - 922,344 um, +0.3 ps setup and -4.8 ps hold after its repair, as in the attempt; the repair alone took 1,531 s against 1,369 s
+   * - detailed route
+     - 1 h 49 min (8), 29.7 GB, nothing beside it
+     - database checksum equal to the attempt's; 786,993 um; 44,684 s of user CPU time against 32,499 s for the same work in the attempt
+
+The one-corner timing sessions of section "Causes of the two -2.0 ps
+misses" and ``make handoff-check-bad`` ran on the attempt's layout during
+that try's placement and global routing. The detailed route ran alone and still took 37% more CPU
+time than the same route in the attempt, so the machine was slower that day.
+The attempt reached the end of its sign-off run 5 h 49 min after its start
+(section "Attempt at 17969a4"), and the whole release run with the hand-off
+views and the later checks needed about 6 h at that pace and more than 7 h at
+this try's.
 
 Attempt at 17969a4
 ------------------

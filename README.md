@@ -11,36 +11,30 @@ The block is implemented flat as `trowel_mrb` in ASAP7 at 1.0625 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks, with four staggered
 scan shift groups.
 
-![standard cells by unit, ECO layout of the attempt at 17969a4](runs/img/release-1.0-units.png)
+![standard cells by unit, ECO layout of the release run (drawn from the attempt at 17969a4, whose database is equal by checksum)](runs/img/release-1.0-units.png)
 
-Release 1.0 is commit 78a91f5. Its release run, one
+Release 1.0 is commit 78a91f5. Its release run was one
 `make signoff MRB_SIGNOFF_RECORD=1` and one `make handoff` from a clean
-checkout with an empty build folder, has not completed. The last try
-reached the base layout's final report in 3 h 47 min, repeating the earlier
-attempt's databases byte for byte, and was stopped there, because the ECO
-stage and sign-off would not have finished within the work session (run
-record "Release 1.0 run").
+checkout of that commit with an empty build folder, run through without a
+stop, on 2026-12-26 from 09:16 to 15:15, and
+`signoff run signoff/trowel_mrb.toml -D layout=eco --release` on the same
+layout (run record "Release 1.0 run"). Every figure below comes
+from that run unless its row names another.
 
-The figures below come from that earlier attempt, a clean-checkout run of
-commit 17969a4, whose flow Release 1.0 runs unchanged. Its make signoff was
-cut off after the sign-off run. Its `make handoff` completed with every
-view read back, and the shift power run, the shift simulation, the
-final-layout checks and the clock-path slew check were run on its ECO layout
-afterwards. The release verdict (`--release`) was not run.
-
-The design is not signed off. Sign-off of the attempt gave SIGNOFF FAIL with
-24 checks passing. Four of its misses were pending rows that no longer
-failed, which Release 1.0 removes, so that every miss left stands in
-`signoff/pending` with its figure, cause and attempts. One output setup
-endpoint misses by 2.0 ps at SS (eg1_data[143]), one scan-in hold endpoint
-misses by 2.0 ps at FF in both modes, 199 of the 2,104 core_clk port
-registers lie up to 104.0 ps from the mean against 47.1 ps, 12 register
+The design is not signed off. Sign-off of the release run gave
+SIGNOFF OPEN: 25 checks pass, and slack, clocks and mutants are open on
+items that each stand in `signoff/pending` with their figure, cause and
+attempts. One output
+setup endpoint misses by 2.0 ps at SS (eg1_data[143]), one scan-in hold
+endpoint misses by 2.0 ps at FF in both modes, 199 of the 2,104 core_clk
+port registers lie up to 104.0 ps from the mean against 47.1 ps, 12 register
 clock pins reach 65.9 ps at TT against 60 ps, and 22 of 30 mutants are
-caught against 26. Static drop, routing, DRC, LVS, equivalence, gate-level
-simulation, the data slew and the staggered shift simulation pass. The
-project's own clock-path slew check, which holds every pin that a clock
-reaches to the SDC's 60 ps, is not met (51 pins at SS, worst 170.8 ps at the
-input of a slew buffer).
+caught against 26. The release verdict (`--release`, where nothing may stay
+open) is SIGNOFF FAIL on the same items. Static drop, routing, DRC, LVS,
+equivalence, gate-level simulation, the data slew and the staggered shift
+simulation pass. The project's own clock-path slew check, which holds every
+pin that a clock reaches to the SDC's 60 ps, is not met (51 pins at SS, worst
+170.8 ps at the input of a slew buffer).
 
 ## Acceptance
 
@@ -49,7 +43,7 @@ at both corners, the static drop stays within the limit in functional and
 shift operation, and the staggered shift simulation passes on the final
 netlist.
 
-| acceptance item | result | figure (attempt at 17969a4) |
+| acceptance item | result | figure (release run) |
 |---|---|---|
 | func and shift setup at SS and FF | not met | func output setup -2.0 ps at SS (1 of 1,306 endpoints); register setup +1.1 ps at SS; func at FF +163.0 ps; shift +791.7 ps at SS |
 | func and shift hold at SS and FF | not met | -2.0 ps at FF in both modes (1 endpoint, a scan-in hop); +11.3 ps at SS in both modes |
@@ -83,8 +77,7 @@ netlist.
 | mutants caught | 26 of 30, 14 of 20 in control | 22 of 30 (open), 16 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | sign-off coverage |
 
-Every row comes from the attempt at 17969a4 (its ECO layout and its
-reports). The run records in `runs/` give the reports behind each figure.
+The run records in `runs/` give the reports behind each figure.
 
 ## What is closed and what is open
 
@@ -95,13 +88,12 @@ model and occupancy assertion (`tb/`), the four-state reset simulation
 (`make xcheck`), the constraints of both modes with a clock-path slew limit
 (`constraints/`), the flow from synthesis to GDS with the ECO stage
 (`flow/`, `mk/`), and the hand-off views with their read-back tests
-(`make handoff`). In the attempt at 17969a4 the static drop, routing, DRC, LVS,
+(`make handoff`). In the release run the static drop, routing, DRC, LVS,
 equivalence to the RTL, the gate-level simulations, the data slew, the
 staggered shift simulation, the Vt mix, the hold-buffer area and the
 floorplan and scan targets pass.
 
-Open: the release run of Release 1.0, which has to be run through in one
-piece, and, each in `signoff/pending` with its figure, cause and attempts, the
+Open, each in `signoff/pending` with its figure, cause and attempts: the
 output setup endpoint and the scan-in hold endpoint at -2.0 ps, the
 port-register spread, the register clock-pin slew at TT, the mutant score,
 and two rows of the project's own checks (core group latencies after
