@@ -40,7 +40,12 @@ def fail(message):
 
 
 def shown_path(path):
-    relative = os.path.relpath(os.path.abspath(path))
+    # a run's files are named from its repository's build folder, wherever
+    # that checkout stood, so the tables name no machine path
+    absolute = os.path.abspath(path)
+    if "/build/" in absolute:
+        return "build/" + absolute.split("/build/", 1)[1]
+    relative = os.path.relpath(absolute)
     return path if relative.startswith("..") else relative
 
 

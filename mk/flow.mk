@@ -85,15 +85,29 @@ MRB_SIGNOFF_JOBS ?= 8
 # record check of later runs compares against
 MRB_SIGNOFF_RECORD ?=
 
-# every script runs even when one before it fails, so that a run measures
-# every miss; the shift power case is a variant of the configuration that
-# runs only power and ir on the shift run's activity
+# the project's checks of the final layout, each with its bad-input target;
+# each target is made on its own, so that a check that fails does not stop
+# the bad-input target after it
+MRB_SIGNOFF_CHECKS ?= eco-bad scan-sim scan-sim-bad check-final check-final-bad \
+  check-clock-slew check-clock-slew-bad
+
+# every script and every check runs even when one before it fails, so that a
+# run measures every miss, and the exit status fails when any of them failed;
+# the shift power case is a variant of the configuration that runs only power
+# and ir on the shift run's activity
 signoff: eco bumps
 	status=0 ; \
 	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb.toml -D layout=$(MRB_SIGNOFF_LAYOUT) -j $(MRB_SIGNOFF_JOBS) $(if $(MRB_SIGNOFF_RECORD),--record) --out build/signoff-full || status=1 ; \
 	cd $(MRB_ROOT) && signoff run signoff/trowel_mrb_shift.toml -D layout=$(MRB_SIGNOFF_LAYOUT) -j $(MRB_SIGNOFF_JOBS) --only power,ir --out build/signoff-shift || status=1 ; \
-	$(SUBMAKE) -C $(MRB_ROOT) eco-bad || status=1 ; \
-	$(SUBMAKE) -C $(MRB_ROOT) scan-sim scan-sim-bad || status=1 ; \
-	$(SUBMAKE) -C $(MRB_ROOT) check-final check-final-bad || status=1 ; \
-	$(SUBMAKE) -C $(MRB_ROOT) check-clock-slew check-clock-slew-bad || status=1 ; \
+	$(SUBMAKE) -C $(MRB_ROOT) signoff-checks || status=1 ; \
+	exit $$status
+
+.PHONY: signoff-checks
+signoff-checks:
+	@status=0 ; failed= ; \
+	for target in $(MRB_SIGNOFF_CHECKS) ; do \
+	  echo "signoff-checks: make $$target" ; \
+	  $(SUBMAKE) -C $(MRB_ROOT) $$target || { status=1 ; failed="$$failed $$target" ; } ; \
+	done ; \
+	echo "signoff-checks: failed:$${failed:- none}" ; \
 	exit $$status

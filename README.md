@@ -58,7 +58,7 @@ netlist.
 | broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | sign-off bench |
 | uncontended latency | at most 8 cycles | 6 | sign-off bench |
 | full rate after staggered credit stalls | 1,000 | 1,000 | sign-off bench |
-| synthesized cells | about 50,000 planned (the locked size setting is a ceiling of 100,000) | 57,969, 16% over the plan (53,512 without buffers and ties) | synthesis report, sign-off size |
+| synthesized cells | about 50,000 planned (the locked size setting is a ceiling of 100,000) | 57,959, 16% over the plan (sign-off size, synth_cells); the synthesis report gives 57,969 because it counts the ten macros, and 53,512 without buffers and ties | sign-off size; synthesis report |
 | outline | aspect ratio at most 1.2 at 53%; die at most 41,343 um2 | 220 x 187.92 um die (41,342 um2), core 1.17 | floorplan |
 | utilization of the core less the keep-out, final | 53% (window 50% to 60%) | 55.0% | `make check-final` |
 | setup WNS at SS, func / shift | 0 | +1.1 ps register to register, -2.0 ps at the outputs (open) / +791.7 ps | sign-off slack |
@@ -122,8 +122,11 @@ supply), the floorplan and scan check with its bad-input counterpart, and
 `make model` (outside CI), `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make final`, `make gds`.
 
-`make signoff` rebuilds everything from synthesis to GDS and then runs, each
-whatever the one before gave:
+`make signoff` rebuilds everything from synthesis to GDS and then runs the
+steps below, each made on its own whatever the one before gave (a check that
+fails does not stop its bad-input target), and fails when any of them fails.
+`make signoff-checks` runs the project's checks of the final layout alone,
+the list in `MRB_SIGNOFF_CHECKS`:
 
 | step | what it judges |
 |---|---|
