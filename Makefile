@@ -52,6 +52,7 @@ ci-flow: | $(BUILD)
 	$(SUBMAKE) xcheck
 	$(SUBMAKE) place
 	$(SUBMAKE) check-floorplan check-floorplan-bad
+	$(SUBMAKE) check-constraints-bad
 	$(SUBMAKE) early
 
 # ORFS is not safe under a parallel make, so the simulation half runs as a

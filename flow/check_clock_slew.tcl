@@ -23,6 +23,9 @@ set limit [lindex $limits 0]
 # parasitics and constraints
 read_spef $::env(MRB_SLEW_SPEF)
 set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  source [file join $::env(MRB_ROOT) flow shift_gates.tcl]
+}
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(MRB_SLEW_SPEF)

@@ -9,10 +9,15 @@ set spef $::env(RESULTS_DIR)/6_final.spef
 # the port delays take the mean register arrival when the constraints are
 # read, so the wires must be known by then, and set_load is only applied to
 # the timing once the parasitics are read after it
+# in shift mode the open clock gates are set ahead of the constraints, so that
+# the mean arrival counts the registers behind them
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
+if {$mode eq "shift"} {
+  source [file join $::env(MRB_ROOT) flow shift_gates.tcl]
+}
 read_sdc [file join $::env(MRB_ROOT) constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {

@@ -116,9 +116,11 @@ The test command, which CI runs on every landing, is
 
 It runs `signoff run signoff/trowel_mrb.toml --only lock,design,bench,coverage,mutants`,
 the four-state reset simulation, the flow through placement (which fails on an
-unconstrained endpoint, an unmatched constraint, an illegal macro or a floating
-supply), the floorplan and scan check with its bad-input counterpart, and
-`signoff run --early` on the placed database. Other targets: `make bench`,
+unconstrained endpoint in any mode, an unmatched constraint, an illegal macro
+or a floating supply), the floorplan, port-band and scan check with its
+bad-input counterpart, the constraint check's bad-input counterpart
+(`make check-constraints-bad`), and `signoff run --early` on the placed
+database. Other targets: `make bench`,
 `make model` (outside CI), `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make final`, `make gds`.
 
