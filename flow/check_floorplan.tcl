@@ -174,6 +174,57 @@ if {[llength $wrong] == 0} {
   miss "[llength $wrong] pins off their side: [lrange $wrong 0 9]"
 }
 
+# port registers at their pins
+# every register on a port path lies in the band along its pins' edge, and
+# within the given distance of the nearest of its pins
+source [file join [file dirname [info script]] port_registers.tcl]
+set band_depth {west 5.4 east 8.64 north 5.4 south 10.8}
+set pin_distance_um 50.0
+set far {}
+set deep {}
+set worst 0.0
+set worst_register -
+set port_register_count 0
+dict for {name entry} [port_registers] {
+  lassign $entry edge interface pins
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  switch $edge {
+    west { set reach [expr {[$box xMax] - [$core xMin]}] }
+    east { set reach [expr {[$core xMax] - [$box xMin]}] }
+    north { set reach [expr {[$core yMax] - [$box yMin]}] }
+    south { set reach [expr {[$box yMax] - [$core yMin]}] }
+  }
+  set reach [expr {$reach / double($dbu)}]
+  if {$reach > [dict get $band_depth $edge] + 0.001} {
+    lappend deep [format "%s %.1f um from the %s edge" [string map {\\ {}} $name] $reach $edge]
+  }
+  set nearest Inf
+  foreach port $pins {
+    set pin_box [[$block findBTerm $port] getBBox]
+    set distance [expr {(abs(([$pin_box xMin] + [$pin_box xMax]) / 2.0 - $x) + abs(([$pin_box yMin] + [$pin_box yMax]) / 2.0 - $y)) / $dbu}]
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_register [string map {\\ {}} $name]
+  }
+  if {$nearest > $pin_distance_um} {
+    lappend far [format "%s %.1f um" [string map {\\ {}} $name] $nearest]
+  }
+  incr port_register_count
+}
+if {$port_register_count < 2000} {
+  miss "only $port_register_count port registers found, expected about 2,000"
+} elseif {[llength $deep] || [llength $far]} {
+  miss "[llength $deep] port registers outside their band ([lrange $deep 0 4]), [llength $far] farther than $pin_distance_um um from their pins ([lrange $far 0 4])"
+} else {
+  pass [format "%d port registers in their bands (%s um deep), farthest %.1f um from its pins (%s), limit %.0f um" \
+    $port_register_count [join [dict values $band_depth] /] $worst $worst_register $pin_distance_um]
+}
+
 # macro row
 set banks {}
 set descriptors {}

@@ -19,8 +19,9 @@ check-floorplan: check-settings
 	CHECK_ODB=$(PLACED_ODB) CHECK_SETTINGS=$(CHECK_WORK)/settings.txt CHECK_CHAINS=$(CHECK_CHAINS) \
 	  $(CHECK_RUN) flow/check_floorplan.tcl
 
-# passes only when the check catches both faults: M9 allowed in the
-# settings, and the westmost bank macro turned to R0
+# passes only when the check catches all three faults: M9 allowed in the
+# settings, the westmost bank macro turned to R0, and an egress 3 port
+# register moved to the middle of the die
 check-floorplan-bad: check-settings
 	sed 's/^MAX_ROUTING_LAYER.*/MAX_ROUTING_LAYER: M9/' $(CHECK_WORK)/settings.txt > $(CHECK_WORK)/settings-m9.txt
 	! CHECK_ODB=$(PLACED_ODB) CHECK_SETTINGS=$(CHECK_WORK)/settings-m9.txt CHECK_CHAINS=$(CHECK_CHAINS) \
@@ -36,7 +37,18 @@ check-floorplan-bad: check-settings
 	! CHECK_ODB=$(CHECK_WORK)/flipped.odb CHECK_SETTINGS=$(CHECK_WORK)/settings.txt CHECK_CHAINS=$(CHECK_CHAINS) \
 	  $(CHECK_RUN) flow/check_floorplan.tcl > $(CHECK_WORK)/bad-flip.log
 	grep 'MISS  bank 0: .* is R0, wants MY' $(CHECK_WORK)/bad-flip.log
-	@echo "check-floorplan-bad: both faults caught"
+	printf '%s\n' 'read_db $(PLACED_ODB)' \
+	  'source flow/port_registers.tcl' \
+	  'set block [ord::get_db_block]' \
+	  'set name [lindex [lsort [lmap {name entry} [port_registers] {expr {[lindex $$entry 1] eq "eg3" ? $$name : [continue]}}]] 0]' \
+	  'set die [$$block getDieArea]' \
+	  '[$$block findInst $$name] setLocation [expr {[$$die xMax] / 2}] [expr {[$$die yMax] / 2}]' \
+	  'write_db $(CHECK_WORK)/inward.odb' > $(CHECK_WORK)/inward.tcl
+	$(CHECK_RUN) $(CHECK_WORK)/inward.tcl
+	! CHECK_ODB=$(CHECK_WORK)/inward.odb CHECK_SETTINGS=$(CHECK_WORK)/settings.txt CHECK_CHAINS=$(CHECK_CHAINS) \
+	  $(CHECK_RUN) flow/check_floorplan.tcl > $(CHECK_WORK)/bad-inward.log
+	grep 'MISS  1 port registers outside their band (.* from the north edge' $(CHECK_WORK)/bad-inward.log
+	@echo "check-floorplan-bad: all three faults caught"
 
 $(CHECK_WORK):
 	mkdir -p $@
