@@ -131,3 +131,74 @@ in the specification, section Decisions.
 The bench runs named in the table exist and pass. The scan shift simulation,
 the shift-mode drop and the hold-buffer area are run by ``make signoff`` on
 the final layout, and the run records give their results.
+
+Clock tree and port bands
+-------------------------
+
+The clock tree of section Clock tree and the port bands of section Port
+registers of the specification changed the clocking plan after Release 1.0,
+so they were reviewed in the same way, from the statement of work and those
+sections alone. Rows C are that review. Its figures are estimates from the
+ASAP7 Liberty and the extraction values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The budget took a 20 ps input slew at every stage. At the slews each stage sees (35 to 65 ps), and with the halfway buffer that every port tap needs (taps 86 to 118 um from their root), a far egress 3 tap reaches about 472 ps at SS and 275 ps at FF, over the 420 and 260 ps set, and port taps come about 34 ps after core taps before the balance.
+     - serious
+     - The budget is recomputed at the real slews with the halfway buffer as a row, and the limits are 490 ps at SS and 290 ps at FF.
+     - tree report of the tree stage and of global route, tap means at SS and FF
+   * - C2
+     - One root BUFx16f over the whole star drives about 70 fF, about 65 ps of slew at SS against the SDC's 60 ps.
+     - serious
+     - Two root buffers for each group, one for the core taps and one for the port taps, each at about 40 fF.
+     - ``make check-clock-slew`` and the tree report's worst tree-pin slew
+   * - C3
+     - An ingress register at the mean less 30 ps and an egress register at the mean plus 30 ps are 60 ps apart, more than the 47.1 ps window if the window is read as a span.
+     - moderate
+     - None in the design. The window bounds each port register's distance from the mean, which is how sign-off's clocks check and both SDCs use it, and the section now says so.
+     - sign-off clocks (port skew)
+   * - C4
+     - With the port delays counted from the clock at the port, a far egress 3 output misses setup by about 120 ps at SS.
+     - serious
+     - None in the design, since both SDCs count the port delays from the mean register arrival. The section now states it.
+     - sign-off slack, output setup at SS
+   * - C5
+     - An SRAM's BUFx12 on the same net as the lifted gate is clocked no earlier than the gate, so its inputs miss hold at FF by about 17 ps and need about 1,250 hold cells.
+     - moderate
+     - The SRAM clock buffer is fed from the net above the gate's feed, a stage ahead.
+     - sign-off slack, hold at FF on the macro inputs, and the hold-buffer count of ``make check-final``
+   * - C6
+     - The gate wrapper is an ICGx1, and a copy of it into 12 clock pins gives about 140 ps of slew at SS.
+     - moderate
+     - Every gate and copy is an ICGx4.
+     - tree report's worst tree-pin slew and ``make check-clock-slew``
+   * - C7
+     - In a bank channel the write gate's 22 copies fall into two leaves, and lifting 11 gates onto one net above loads it with about 55 fF, 67 ps of slew at SS, and their registers run 16 ps late.
+     - moderate
+     - The gates of a leaf move onto a copy of the leaf buffer fed from the net above, so no net gains their load, and a leaf buffer left without loads is removed.
+     - tree stage log (FLW-0805) and the tree report
+   * - C8
+     - The macro row fills the south edge up to 84 um, so the trunk from a channel pin is 136 um or more, about 23 ps of wire delay and 56 to 62 ps of slew at the muxes.
+     - serious
+     - A BUFx16f where the pin's channel opens above the row, for every clock port, as a budget row.
+     - tree report and ``make check-clock-slew``
+   * - C9
+     - The text gave about 100 ps for the mux and trunk where the table gave 140 ps.
+     - minor
+     - Corrected with the new table.
+     - the specification
+
+The review's other cases showed no fault. The crossbar path from bank 0's
+read register to a north-band egress 3 register is about 285 um, with about
+370 ps of setup slack at SS. A scan hop between taps of one group misses FF
+hold by about 37 ps at the full skew budget, which two small hold buffers
+mend. The bands hold their registers at 24% to 38% of their rows, and the
+east edge has 822 M4 pin slots for its 660 pins.

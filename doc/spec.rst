@@ -504,24 +504,8 @@ the root of its ring_clk subtree, selecting the group's shift clock while
 scan_mode is high. The four core muxes sit together at the centre of the
 register area and are fed by one trunk from the core_clk port. The four
 subtree latencies are matched within 20 ps at SS and FF, so the port
-registers stay within the clock window of 5% of the period (47 ps). Each SRAM
-clock pin has a buffer of its own beside the pin, fed from the ungated side of
-the clock gate of the registers that launch the macro's inputs, so the macro
-is clocked a gate ahead of them and its 50 ps hold needs few buffers.
-
-The tree is built for its routed wires. Every clock gate is placed at the
-centre of the registers it clocks before the tree is built. Leaf clusters
-hold at most 12 registers within 20 um. Clock nets are global-routed on M4
-to M7 (M4 and M5 have about half the resistance per um of M2 and M3), and
-the tree is estimated on M5. M2 and M3 carry only the short pieces that
-reach the register clock pins on M1, at a median of under 0.5 um each. Each clock port has a BUFx12 at its pin, since the
-root buffer stands among the group muxes up to 110 um away, and each SRAM
-clock buffer is a BUFx12. Both SDCs limit the clock-path slew to 60 ps. This
-limit is met at the slow corner so that every register clock pin stays within
-sign-off's 60 ps at the typical corner whatever share of the slew the wire
-takes, and after the tree is built each tree cell that drives a pin over it
-is sized up. ``make check-clock-slew`` measures every pin that a clock
-reaches on the final layout, each mode at SS, TT and FF.
+registers stay within the clock window of 5% of the period (47 ps). The
+clock tree, with the SRAM clock pins, is described in section Clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -548,6 +532,156 @@ scan_mode (decision D5). If core_clk or ring_clk runs during the change, a
 group clock can see a short pulse, so register contents are not defined
 after a return to func and both resets are applied before functional
 operation.
+
+Clock tree
+----------
+
+core_clk enters at the south edge and is buffered at its pin by a BUFx12. A
+BUFx16f where the pin's channel opens above the macro row drives the trunk
+to the eight group clock muxes at the centre of the register area. Each core
+group mux drives two root buffers beside it, one for the group's core taps
+and one for its port taps, and each root drives its taps over star wires. A tap is a BUFx16f at the centre of the registers it clocks.
+Every group has four core taps, formed by cutting its registers outside the
+port bands into four clusters of equal count, and one tap for each port band
+that reaches into the group (section Port registers). A root wire longer
+than 60 um gets one BUFx12 halfway. The tree builder is given the tap nets
+and the ring roots and nothing else, and builds a leaf tree below each with
+clusters of at most 12 sinks within 20 um. ring_clk and test_clk get the
+same pin and trunk buffers as core_clk.
+
+Clock gates are cloned before the tree is built, so that no gated net is
+larger than one leaf. Each gate's registers are cut into clusters of at most
+12 within 20 um, and every cluster after the first gets a copy of the gate,
+with the same enable and test enable, placed at the centre of the cluster.
+Every gate and copy is an ICGx4, since an ICGx1 into 12 clock pins reaches
+about 140 ps of slew at SS. Once the tree is built, the gates of each leaf
+are moved onto a copy of that leaf's buffer, fed from the net above the one
+that feeds the leaf. The copy and the gate then take two stages, as a leaf's
+buffer and register clock pin do. One or two gates in a leaf of registers
+move up to the leaf buffer's input instead, where they add little load. A
+leaf buffer left without loads is removed.
+
+The gates are balanced within their taps after the tree is built. A gate
+whose registers' mean arrival at SS lies more than half a delay buffer (9 ps)
+before its tap's mean gets delay buffers at its clock input. A gate more than
+25 ps after its tap's mean, behind a buffer that drives nothing else, has that
+buffer fed from the net above its driver, which takes one stage out of its
+path. The taps are balanced next. Each tap whose registers'
+mean arrival at SS lies more than half a delay buffer before the
+latest tap's gets delay buffers at its input, so that the core groups and the
+port bands share one mean. They are balanced once more on the global routes.
+The ring roots keep their delay chains to their core group's mean. Each SRAM
+clock pin has its own BUFx16f, three quarters of the way from its feed to the
+pin (the pin takes 25 fF), fed from the net above the feed of the clock
+gate of the registers that launch the macro's inputs, so the macro is
+clocked a stage ahead of them and its 50 ps hold needs few buffers (section
+Scan).
+
+A clock-path slew repair after the tree may size a tree cell or give a net
+one buffer, never a second on the same net, and the taps are balanced after
+it.
+
+The port delays of both SDCs count from the mean arrival of the core_clk
+registers (the pin nearest it is their reference), so an insertion delay
+common to every register costs no port budget. What the ports see is each
+port register's distance from the mean, which sign-off's clocks check holds
+to 5% of the period (47.1 ps) at SS, TT and FF.
+
+Budget
+~~~~~~
+
+The budget is derived from the Liberty delays at SS (0.63 V) and FF at the
+input slew that each stage sees (35 to 65 ps), and from the extraction values
+of M5 to M7 (12 to 19 ohm/um and 0.15 to 0.18 fF/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - stage
+     - SS delay (ps)
+     - basis
+   * - port BUFx12 into 85 um of channel wire
+     - 50
+     - 37 ps at 18 fF and 13 ps of wire
+   * - trunk BUFx16f into 70 um to the muxes
+     - 45
+     - 44 ps at 20 fF
+   * - group mux (AO22x2) into two root buffers
+     - 45
+     - 43 ps at 8 fF
+   * - root BUFx16f over the star to its taps
+     - 50
+     - 40 ps at 40 fF and 10 ps of wire
+   * - halfway BUFx12 on a root wire over 60 um
+     - 40
+     - port taps and far core taps only
+   * - tap BUFx16f
+     - 47
+     - 44 ps at 46 fF
+   * - leaf tree, three levels of BUFx12
+     - 130
+     - 41 to 44 ps each
+   * - leaf buffer, or copy and clock gate, into 12 clock pins
+     - 48
+     - 43 ps for a BUFx4 at 12 fF, 41 ps for an ICGx4
+   * - total, far tap
+     - 455
+     -
+
+A core tap within 60 um of its root has no halfway buffer and comes about
+35 ps earlier, and the tap balance delays it to the far taps' mean. At FF
+every stage is about 0.58 of its SS delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (core_clk registers)
+     - SS
+     - FF
+   * - mean insertion delay
+     - at most 490 ps
+     - at most 290 ps
+   * - global skew (latest less earliest register)
+     - at most 60 ps
+     - at most 40 ps
+   * - port registers from the mean (window 47.1 ps)
+     - within 30 ps
+     - within 20 ps
+   * - group means apart, after the tree
+     - at most 10 ps
+     - at most 10 ps
+   * - group means apart, after routing (limit 20 ps)
+     - at most 15 ps
+     - at most 15 ps
+   * - clock slew at every tree pin (SDC limit 60 ps)
+     - at most 45 ps
+     - at most 30 ps
+
+The insertion exceeds the roughly 300 ps of a plain BUFx12 tree of this size
+by the trunk from the south edge, the group mux and the halfway buffers,
+about 180 ps together. Skew is paid twice as derated skew, 5% on each side of
+the uncommon branches, so the 60 ps of global skew at SS costs a path between
+taps up to about 30 ps more, which the hold repair meets with buffers. The
+tree may add at most 4,000 hold buffers (about 3.5% of the cell area),
+against 6,464 in Release 1.0. The 15 ps of slew margin at SS covers the
+longer routed wires, since the tree is built on M5 estimates. A root buffer
+drives at most about 40 fF, at which a BUFx16f gives 40 ps of slew at SS.
+
+Clock nets are global-routed on M4 to M7, and M2 and M3 carry only the short
+pieces that reach the register clock pins on M1. The trunk and root wires
+keep the default rule, since a double-width rule on every clock net was
+dropped by the router on 143 nets (run record "Clock tree for the routed
+result"), and the budget above assumes none. Both SDCs limit the
+clock-path slew to 60 ps, which sign-off judges at TT, and ``make
+check-clock-slew`` measures every pin that a clock reaches on the final
+layout, each mode at SS, TT and FF.
+
+The tree report of the tree stage and of global route gives, for each group
+and for each port interface, the insertion minimum, mean and maximum at SS
+and FF, the worst tree pin slew and the longest leaf net. Detailed routing
+starts only when the global-route figures meet this budget.
 
 Floorplan
 ---------
@@ -621,6 +755,64 @@ the row, and the queues, counts and scheduler in the middle, around the
 group clock muxes. The crossbar's 1,024 bank bits and four 256-bit outputs
 set the routing load, and the floorplan is judged at global route by the
 congestion map around the keep-out.
+
+Port registers
+~~~~~~~~~~~~~~
+
+A port register is a register whose data input an input port reaches, or
+whose output reaches an output port, through at most three combinational
+cells other than buffers and inverters. Clock, reset, scan enable, scan mode and the chains' scan ports have
+none. The chain ends are left where the placement-ordered stitch puts them,
+because their ports are timed only in shift mode, with 2 ns of the 10 ns
+shift period on each side. Each edge's port registers stand in a band along
+that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 14 30
+
+   * - band
+     - interfaces
+     - registers
+     - depth
+     - extent
+   * - west
+     - ing, cpl
+     - 783
+     - 5.4 um
+     - full height
+   * - east
+     - eg0, eg1
+     - 660
+     - 8.64 um
+     - from the macro row to the keep-out
+   * - north
+     - eg2, eg3
+     - 660
+     - 5.4 um
+     - from the west band to the keep-out
+   * - south
+     - ring, scan_phase
+     - 33
+     - 10.8 um
+     - from the west band to the macro row
+
+After the placement that ignores the pins, each band's registers are set
+out along it where that placement left them, and the pins are placed after
+them and follow them. Before the full placement each register moves to the
+free place in its band nearest its own pin, the one of its pins that reaches
+the fewest port registers, so that a shared valid or ready pin does not pull
+a whole bus to itself. The registers are held there while the rest of the
+logic is placed around them, and are free to move in legalization and repair
+after that. The ring's data pins and scan_phase are placed west of the macro
+row. Every port register must lie within its band and within 50 um of the
+nearest of its pins, and the floorplan check holds both on the placed and on
+the final layout.
+
+The move lengthens the crossbar's paths to the egress registers. The
+farthest, from bank 0's read register to an egress 3 register near the
+keep-out, is about 190 um across and 95 um up, which the timing estimate of
+section Timing covers at 0.9 ps/um (crossbar row, 340 um).
 
 Power grid and bumps
 --------------------

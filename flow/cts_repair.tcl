@@ -2,14 +2,71 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join $::env(MRB_ROOT) flow cts_groups.tcl]
 
+# clock gates up one level
+# a gate is a sink of the leaf that the tree builder gave it, which would put
+# its registers a gate later than the leaf's own registers; the gates of a
+# leaf move to a copy of its buffer fed from the net above the one that feeds
+# it, so that buffer and gate take two stages as the leaf's buffers do, and
+# a leaf buffer left without loads goes; one or two gates among registers
+# move up to the leaf buffer's own input instead, where they load it little,
+# and so do gates whose leaf hangs right on a tap
+set lifted 0
+set split 0
+set emptied 0
+set gates_of {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]] && ![string match u_shift_clock.* [$gate getName]]} {
+    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+        && ![string match clock_tap_* [[$driver getInst] getName]]} {
+      dict lappend gates_of [$driver getInst] $gate
+    }
+  }
+}
+dict for {buffer gates} $gates_of {
+  set leaf [[$buffer findITerm Y] getNet]
+  set above [[$buffer findITerm A] getNet]
+  set loads [llength [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+  set upper [$above getFirstOutput]
+  set top [expr {$upper eq "NULL" || [string match clock_tap_* [[$upper getInst] getName]]
+    || ![string match BUF* [[[$upper getInst] getMaster] getName]]}]
+  if {$top || ([llength $gates] <= 2 && $loads > [llength $gates])} {
+    foreach gate $gates {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $above
+      incr lifted
+    }
+  } else {
+    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_gates"]
+    set net [odb::dbNet_create $block "[$leaf getName]_gates"]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[[$upper getInst] findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    foreach gate $gates {
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect $net
+    }
+    $copy setLocation {*}[centre_of $gates]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  if {![llength [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr emptied
+  }
+}
+utl::info FLW 805 "clock gates: $lifted moved up to their leaf buffer's input, $split leaf buffers copied one level up for their gates, $emptied leaf buffers left without loads removed"
+
 # SRAM clocks onto the register tree
 # each macro's clock pin gets a buffer of its own, fed from the tree a gate
 # ahead of the registers that launch the macro's inputs, because the fakeram
 # needs 50 ps of hold at every corner; a tap chosen by the bank's registers
 # instead clocked a descriptor macro 130 ps after its launchers
-# the buffer stands beside the feed net's driver and drives the long wire to
-# the macro itself, because a buffer at the macro pin hung up to 140 um of wire
-# on a leaf net and made that leaf's registers 100 ps late at global route
+# the buffer stands halfway between the feed net's driver and the macro,
+# because a buffer at the macro pin hung up to 140 um of wire on the feed net
+# and made its registers 100 ps late at global route, and one beside the
+# driver left up to 90 um of wire into the macro's clock pin at 94 ps of slew
 proc sram_launch_registers {inst} {
   set registers {}
   set seen {}
@@ -51,8 +108,10 @@ proc sram_launch_registers {inst} {
 }
 
 # the walk goes up through the tree buffers to the register's clock gate and
-# takes its ungated side, since a macro behind the bank's write gate would see
-# no clock for its reads; an ungated register gives the net above its leaf
+# takes the net above the gate's own feed, since a macro behind the bank's
+# write gate would see no clock for its reads, and a macro on the gate's own
+# feed would be clocked no earlier than the gate; an ungated register gives
+# the net above its leaf
 proc sram_feed_net {register} {
   set leaf [[$register findITerm CLK] getNet]
   set net $leaf
@@ -61,7 +120,12 @@ proc sram_feed_net {register} {
     set source [[$net getFirstOutput] getInst]
     set master [[$source getMaster] getName]
     if {[string match ICG* $master]} {
-      return [[$source findITerm CLK] getNet]
+      set gate_clock [[$source findITerm CLK] getNet]
+      set feeder [$gate_clock getFirstOutput]
+      if {$feeder ne "NULL" && [string match BUF* [[[$feeder getInst] getMaster] getName]]} {
+        return [[[$feeder getInst] findITerm A] getNet]
+      }
+      return $gate_clock
     }
     if {![regexp {^(BUF|INV)} $master]} {
       break
@@ -74,7 +138,9 @@ proc sram_feed_net {register} {
   return $above
 }
 
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# the buffer stands three quarters of the way to the macro, since the macro's
+# 25 fF clock pin behind 20 um of wire took a BUFx12 to 68 ps of slew at SS
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set sram_index 0
 foreach inst [$block getInsts] {
   if {![string match fakeram_* [[$inst getMaster] getName]]} {
@@ -101,7 +167,7 @@ foreach inst [$block getInsts] {
   set driver_box [[[$feed getFirstOutput] getInst] getBBox]
   set distance [expr {(abs([$driver_box xMin] - [$pin_box xMin]) + abs([$driver_box yMin] - [$pin_box yMin])) / double($dbu)}]
   set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$sram_index]
-  $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+  $buffer setLocation [expr {([$driver_box xMin] + 3 * [$pin_box xMin]) / 4}] [expr {([$driver_box yMin] + 3 * [$pin_box yMin]) / 4}]
   $buffer setPlacementStatus PLACED
   set sram_net [odb::dbNet_create $block sram_clock_$sram_index]
   $sram_net setSigType CLOCK
@@ -129,9 +195,16 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # clock port buffers
-# the tree's root buffer stands among the group muxes, up to 110 um from the
-# clock port, and the port's own driver cannot drive that wire within the
-# clock-path slew limit, so each clock port gets a buffer at its pin
+# the group muxes stand 130 um or more from the clock pins on the south edge,
+# and the port's own driver cannot drive that wire within the clock-path slew
+# limit, so each clock port gets a buffer at its pin, and a trunk buffer where
+# the channel or the west corner opens above the macro row
+set row_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+  }
+}
 foreach port {core_clk ring_clk test_clk} {
   set bterm [$block findBTerm $port]
   set box [$bterm getBBox]
@@ -140,19 +213,25 @@ foreach port {core_clk ring_clk test_clk} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($dbu)}]
   insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$bterm getNet] getName] -location [list $x $y] \
     -buffer_name clock_port_buffer_$port
+  set port_buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set port_net [[$port_buffer findITerm Y] getNet]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$port_net getName] \
+    -location [list $x [expr {$row_top / double($dbu) + 1.0}]] -buffer_name clock_trunk_buffer_$port
 }
 detailed_placement
 estimate_parasitics -placement
 
 # clock-path slew
-# repaired at the slow corner before the groups are balanced
+# repaired at the slow corner before the taps are balanced, to the tree's
+# own target 15 ps under the SDC's limit, since routed wires come out longer
+# than the estimate
 set sdc [open [file join $::env(MRB_ROOT) constraints func.sdc]]
 if {![regexp -line {^set_max_transition -clock_path ([0-9.]+) } [read $sdc] -> slew_limit_ps]} {
   utl::error FLW 818 "constraints/func.sdc sets no clock-path slew limit"
 }
 close $sdc
 source [file join $::env(MRB_ROOT) flow clock_slew.tcl]
-clock_slew_repair $slew_limit_ps {
+clock_slew_repair [expr {$slew_limit_ps - 15}] {
   detailed_placement
   estimate_parasitics -placement
 }
@@ -171,49 +250,86 @@ proc delay_root {mux prefix count} {
   }
 }
 
-# core group latencies
-# the tree builder balances each group's subtree on its own, so the early
-# groups get delay buffers at their mux roots; the target stays the latest
-# group of the first pass, because adding one buffer at a time chased the
-# latest group upwards
-set ::delay_cell BUFx2_ASAP7_75t_L
-set step_ps 17.0
-set added 0
-set target 0.0
+# clock gate latencies
+# a gate whose registers' mean at SS lies more than half a delay buffer before
+# its tap's mean gets delay buffers at its clock input; a gate more than 25 ps
+# after it, behind a buffer that drives nothing else, has that buffer fed from
+# the net above its driver, which takes one stage out of its path
+set step_ps 18.0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set times [clock_group_latencies core_clk]
-  foreach corner {slow fast} {
-    foreach group {0 1 2 3} {
-      dict set mean $corner,$group [clock_mean [dict get $times $corner,core$group]]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set arrival {}
+  dict for {pin corners} [dict get $latencies core_clk] {
+    dict set arrival [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+  set tap_means [clock_tap_means]
+  set delayed 0
+  set lifted 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [string match u_shift_clock.* [$gate getName]]} {
+      continue
+    }
+    set values {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [dict exists $arrival $name]} {
+        lappend values [dict get $arrival $name]
+      }
+    }
+    set tap [clock_tap_of [[$gate findITerm CLK] getNet]]
+    if {![llength $values] || ![dict exists $tap_means $tap]} {
+      continue
+    }
+    set offset [expr {[clock_mean $values] - [dict get $tap_means $tap]}]
+    if {$offset < -$step_ps / 2} {
+      set box [$gate getBBox]
+      set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      for {set index 0} {$index < round(-$offset / $step_ps)} {incr index} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+          -location $location -buffer_name gate_delay_[incr ::delay_buffers(gate_delay)]
+      }
+      incr delayed
+    } elseif {$offset > 25.0} {
+      set feed [[$gate findITerm CLK] getNet]
+      set driver [[$feed getFirstOutput] getInst]
+      set loads [llength [lmap iterm [$feed getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+      set above [[$driver findITerm A] getNet]
+      set parent [[$above getFirstOutput] getInst]
+      if {$loads == 1 && [string match BUF* [[$driver getMaster] getName]]
+          && [string match BUF* [[$parent getMaster] getName]] && ![regexp {^clock_tap_} [$parent getName]]} {
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect [[$parent findITerm A] getNet]
+        incr lifted
+      }
     }
   }
-  utl::info FLW 812 [format "pass %d: group means slow %s, fast %s" $pass \
-    [join [lmap group {0 1 2 3} {format %.1f [dict get $mean slow,$group]}] " "] \
-    [join [lmap group {0 1 2 3} {format %.1f [dict get $mean fast,$group]}] " "]]
-  if {$pass == 0} {
-    set target [tcl::mathfunc::max {*}[lmap group {0 1 2 3} {dict get $mean slow,$group}]]
-  }
-  set inserted 0
-  foreach group {0 1 2 3} {
-    set count [expr {round(($target - [dict get $mean slow,$group]) / $step_ps)}]
-    if {$count > 0} {
-      delay_root "g_group\\\[$group\\\].u_core_mux.u_cell" group_delay_$group $count
-      incr inserted $count
-      incr added $count
-    }
-  }
-  if {!$inserted} {
+  utl::info FLW 807 "clock gate pass $pass: $delayed gates delayed, $lifted gates lifted one stage"
+  if {!$delayed && !$lifted} {
     break
   }
   estimate_parasitics -placement
 }
-utl::info FLW 813 "$added group delay buffers"
+
+# tap latencies
+# every tap tree is balanced on its own, so the early taps get delay buffers
+# at their inputs until each tap's register mean at SS lies within half a
+# buffer of the latest tap's; the core groups and the port bands then share
+# one mean
+balance_taps tap_delay 4 0.5 {
+  estimate_parasitics -placement
+}
+foreach group {0 1 2 3} {
+  set times [clock_group_latencies core_clk]
+  utl::info FLW 814 [format "core group %d mean %.1f ps at SS, %.1f ps at FF" $group \
+    [clock_mean [dict get $times slow,core$group]] [clock_mean [dict get $times fast,core$group]]]
+}
 
 # ring subtrees
 # in shift mode ring group g and core group g share shift_clk g, and the ring
 # subtree is far shallower, so each ring root gets a chain of delay buffers
 # that brings its mean to its core group's; ring_clk is asynchronous to
 # core_clk in functional mode, so the added latency costs nothing there
+set ::delay_cell BUFx2_ASAP7_75t_L
 foreach group {0 1 2 3} {
   set chain_step_ps 20.0
   set chain 0
@@ -226,7 +342,7 @@ foreach group {0 1 2 3} {
     foreach corner {slow fast} {
       dict set short $corner [expr {[clock_mean [dict get $times $corner,core$group]] - [clock_mean [dict get $times $corner,ring$group]]}]
     }
-    utl::info FLW 814 [format "ring %d pass %d: %d buffers, short of core %d by %.1f ps slow, %.1f ps fast" \
+    utl::info FLW 806 [format "ring %d pass %d: %d buffers, short of core %d by %.1f ps slow, %.1f ps fast" \
       $group $pass $chain $group [dict get $short slow] [dict get $short fast]]
     if {$pass > 0 && $count > 0} {
       set chain_step_ps [expr {max(5.0, ($last_short - [dict get $short slow]) / $count)}]

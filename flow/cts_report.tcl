@@ -25,15 +25,12 @@ foreach clock {core_clk ring_clk shift_clk0 shift_clk1 shift_clk2 shift_clk3} {
 }
 
 # port registers
-# every register that an input reaches or that drives an output, against the
-# mean core_clk arrival and a window of 5% of the period
-set port_insts {}
-set core_ports {ing_* cpl_* eg0_* eg1_* eg2_* eg3_*}
-foreach inst [get_cells -quiet -of_objects [get_fanout -flat -endpoints_only -from [get_ports -filter "direction == input" $core_ports]]] {
-  dict set port_insts [get_full_name $inst] 1
-}
-foreach inst [get_fanin -flat -startpoints_only -only_cells -to [get_ports -filter "direction == output" $core_ports]] {
-  dict set port_insts [get_full_name $inst] 1
+# the registers of each port interface against the mean core_clk arrival, in
+# a window of 5% of the period
+source [file join $::env(MRB_ROOT) flow port_registers.tcl]
+set port_interface {}
+dict for {name entry} [port_registers] {
+  dict set port_interface [string map {\\ {}} $name] [lindex $entry 1]
 }
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 if {[dict exists $latencies core_clk]} {
@@ -44,26 +41,25 @@ if {[dict exists $latencies core_clk]} {
       dict lappend means $corner [expr {$seconds * 1e12}]
     }
   }
-  puts $output [format "core_clk port registers against the mean, window %.1f ps" $window_ps]
+  puts $output [format "core_clk port registers against the mean, window %.1f ps: registers, min, mean, max, outside" $window_ps]
   dict for {corner values} $means {
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set early 0.0
-    set late 0.0
-    set count 0
-    set outside 0
+    set offsets {}
     dict for {pin corners} $clock_pins {
-      if {![dict exists $port_insts [get_full_name [$pin instance]]]} {
-        continue
-      }
-      set offset [expr {[dict get $corners $corner] * 1e12 - $mean}]
-      set early [expr {min($early, $offset)}]
-      set late [expr {max($late, $offset)}]
-      incr count
-      if {abs($offset) > $window_ps} {
-        incr outside
+      set name [get_full_name [$pin instance]]
+      if {[dict exists $port_interface $name]} {
+        set offset [expr {[dict get $corners $corner] * 1e12 - $mean}]
+        dict lappend offsets [dict get $port_interface $name] $offset
+        dict lappend offsets all $offset
       }
     }
-    puts $output [format "  %-6s mean %7.1f  port registers %5d  spread %+7.1f %+7.1f  outside %d" $corner $mean $count $early $late $outside]
+    puts $output [format "  %-6s mean %7.1f" $corner $mean]
+    foreach interface [lsort [dict keys $offsets]] {
+      set values [dict get $offsets $interface]
+      set outside [llength [lmap value $values {expr {abs($value) > $window_ps ? 1 : [continue]}}]]
+      puts $output [format "    %-5s %5d %+7.1f %+7.1f %+7.1f %5d" $interface [llength $values] \
+        [tcl::mathfunc::min {*}$values] [clock_mean $values] [tcl::mathfunc::max {*}$values] $outside]
+    }
   }
 }
 # leaf nets and clock-pin slew
@@ -109,5 +105,24 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 puts $output [format "worst register clock-pin slew %.1f ps at %s" $worst_slew $worst_slew_pin]
+set tree_pins 0
+set over 0
+set worst_slew 0.0
+set worst_slew_pin -
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
+    continue
+  }
+  incr tree_pins
+  set slew [get_property $pin slew_max]
+  if {$slew > 45.0} {
+    incr over
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+puts $output [format "worst tree-pin slew %.1f ps at %s, %d of %d clock input pins over 45 ps" $worst_slew $worst_slew_pin $over $tree_pins]
 close $output
 puts [exec cat $report_file]

@@ -11,6 +11,19 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# tap latencies on routed estimates
+# the taps were matched on placement estimates and drift apart once the
+# clock nets have routes, so the early ones get delay buffers again
+source [file join $::env(MRB_ROOT) flow cts_groups.tcl]
+global_route -start_incremental
+balance_taps tap_route_delay 1 0.3 {}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+set times [clock_group_latencies core_clk]
+utl::info FLW 822 [format "group means at global route, SS: %s" \
+  [join [lmap group {0 1 2 3} {format %.1f [clock_mean [dict get $times slow,core$group]]}] " "]]
+
 # repair
 repair_design_helper
 global_route -start_incremental
@@ -24,3 +37,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# tree figures on routed estimates
+set ::env(MRB_CLOCK_REPORT) clock_groups_grt.rpt
+source [file join $::env(MRB_ROOT) flow cts_report.tcl]

@@ -119,7 +119,8 @@ fig.text(1 - 2.9 / image_data.WIDTH, 0.06, "\n".join([
     "found by walking up its drivers. A cell takes",
     "the group of the clock net that it drives, or",
     "for a dummy load of the net it loads. Wires",
-    "are the routed clock nets, vias left out.",
+    "are the routed clock nets, vias left out,",
+    "or an L from driver to pin where unrouted.",
 ]), fontsize=7, va="bottom", ha="left")
 image_data.save(fig, arguments.out)
 for key, text, _ in GROUPS:

@@ -89,12 +89,37 @@ set wires [open $out/clock_wires.txt w]
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set segments 0
+set unrouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+  if {[$net getSigType] ne "CLOCK"} {
     continue
   }
   set group [clock_group_of $net]
   set name [plain [$net getName]]
+
+  # before routing, an L from the driver to each pin stands for the wire
+  if {[$net getWire] eq "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set from [[$driver getInst] getBBox]
+    set dx [expr {([$from xMin] + [$from xMax]) / 2.0 / $dbu}]
+    set dy [expr {([$from yMin] + [$from yMax]) / 2.0 / $dbu}]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set to [[$iterm getInst] getBBox]
+      set sx [expr {([$to xMin] + [$to xMax]) / 2.0 / $dbu}]
+      set sy [expr {([$to yMin] + [$to yMax]) / 2.0 / $dbu}]
+      puts $wires [format "%s %s unrouted %.3f %.3f %.3f %.3f" $name $group [expr {min($dx, $sx)}] $dy [expr {max($dx, $sx)}] $dy]
+      puts $wires [format "%s %s unrouted %.3f %.3f %.3f %.3f" $name $group $sx [expr {min($dy, $sy)}] $sx [expr {max($dy, $sy)}]]
+      incr segments 2
+    }
+    incr unrouted
+    continue
+  }
   set walker [odb::dbWirePathItr]
   $walker begin [$net getWire]
   while {[$walker getNextPath $path]} {
@@ -109,4 +134,4 @@ foreach net [$block getNets] {
 }
 close $wires
 
-utl::info FLW 930 "image data: $count cells, $segments clock wire segments in $out"
+utl::info FLW 930 "image data: $count cells, $segments clock wire segments ($unrouted clock nets unrouted, drawn from driver to pins) in $out"

@@ -170,3 +170,23 @@ views are estimates.
      - 0 router markers, sign-off routing, drc and lvs pass
      - 68,185 cells, 55.0% of the core less the keep-out
      - Release 1.0 run
+   * - taps-5
+     - tree of its record less the gate balance, from synthesis (5136f00 placement)
+     - clock tree and global route
+     - -3.4 after repair at global route (flow constraints)
+     -
+     - +10.0 (flow constraints)
+     - 0
+     - not routed
+     - not measured
+     - Clock tree from taps, and port registers in bands
+   * - taps-6
+     - commit of its record, on taps-5's placement
+     - clock tree and global route
+     - +2.0 after repair at global route (flow constraints)
+     -
+     - +8.7 (flow constraints)
+     - 0
+     - not routed
+     - not measured
+     - Clock tree from taps, and port registers in bands

@@ -1,0 +1,211 @@
+Clock tree from taps, and port registers in bands
+=================================================
+
+Release 1.0 left its open items on the core_clk tree: a stock tree per group
+clock mux, repaired for slew after it was built, with the port registers
+wherever the placer left them. This record covers the trials of the tree
+and port bands of section Clock tree and section Port registers of the
+specification, up to the tree stage and global route. Sign-off has not been
+run on them.
+
+Every trial ran on this machine from synthesis at four threads, with the
+flow of the commit named in its row and the RTL of Release 1.0. The
+Release 1.0 flow was run beside them to the same stages as the reference
+(commit 4c515f4, the same flow as the release). Its figures repeat the
+release run's where the release run gives them.
+
+Changes
+-------
+
+Port registers. The 2,136 registers on port paths are set out in bands along
+their edges after the placement that ignores the pins, the pins are placed
+near them, and before the full placement each register moves to the free
+place in its band nearest its own pin. They are held there while the rest of
+the logic is placed and released afterwards. The scan chains are stitched
+after the full placement.
+
+Tree. Clock gates are cloned to leaf size (26 gates, 475 to 523 copies) and
+made ICGx4. Each core group mux drives two root buffers, and these drive
+four core taps and one tap per port band of the group, with a halfway
+buffer on root wires over 60 um. The tree builder builds only below the taps
+and the ring roots. After it, the gates of each leaf move onto a copy of the
+leaf buffer fed one level higher, the SRAM clock buffers are fed from the
+net above the gate's feed and stand halfway to the macro, each clock port
+gets a pin buffer and a trunk buffer above the macro row, the clock-path
+slew repair works to 45 ps at SS and gives a net at most one buffer, and
+delay buffers at the early taps balance the taps to the latest one. The
+global-route stage balances the taps once more before its repair.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure (SS, ideal clocks)
+     - Release 1.0 flow
+     - trial 2 (groups before full placement)
+     - trial 4
+   * - flow setup WNS / hold WNS (ps)
+     - -1.1 / +0.2
+     - +30.3 / -0.2
+     - -2.7 / +0.1
+   * - shift setup / hold WNS (ps)
+     - +804.0 / +3.7
+     - +778.9 / +7.3
+     - +794.5 / +0.9
+   * - crossbar into egress 0 to 3 data registers, worst setup (ps)
+     - +325, +239, +321, +271
+     -
+     - +231, +231, +187, +142
+   * - egress 0 to 3 data registers to their outputs (ps)
+     - +81, +81, +81, +74
+     -
+     - +298, +281, +268, +255
+   * - port registers outside their band / farthest from a pin
+     - not held
+     - 0 / 81.1 um (first pass only)
+     - 0 / 47.0 um
+   * - utilization of the core less the keep-out
+     - 53.0%
+     - 53.1%
+     - 53.1%
+
+The crossbar's paths lose 40 to 130 ps with the egress registers at the
+edges, and keep at least 142 ps at SS before the tree. The output paths gain
+about 190 ps, since the egress registers now stand at their pins.
+
+Trial 2 set the registers out by the skip-io placement alone, and the IO
+placer then put some pins up to 81 um from their register. The second pass,
+to each register's own pin, took the farthest to 47 um. A shared pin such as
+cpl_ready reaches 135 registers, so a register's own pin is the one of its
+pins that reaches the fewest port registers.
+
+Tree stage and global route
+---------------------------
+
+Trial 5 (taps-5 in the table of run records) ran the flow of this record's
+commit from synthesis, less the gate balance and with each SRAM clock buffer
+a BUFx12 halfway to its macro. Its placement repeats trial 4's figures.
+Trial 6 (taps-6) ran the commit itself from trial 5's placement, since the
+placement scripts did not change between them. Figures are from the tree report (clock_groups.rpt and
+clock_groups_grt.rpt) and the stage logs, at SS and FF with placement and
+global-route parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - Release 1.0 flow
+     - trial 5
+     - trial 6
+   * - mean insertion SS / FF, tree stage (ps)
+     - 543.3 / 321.6
+     - 422.0 / 255.9
+     - 427.2 / 258.8
+   * - register spread SS / FF, tree stage (ps)
+     - 189 / 126
+     - 99.3 / 60.6
+     - 81.1 / 34.0
+   * - mean insertion SS / FF, global route (ps)
+     - not recorded
+     - 468.2 / 283.4
+     - 466.2 / 282.1
+   * - register spread SS / FF, global route (ps)
+     - not recorded
+     - 104.2 / 69.8
+     - 70.5 / 47.0
+   * - group means apart SS, tree stage / global route (ps)
+     - 13.4 / 21.5
+     - 3.3 / 3.9
+     - 5.4 / 2.3
+   * - port registers outside the 47.1 ps window SS / FF, tree stage
+     - 189 / 107
+     - 0 / 0
+     - 0 / 0
+   * - port registers from the mean SS, global route (ps)
+     - not recorded
+     - -37.7 to +9.6
+     - -32.4 to +11.7
+   * - worst tree-pin slew SS, tree stage / global route (ps)
+     - 113.3 / not recorded
+     - 68.1 / 94.1
+     - 57.2 / 70.5
+   * - tree pins over 45 ps at SS, tree stage / global route
+     - not recorded
+     - 10 / 54
+     - 11 / 77
+   * - clock-path slew buffers / tap delay buffers / gate delay buffers
+     - 92 / none / none
+     - 40 / 79 + 36 / none
+     - 37 / 84 + 28 / 187
+   * - hold buffers, tree stage / global route
+     - 4,091 (capped) / not recorded
+     - 3,525 / 333
+     - 2,657 / 453
+   * - setup / hold WNS after the tree stage (ps)
+     - not recorded
+     - -10.1 / +6.6
+     - -11.8 / +5.5
+   * - setup / hold WNS after global route (ps)
+     - not recorded
+     - -3.4 / +10.0
+     - +2.0 / +8.7
+   * - global-route overflow / wirelength
+     - 0 / 922,344 um
+     - 0 / 860,375 um
+     - 0 / 861,850 um
+
+The Release 1.0 column is that flow's tree stage run on this machine beside
+the trials. Its global-route figures come from the run record "Clock-path
+slew repair without chains", whose group spread at global route is 21.5 ps.
+
+Against the budget of section Clock tree, trial 6 at global route meets the
+mean insertion (466.2 ps against 490 at SS, 282.1 against 290 at FF), the
+group means (2.3 ps against 15) and the port window (no register outside it,
+the farthest 32.4 ps early at SS against the budget's 30). It misses the
+global skew (70.5 ps against 60 at SS, 47.0 against 40 at FF) and the
+tree-pin slew (70.5 ps against 45 at SS, 77 pins over 45 ps). The hold
+buffers of the tree stage and global route, 3,110, stay under the 4,000
+allowed.
+
+Clock gates a stage early. The tree builder counts the clock gates of a
+tap as sinks of another kind than its registers. It builds the gates' tree
+from the tap net and hangs the registers behind a buffer of their own, one
+stage deeper (CTS-0011, "for macros" and "for registers", on 7 of the 22
+taps). The lift of the gates onto a copy of their leaf buffer then puts
+their registers earlier still. In trial 5, 50 of the 501 gates had a
+register mean more than 19 ps before the mean of all registers, and the
+earliest gate's eight registers came 42 ps before their group's mean. The
+latest gate's came 57 ps after it, behind a slew buffer that the repair put
+on the 85 um from a leaf copy to that gate. The gate balance of trial 6
+delays every gate that lies more than 9 ps before its tap's mean (91, 71 and
+23 gates in three passes, 187 delay buffers) and feeds that slew buffer from
+the net above. It took the spread at the tree stage from 99.3 to 81.1 ps at
+SS and from 60.6 to 34.0 ps at FF, and the hold buffers of the tree stage
+from 3,525 to 2,657.
+
+What is left. The latest core_clk pins at SS are the two scan lockup
+latches (472 ps at the tree stage) and registers of the CSR block (460 ps). The worst tree pins at global route are the shift clock
+gates and counters at the south-west corner, fed over 43 um from the
+test_clk trunk by one slew buffer, and in trial 5 the group 0 ring mux. In
+both trials the tree stage leaves that mux at 31, 46 um, 66 um from the
+ring_clk trunk buffer, although the tree code places it beside the core
+muxes and the other three ring muxes stay there. What moves it was not
+traced. Neither trial repairs clock-path slew after global route,
+so the ECO stage's sizing is the only repair those pins get.
+
+Time and memory at four threads for placement and at eight for the tree and
+global route (trial 5, from the stage logs): synthesis 3 min 21 s (0.45 GB),
+floorplan 1 min 53 s (0.9 GB), placement about 24 min over its steps (1.7 GB
+at most), tree stage 35 min 18 s (4.8 GB), global route with its repair
+36 min 34 s (5.6 GB). Trial 6 took 44 min 22 s for the tree stage (5.0 GB)
+and 46 min 46 s for global route (5.6 GB) at four threads.
+
+.. image:: img/tree-taps-clock.png
+   :alt: clock tree of trial 6 at global route, by group
+
+.. image:: img/tree-taps-units.png
+   :alt: standard cells of trial 6 at global route, by unit
