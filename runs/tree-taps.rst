@@ -195,7 +195,80 @@ both trials the tree stage leaves that mux at 31, 46 um, 66 um from the
 ring_clk trunk buffer, although the tree code places it beside the core
 muxes and the other three ring muxes stay there. What moves it was not
 traced. Neither trial repairs clock-path slew after global route,
-so the ECO stage's sizing is the only repair those pins get.
+so the ECO stage's sizing is the only repair those pins get. A sizing pass
+on global-route estimates ahead of the tap balance was tried on trial 6's
+tree database (trial 7). It sized 14 drivers in two passes, and the tap
+balance's first insert_buffer then stopped the stage with EST-0104
+(inconsistent parasitics state), as the ECO stage had found for
+insert_buffer after a swap. It is not in the flow.
+
+Routed base layout of trial 5
+-----------------------------
+
+Trial 5 was routed on although its global-route figures missed the skew
+budget, to see whether the bands and the new tree route and how far the
+base layout stands from sign-off before any ECO. ``make final`` routed it
+with 0 router markers after detailed routing (1 h 20 min 51 s at eight
+threads, 29.4 GB peak), 735,748 um of wire against the Release 1.0 base
+layout's 786,993 um. The figures below are from ``flow/final_timing.tcl``
+and ``flow/cts_report.tcl`` on the extracted parasitics, one corner a
+session, and from ``make check-clock-slew`` and ``make check-final`` on the
+same database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure (routed base layout)
+     - Release 1.0
+     - trial 5
+   * - func setup WNS SS / hold WNS FF (ps)
+     - -37.9 / -4.7
+     - -1.1 (TNS -2.1) / +1.8
+   * - shift hold WNS FF (ps)
+     - not recorded
+     - +1.4
+   * - mean insertion SS / FF (ps)
+     - 535.4 / not recorded
+     - 461.7 / 281.2
+   * - register spread SS / FF (ps)
+     - 201.2 / 138.5
+     - 107.6 / 69.7
+   * - group means apart SS (ps)
+     - 37.6
+     - 9.4
+   * - port registers from the mean SS, outside the window
+     - up to +104.0, 199 of 2,104
+     - -26.2 to +16.3, none
+   * - worst register clock-pin slew SS (ps)
+     - not recorded (65.9 at TT, sign-off)
+     - 47.1
+   * - clock pins over 60 ps SS / TT / FF, func
+     - 51 / 30 / 32
+     - 1 / 1 / 1
+   * - hold buffers, share of cell area
+     - 6,464, 5.47%
+     - 4,997, 4.40%
+   * - cells / utilization
+     - 68,185 / 55.0%
+     - 66,401 / 54.7%
+
+The Release 1.0 column gives its base layout's timing, wire and group means
+and its ECO layout's other figures (from the integration manual, sign-off
+and ``make check-final`` of the release run), since the base layout's were
+not recorded. The ECO adds cells and hold buffers, so those two rows of
+trial 5 will grow after its ECO.
+
+The one clock pin over 60 ps is the A1 input of group 0's ring mux (95.1 ps
+at SS, 89.2 at TT), the mux that the tree builder moved away from the
+ring_clk trunk. Shift mode has none over 60 ps (worst 58.4 ps at SS).
+``make check-final`` met every target, with the 2,136 port registers in
+their bands, the farthest 47.0 um from its pins. The 107.6 ps of spread at
+SS comes from the two outlying gates of trial 5 that trial 6's gate balance
+treats, so trial 6 routed should read lower. That route was not run.
+
+.. image:: img/tree-taps-routed-clock.png
+   :alt: clock tree of trial 5 on its routed base layout, by group
 
 Time and memory at four threads for placement and at eight for the tree and
 global route (trial 5, from the stage logs): synthesis 3 min 21 s (0.45 GB),

@@ -104,6 +104,23 @@ descriptor macro 1's outlying register late, and the group delays follow
 them. A repair without chains was tried to global route only (run record
 "Clock-path slew repair without chains") and is not in this release.
 
+## Since Release 1.0
+
+The flow on main differs from Release 1.0's in the placement of the port
+registers and in the clock tree, and neither has been through a release run
+or sign-off. The 2,136 registers on port paths stand in bands along their
+own edges (specification, section Port registers), and core_clk is built
+from taps, as section Clock tree specifies with its budget. The constraint
+check counts unconstrained endpoints in every mode and times shift mode
+behind the functional clock gates. On trial 6 (run record "Clock tree from
+taps, and port registers in bands"), at global route, the mean core_clk
+insertion is 466.2 ps at SS and the registers span 70.5 ps (Release 1.0:
+535.4 ps and 201 ps routed), no port register lies outside the 47.1 ps
+window at SS or FF, the group means lie within 2.3 ps, and setup and hold
+meet at +2.0 and +8.7 ps. Global skew and tree-pin slew still miss the
+budget. The tables above remain those of Release 1.0 until a release run of
+this flow replaces them.
+
 RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed in
 the specification's section RTL freeze.
