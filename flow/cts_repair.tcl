@@ -2,6 +2,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join $::env(MRB_ROOT) flow cts_groups.tcl]
 
+for {set group 0} {$group < 4} {incr group} {
+  [$block findInst "g_group\\\[$group\\\].u_ring_mux.u_cell"] setPlacementStatus PLACED
+}
+
 # clock gates up one level
 # a gate is a sink of the leaf that the tree builder gave it, which would put
 # its registers a gate later than the leaf's own registers; the gates of a

@@ -43,6 +43,14 @@ foreach tree {core ring} offset {-1 1} {
   }
 }
 
+# the tree builder moves the driver of a root net that it is given to the
+# centre of the sinks, which took group 0's ring mux about 100 um south-west and left
+# its ring_clk input at 95 ps of slew after routing, so the ring muxes are
+# held while it runs
+for {set group 0} {$group < 4} {incr group} {
+  [$block findInst "g_group\\\[$group\\\].u_ring_mux.u_cell"] setPlacementStatus FIRM
+}
+
 
 # clusters of at most size members within width, by halving the longer side
 # of the bounding box at the median

@@ -293,6 +293,17 @@ for {set group 0} {$group < 4} {incr group} {
       set previous_net [odb::dbNet_create $block "scan_in_$chain"]
       $port connect $previous_net
     }
+
+    # the ports were buffered before global placement, ahead of this stitch,
+    # so each scan input gets its buffer here, as each scan output does below
+    regexp {_ASAP7_75t_(\w+)$} [[[lindex $elements 0] getMaster] getName] -> vt
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] "scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $previous_net
+    set previous_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    [$buffer findITerm Y] connect $previous_net
+    lassign [scan_center [lindex $elements 0]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     set previous_tree [dict get $tree_of [lindex $elements 0]]
     set previous_inst NULL
     set parity 0
