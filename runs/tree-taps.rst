@@ -267,6 +267,39 @@ their bands, the farthest 47.0 um from its pins. The 107.6 ps of spread at
 SS comes from the two outlying gates of trial 5 that trial 6's gate balance
 treats, so trial 6 routed should read lower. That route was not run.
 
+Sign-off's slack, clocks, electrical and parasitics checks were run on the
+same layout (``signoff run signoff/trowel_mrb.toml -D flow=... -D
+layout=base --only slack,clocks,electrical,parasitics``), with Release 1.0's
+pending rows still in place:
+
+.. code-block:: text
+
+   FAIL  electrical   6 of 13 items passed, 232 s
+           fail slew/func/SS: 68 pins over; worst g_egress[1].u_egress.eg_hdr[15]$_DFF_P_/SE 0.4321 ns (at most 0.32)
+           fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_in[0], scan_in[10], ...
+   PASS  parasitics   3 of 3 items passed, 233 s
+   FAIL  slack        35 of 39 items passed, 234 s
+           fail setup/func/SS: -0.001068 ns (at least 0), g_egress[3].u_egress.stage_bank[0][4]$_DFF_P_/QN to
+                g_egress[3].u_egress.eg_data[85]$_DFF_P_/D; 2 of 21114 endpoints miss, by 0.002132 ns in all
+           fail pending/output_setup/func/SS: nothing fails under the pending row ...: remove the row
+           fail pending/hold/func/FF: nothing fails under the pending row ...: remove the row
+           fail pending/hold/shift/FF: nothing fails under the pending row ...: remove the row
+   FAIL  clocks       25 of 27 items passed, 2416 s
+           fail pending/slew/*: nothing fails under the pending row trowel_mrb:clocks:slew/*: remove the row
+           fail pending/port_skew/*: nothing fails under the pending row trowel_mrb:clocks:port_skew/*: remove the row
+
+Port skew and clock-pin slew pass at every corner, and hold is met at FF in
+both modes, so the six pending rows of those items no longer describe this
+flow and were removed, with the project's group-latency row (9.4 ps against
+20). The setup miss is a crossbar path into an egress 3 data register, the
+risk that section Port registers of the specification names, by 1.1 ps before
+the ECO's repair. The data slew misses are the scan enable of the egress 1
+registers in the east band and are the kind that the ECO stage's
+repair_design cleared in Release 1.0 (76 to 0). The scan inputs had lost
+their port buffers because the ports are buffered before global placement
+and the stitch now comes after it. The stitch now gives each scan input a
+BUFx2 (trial 9, placement only: every scan_in port drives only its buffer).
+
 .. image:: img/tree-taps-routed-clock.png
    :alt: clock tree of trial 5 on its routed base layout, by group
 

@@ -23,8 +23,8 @@ from that run unless its row names another.
 
 The design is not signed off. Sign-off of the release run gave
 SIGNOFF OPEN: 25 checks pass, and slack, clocks and mutants are open on
-items that each stand in `signoff/pending` with their figure, cause and
-attempts. One output
+items that each stood in that commit's `signoff/pending` with their figure,
+cause and attempts. One output
 setup endpoint misses by 2.0 ps at SS (eg1_data[143]), one scan-in hold
 endpoint misses by 2.0 ps at FF in both modes, 199 of the 2,104 core_clk
 port registers lie up to 104.0 ps from the mean against 47.1 ps, 12 register
@@ -93,16 +93,15 @@ equivalence to the RTL, the gate-level simulations, the data slew, the
 staggered shift simulation, the Vt mix, the hold-buffer area and the
 floorplan and scan targets pass.
 
-Open, each in `signoff/pending` with its figure, cause and attempts: the
-output setup endpoint and the scan-in hold endpoint at -2.0 ps, the
-port-register spread, the register clock-pin slew at TT, the mutant score,
-and two rows of the project's own checks (core group latencies after
-routing, and clock-path slew at every clock pin). The clock-tree rows share
-one cause. The slew repair after the tree chains up to three buffers on a
-net whose pins stay over the limit, which makes the bank 3 read clock and
-descriptor macro 1's outlying register late, and the group delays follow
-them. A repair without chains was tried to global route only (run record
-"Clock-path slew repair without chains") and is not in this release.
+Open in Release 1.0, each in that commit's `signoff/pending` with its
+figure, cause and attempts: the output setup endpoint and the scan-in hold
+endpoint at -2.0 ps, the port-register spread, the register clock-pin slew at
+TT, the mutant score, and two rows of the project's own checks (core group
+latencies after routing, and clock-path slew at every clock pin). The
+clock-tree rows share one cause. The slew repair after the tree chains up to
+three buffers on a net whose pins stay over the limit, which makes the bank 3
+read clock and descriptor macro 1's outlying register late, and the group
+delays follow them.
 
 ## Since Release 1.0
 
@@ -118,8 +117,16 @@ insertion is 466.2 ps at SS and the registers span 70.5 ps (Release 1.0:
 535.4 ps and 201 ps routed), no port register lies outside the 47.1 ps
 window at SS or FF, the group means lie within 2.3 ps, and setup and hold
 meet at +2.0 and +8.7 ps. Global skew and tree-pin slew still miss the
-budget. The tables above remain those of Release 1.0 until a release run of
-this flow replaces them.
+budget. Trial 5, the same tree less the gate balance, was routed and read by
+sign-off's slack, clocks and electrical checks before any ECO: the clocks
+check passes (port skew and clock-pin slew), hold is met at every corner in
+both modes, setup misses by 1.1 ps at SS on two crossbar endpoints into
+egress 3 data registers, and 68 data pins exceed 320 ps (the scan enable of
+the egress 1 registers, up to 432 ps), which the ECO stage repairs.
+`signoff/pending` on main holds only what is expected to stay open on this
+flow: the mutant score and the project's clock-path slew row (one pin over
+60 ps on trial 5). The tables above remain those of Release 1.0 until a
+release run of this flow replaces them.
 
 RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed in
