@@ -289,7 +289,7 @@ pending rows still in place:
            fail pending/port_skew/*: nothing fails under the pending row trowel_mrb:clocks:port_skew/*: remove the row
 
 Port skew and clock-pin slew pass at every corner, and hold is met at FF in
-both modes, so the six pending rows of those items no longer describe this
+both modes, so the five pending rows of those items no longer describe this
 flow and were removed, with the project's group-latency row (9.4 ps against
 20). The setup miss is a crossbar path into an egress 3 data register, the
 risk that section Port registers of the specification names, by 1.1 ps before
