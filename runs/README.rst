@@ -190,3 +190,13 @@ views are estimates.
      - not routed
      - not measured
      - Clock tree from taps, and port registers in bands
+   * - taps-8
+     - taps-6 with the ring muxes held through the tree builder, on taps-5's placement
+     - clock tree and global route
+     - -0.3 after repair at global route (flow constraints)
+     -
+     - +4.3 (flow constraints)
+     - 0
+     - not routed
+     - not measured
+     - Clock tree from taps, and port registers in bands

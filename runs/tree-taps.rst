@@ -202,6 +202,48 @@ balance's first insert_buffer then stopped the stage with EST-0104
 (inconsistent parasitics state), as the ECO stage had found for
 insert_buffer after a swap. It is not in the flow.
 
+Ring muxes held through the tree builder
+----------------------------------------
+
+The tree builder moves the driver of a root net that it is given to the
+centre of that net's sinks. It took group 0's ring mux from beside the core
+muxes to 25, 46 um (31, 46 after legalization), among the ring registers,
+about 100 um from where the ring_clk and test_clk trunks end. The flow now
+holds the four ring muxes FIRM while the tree builder runs and releases them
+after it. Trial 8 ran the flow of trial 6 with this change from trial 5's
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - trial 6
+     - trial 8
+   * - ring 0 delay buffers to its core group's mean
+     - 16
+     - 7
+   * - register spread SS / FF, global route (ps)
+     - 70.5 / 47.0
+     - 74.5 / 46.9
+   * - worst tree-pin slew at global route (ps)
+     - 70.5 (shift clock gates)
+     - 83.3 (ring chain)
+   * - tree pins over 45 ps at global route
+     - 77
+     - 68
+   * - setup / hold WNS after global route (ps)
+     - +2.0 / +8.7
+     - -0.3 / +4.3
+
+The mux now stays where the specification puts it, and the ring chain is
+half as long. Its worst pin has moved rather than gone: the chain's last
+delay buffer, a BUFx2 at the mux, now drives the 58 um of the ring root to
+the tree's first buffer, 77.4 ps at SS at the tree stage and 83.3 ps at
+global route. A BUFx12 in that place, or the chain on the mux's test_clk
+input, should remove it and was not tried. The change is in the flow at the
+commit that follows this record's.
+
 Routed base layout of trial 5
 -----------------------------
 
