@@ -85,10 +85,10 @@ pins that reaches the fewest port registers.
 Tree stage and global route
 ---------------------------
 
-Trial 5 (taps-5 in the table of run records) ran the flow of this record's
-commit from synthesis, less the gate balance and with each SRAM clock buffer
+Trial 5 (taps-5 in the table of run records) ran the flow of commit c02de7c
+from synthesis, less the gate balance and with each SRAM clock buffer
 a BUFx12 halfway to its macro. Its placement repeats trial 4's figures.
-Trial 6 (taps-6) ran the commit itself from trial 5's placement, since the
+Trial 6 (taps-6) ran c02de7c itself from trial 5's placement, since the
 placement scripts did not change between them. Figures are from the tree report (clock_groups.rpt and
 clock_groups_grt.rpt) and the stage logs, at SS and FF with placement and
 global-route parasitics.
@@ -241,8 +241,7 @@ half as long. Its worst pin has moved rather than gone: the chain's last
 delay buffer, a BUFx2 at the mux, now drives the 58 um of the ring root to
 the tree's first buffer, 77.4 ps at SS at the tree stage and 83.3 ps at
 global route. A BUFx12 in that place, or the chain on the mux's test_clk
-input, should remove it and was not tried. The change is in the flow at the
-commit that follows this record's.
+input, should remove it and was not tried. The flow keeps the held muxes.
 
 Routed base layout of trial 5
 -----------------------------
