@@ -15,17 +15,12 @@ set corner $::env(CORNERS)
 set report $::env(REPORTS_DIR)/mrb_eco_${stage}_${mode}_$corner
 
 # parasitics, constraints, then parasitics again
-# OpenSTA passes no rising edge through an ICG whose test enable is held at 1,
-# so shift mode leaves the gated registers untimed; the flow's constraints,
-# with the test pins free, time them in both modes
 read_spef -corner $corner $results/6_final.spef
 set ::clock_tree_built 1
-if {$mode eq "flow"} {
-  read_sdc $::env(MRB_FLOW_SDC)
-  set_false_path -hold -from [get_ports scan_en]
-} else {
-  read_sdc [file join $::env(MRB_ROOT) constraints $mode.sdc]
+if {$mode eq "shift"} {
+  source [file join $::env(MRB_ROOT) flow shift_gates.tcl]
 }
+read_sdc [file join $::env(MRB_ROOT) constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 read_spef -corner $corner $results/6_final.spef
 

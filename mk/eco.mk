@@ -7,10 +7,9 @@ MRB_ECO_TIMING = $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco_timing.tcl
 # free memory that the router waits for
 MRB_ECO_ROUTE_GB ?= 28
 
-# slack and slew by mode, one corner a session; the flow's constraints stand
-# in for shift mode at the gated registers
+# slack and slew by mode, one corner a session
 define mrb_eco_timing
-	for mode in func shift flow ; do for corner in slow fast ; do \
+	for mode in func shift ; do for corner in slow fast ; do \
 	  $(MRB_ECO_TIMING) CORNERS=$$corner MRB_TIMING_MODE=$$mode MRB_TIMING_STAGE=$(1) \
 	    MRB_TIMING_RESULTS=$(2) RUN_LOG_NAME_STEM=eco_$(1)_$${mode}_$$corner || exit 1 ; \
 	done ; done
@@ -35,7 +34,7 @@ eco: final
 	$(call mrb_eco_timing,after,$(MRB_ECO_RESULTS))
 	$(ORFS_ECO) do-gds
 	{ printf '%-36s %10s %10s\n' figure before after && \
-	  cat $(foreach mode,func shift flow,$(foreach corner,slow fast,$(MRB_ECO_REPORTS)/mrb_eco_$(mode)_$(corner).summary)) && \
+	  cat $(foreach mode,func shift,$(foreach corner,slow fast,$(MRB_ECO_REPORTS)/mrb_eco_$(mode)_$(corner).summary)) && \
 	  grep -h -o -E 'FLW-08(19|4[368]).*' $(MRB_ECO_LOGS)/5_4_eco.log $(MRB_ECO_LOGS)/5_5_eco_route.log && \
 	  echo "repair: $$(cat $(MRB_ECO_LOGS)/5_4_eco.time)" && \
 	  echo "route: $$(cat $(MRB_ECO_LOGS)/5_5_eco_route.time)" ; } > $(MRB_ECO_REPORTS)/mrb_eco.summary
