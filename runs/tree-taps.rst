@@ -344,6 +344,50 @@ BUFx2 (trial 9, placement only: every scan_in port drives only its buffer).
 .. image:: img/tree-taps-routed-clock.png
    :alt: clock tree of trial 5 on its routed base layout, by group
 
+ECO in one corner a session
+---------------------------
+
+An ECO stage that repairs setup and slew in a session with only the slow
+corner loaded and hold in one with only the fast corner, and then routes only
+the nets it touched, was tried on a copy of trial 5's routed base layout at
+four threads. The hold session read a copy of the base SPEF without the 91
+nets that the setup session had changed, so that changed and new nets kept
+their global-route estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - step
+     - time
+     - peak memory
+     - result
+   * - setup session at SS
+     - 447 s
+     - 3.8 GB
+     - setup WNS -1.9 to +17.4 ps, data slew misses 68 to 0, 43 cells added, 6 resized
+   * - hold session at FF
+     - 311 s
+     - 3.5 GB
+     - hold WNS +0.6 to +10.0 ps, 222 cells added, 537 nets touched in both sessions
+   * - route of the touched nets
+     - stopped at 92 min
+     - 27.7 GB
+     - 11,245 nets (537 touched and 10,708 with a pin within 1.5 um of a changed cell); pin access 8.4 min, iteration 0 42.2 min (20,484 markers), iteration 1 39.9 min (1,391 markers)
+
+The first hold session stopped at the end of its incremental global route
+with GRT-0116 (overflow), and ran through with -allow_congestion, 57
+overflows at most 2 in a global-route cell. The route was stopped at the
+start of its third iteration because it was slower than a route of every net
+(1 h 21 min for all of detailed routing at eight threads). The halo of
+1.5 um, which covers the two DRT-1231 cases seen so far (1.35 and 4.7 um
+from a new cell), adds about 20 nets to every touched net. Another flow and
+sign-off runs shared the machine. The extraction, the last pass on routed
+parasitics, the timing after and the GDS were not reached. The stage is not
+in the flow, which keeps Release 1.0's ECO with every net routed again. Its
+shift-mode timing sessions now use the shift constraints with the clock
+gates' case values.
+
 Time and memory at four threads for placement and at eight for the tree and
 global route (trial 5, from the stage logs): synthesis 3 min 21 s (0.45 GB),
 floorplan 1 min 53 s (0.9 GB), placement about 24 min over its steps (1.7 GB
