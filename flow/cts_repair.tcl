@@ -249,7 +249,11 @@ proc delay_root {mux prefix count} {
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
   for {set index 0} {$index < $count} {incr index} {
     set root [[$inst findITerm Y] getNet]
-    insert_buffer -buffer_cell $::delay_cell -net [$root getName] -location $location \
+    # each buffer goes in at the mux, so the first one of a chain ends up as
+    # its last stage and drives the root's wire to the sinks: a BUFx2 there
+    # left 83 ps of slew at the tree pin 58 um away on a global-route trial
+    set cell [expr {[info exists ::delay_buffers($prefix)] ? $::delay_cell : "BUFx12_ASAP7_75t_L"}]
+    insert_buffer -buffer_cell $cell -net [$root getName] -location $location \
       -buffer_name ${prefix}_[incr ::delay_buffers($prefix)]
   }
 }
