@@ -3,8 +3,29 @@ MRB_ECO_REPORTS = $(MRB_FLOW_WORK)/reports/asap7/trowel_mrb/eco
 MRB_ECO_LOGS = $(MRB_FLOW_WORK)/logs/asap7/trowel_mrb/eco
 ORFS_ECO = $(ORFS_LATE) FLOW_VARIANT=eco
 MRB_ECO_TIMING = $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco_timing.tcl
+MRB_ECO_TIME = /usr/bin/time -f '%e s, %M KB peak' -o $(MRB_ECO_LOGS)
 
-# free memory that the router waits for
+# margins of the first pass, on the base layout's parasitics, and of the
+# last, on those of the first pass's own route
+MRB_ECO_SLEW_MARGIN ?= 10
+MRB_ECO_SETUP_MARGIN ?= 15
+MRB_ECO_HOLD_MARGIN ?= 10
+MRB_ECO_LAST_SLEW_MARGIN ?= 5
+MRB_ECO_LAST_SETUP_MARGIN ?= 5
+MRB_ECO_LAST_HOLD_MARGIN ?= 5
+
+# passes of repair and route: the second repairs on the parasitics of the
+# first pass's route and routes again
+MRB_ECO_PASSES ?= 1
+
+# nets routed again, all or touched, the touched ones with every net that has
+# a pin within the halo (um) of a changed cell; every net is routed, since the
+# route of the touched nets and their neighbours took 82 min for two of its
+# iterations on a trial layout (20,484 and 1,391 markers) against about
+# 85 min for the whole route of every net
+MRB_ECO_ROUTE ?= all
+MRB_ECO_ROUTE_HALO ?= 1.5
+MRB_ECO_ROUTE_TRIES ?= 3
 MRB_ECO_ROUTE_GB ?= 28
 
 # slack and slew by mode, one corner a session
@@ -15,33 +36,76 @@ define mrb_eco_timing
 	done ; done
 endef
 
+# repair session: stem, check, the pass's earlier session, database, SPEF,
+# then the slew, setup and hold margins
+define mrb_eco_repair
+	$(MRB_ECO_TIME)/$(1).time $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) \
+	  CORNERS=$(if $(filter setup,$(2)),slow,fast) MRB_ECO_CHECK=$(2) MRB_ECO_STEM=$(1) MRB_ECO_EARLIER=$(3) \
+	  MRB_ECO_ODB=$(4) MRB_ECO_SPEF=$(5) \
+	  MRB_ECO_SLEW_MARGIN=$(6) MRB_ECO_SETUP_MARGIN=$(7) MRB_ECO_HOLD_MARGIN=$(8)
+	test -s $(MRB_ECO_RESULTS)/$(1).odb
+endef
+
+# route of the nets that the repair sessions touched, in tries, each of which
+# also routes the nets that DRT-1231 named in the try before
+define mrb_eco_route
+	rm -f $(MRB_ECO_RESULTS)/$(1).retry
+	for try in $$(seq $(MRB_ECO_ROUTE_TRIES)) ; do \
+	  $(MRB_ECO_TIME)/$(1)_$$try.time $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=$(1)_$$try MRB_ECO_STEM=$(1) MRB_ECO_EARLIER=$(2) MRB_ECO_ODB=$(MRB_ECO_RESULTS)/$(2).odb \
+	    MRB_ECO_ROUTE=$(MRB_ECO_ROUTE) MRB_ECO_ROUTE_HALO=$(MRB_ECO_ROUTE_HALO) MRB_ECO_ROUTE_GB=$(MRB_ECO_ROUTE_GB) && break ; \
+	  grep -q 'FLW-0861' $(MRB_ECO_LOGS)/$(1)_$$try.log && test $$try -lt $(MRB_ECO_ROUTE_TRIES) || exit 1 ; \
+	done
+	test -s $(MRB_ECO_RESULTS)/$(1).odb
+endef
+
+# extraction by the stock final report of the eco variant, which reads
+# 6_1_fill.odb and writes 6_final.spef, kept beside the route for the next pass
+define mrb_eco_extract
+	rm -f $(MRB_ECO_RESULTS)/6_*
+	cp -p $(MRB_ECO_RESULTS)/$(1).odb $(MRB_ECO_RESULTS)/6_1_fill.odb
+	cp -p $(MRB_ECO_RESULTS)/$(2).sdc $(MRB_ECO_RESULTS)/6_1_fill.sdc
+	cp -p $(MRB_ECO_RESULTS)/$(2).sdc $(MRB_ECO_RESULTS)/6_final.sdc
+	$(MRB_ECO_TIME)/$(1)_report.time $(ORFS_ECO) do-6_report
+	test -s $(MRB_ECO_RESULTS)/6_final.spef
+	cp -p $(MRB_ECO_RESULTS)/6_final.spef $(MRB_ECO_RESULTS)/$(1).spef
+	cp -p $(MRB_ECO_LOGS)/6_report.log $(MRB_ECO_LOGS)/$(1)_report.log
+endef
+
 .PHONY: eco
 
-# repair on the extracted parasitics of the routed database, route every net
-# again, then the stock final report and GDS of the eco variant
+# setup repair at SS and hold repair at FF on the extracted parasitics of the
+# routed base layout, a route and extraction, and with MRB_ECO_PASSES=2 a last
+# pass of the same on the first pass's route; then timing by mode and GDS
+MRB_ECO_LAST = $(if $(filter 2,$(MRB_ECO_PASSES)),5_9_eco_route,5_6_eco_route)
 eco: final
 	mkdir -p $(MRB_ECO_RESULTS) $(MRB_ECO_REPORTS) $(MRB_ECO_LOGS)
-	rm -f $(MRB_ECO_REPORTS)/mrb_eco_* $(MRB_ECO_RESULTS)/6_*
+	rm -f $(MRB_ECO_REPORTS)/mrb_eco_* $(MRB_ECO_RESULTS)/5_* $(MRB_ECO_RESULTS)/6_* $(MRB_ECO_LOGS)/5_* $(MRB_ECO_LOGS)/*.time
 	$(call mrb_eco_timing,before,$(MRB_RESULTS))
-	/usr/bin/time -f '%e s, %M KB peak' -o $(MRB_ECO_LOGS)/5_4_eco.time \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco MRB_ECO_BASE=$(MRB_RESULTS)
-	/usr/bin/time -f '%e s, %M KB peak' -o $(MRB_ECO_LOGS)/5_5_eco_route.time \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route MRB_ECO_ROUTE_GB=$(MRB_ECO_ROUTE_GB)
-	cp -p $(MRB_ECO_RESULTS)/5_4_eco.sdc $(MRB_ECO_RESULTS)/6_1_fill.sdc
-	cp -p $(MRB_ECO_RESULTS)/5_4_eco.sdc $(MRB_ECO_RESULTS)/6_final.sdc
+	$(call mrb_eco_repair,5_4_eco_setup,setup,,$(MRB_RESULTS)/6_1_fill.odb,$(MRB_RESULTS)/6_final.spef,$(MRB_ECO_SLEW_MARGIN),$(MRB_ECO_SETUP_MARGIN),$(MRB_ECO_HOLD_MARGIN))
+	$(call mrb_eco_repair,5_5_eco_hold,hold,5_4_eco_setup,$(MRB_ECO_RESULTS)/5_4_eco_setup.odb,$(MRB_RESULTS)/6_final.spef,$(MRB_ECO_SLEW_MARGIN),$(MRB_ECO_SETUP_MARGIN),$(MRB_ECO_HOLD_MARGIN))
+	$(call mrb_eco_route,5_6_eco_route,5_5_eco_hold)
+	$(call mrb_eco_extract,5_6_eco_route,5_5_eco_hold)
+ifeq ($(MRB_ECO_PASSES),2)
+	$(call mrb_eco_repair,5_7_eco_setup,setup,,$(MRB_ECO_RESULTS)/5_6_eco_route.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
+	$(call mrb_eco_repair,5_8_eco_hold,hold,5_7_eco_setup,$(MRB_ECO_RESULTS)/5_7_eco_setup.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
+	$(call mrb_eco_route,5_9_eco_route,5_8_eco_hold)
+	$(call mrb_eco_extract,5_9_eco_route,5_8_eco_hold)
+endif
+	test -s $(MRB_ECO_RESULTS)/$(MRB_ECO_LAST).spef
 	cp -p $(MRB_RESULTS)/scan_chains.txt $(MRB_ECO_RESULTS)/scan_chains.txt
-	$(ORFS_ECO) do-6_report
 	$(call mrb_eco_timing,after,$(MRB_ECO_RESULTS))
-	$(ORFS_ECO) do-gds
+	$(MRB_ECO_TIME)/6_gds.time $(ORFS_ECO) do-gds
 	{ printf '%-36s %10s %10s\n' figure before after && \
 	  cat $(foreach mode,func shift,$(foreach corner,slow fast,$(MRB_ECO_REPORTS)/mrb_eco_$(mode)_$(corner).summary)) && \
-	  grep -h -o -E 'FLW-08(19|4[368]).*' $(MRB_ECO_LOGS)/5_4_eco.log $(MRB_ECO_LOGS)/5_5_eco_route.log && \
-	  echo "repair: $$(cat $(MRB_ECO_LOGS)/5_4_eco.time)" && \
-	  echo "route: $$(cat $(MRB_ECO_LOGS)/5_5_eco_route.time)" ; } > $(MRB_ECO_REPORTS)/mrb_eco.summary
+	  grep -o -E 'FLW-08(19|4[0-3]|4[68]|5[68]|6[12])\].*' $(MRB_ECO_LOGS)/5_[4-9]_eco_*.log | sed 's|^.*/||' && \
+	  for step in $(MRB_ECO_LOGS)/*.time ; do echo "$$(basename $$step .time): $$(tr '\n' ' ' < $$step)" ; done ; } \
+	  > $(MRB_ECO_REPORTS)/mrb_eco.summary
 	cat $(MRB_ECO_REPORTS)/mrb_eco.summary
 
 # passes only when the timing read-back refuses both corners in one session
-# and a line of the figures before the ECO that it cannot read
+# and a line of the figures before the ECO that it cannot read, and the repair
+# refuses both corners and a SPEF that ends inside a net it drops
 .PHONY: eco-bad
 eco-bad:
 	mkdir -p $(MRB_ECO_REPORTS)/bad
@@ -54,4 +118,19 @@ eco-bad:
 	  MRB_TIMING_RESULTS=$(MRB_RESULTS) REPORTS_DIR=$(MRB_ECO_REPORTS)/bad RUN_LOG_NAME_STEM=eco_bad_figures \
 	  > $(MRB_ECO_REPORTS)/bad/figures.log 2>&1
 	grep -q 'FLW-0851' $(MRB_ECO_REPORTS)/bad/figures.log
-	@echo "eco-bad: both faults caught"
+	! $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco.tcl CORNERS="slow fast" MRB_ECO_CHECK=setup \
+	  RESULTS_DIR=$(MRB_ECO_REPORTS)/bad REPORTS_DIR=$(MRB_ECO_REPORTS)/bad RUN_LOG_NAME_STEM=eco_bad_repair_corners \
+	  > $(MRB_ECO_REPORTS)/bad/repair_corners.log 2>&1
+	grep -q 'FLW-0855' $(MRB_ECO_REPORTS)/bad/repair_corners.log
+	awk '{ print } /^\*D_NET / { exit }' $(MRB_RESULTS)/6_final.spef > $(MRB_ECO_REPORTS)/bad/cut.spef
+	awk -v net=$$(awk '/^\*D_NET / { print $$2 ; exit }' $(MRB_RESULTS)/6_final.spef) \
+	  '$$1 == net { gsub(/\\/, "", $$2) ; print $$2 ; exit }' $(MRB_ECO_REPORTS)/bad/cut.spef \
+	  > $(MRB_ECO_REPORTS)/bad/eco_bad.nets
+	test -s $(MRB_ECO_REPORTS)/bad/eco_bad.nets
+	: > $(MRB_ECO_REPORTS)/bad/eco_bad.cells
+	! $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco.tcl CORNERS=fast MRB_ECO_CHECK=hold MRB_ECO_STEM=eco_bad_spef \
+	  MRB_ECO_EARLIER=eco_bad MRB_ECO_ODB=$(MRB_RESULTS)/6_1_fill.odb MRB_ECO_SPEF=$(MRB_ECO_REPORTS)/bad/cut.spef \
+	  RESULTS_DIR=$(MRB_ECO_REPORTS)/bad REPORTS_DIR=$(MRB_ECO_REPORTS)/bad RUN_LOG_NAME_STEM=eco_bad_spef \
+	  > $(MRB_ECO_REPORTS)/bad/spef.log 2>&1
+	grep -q 'FLW-0853' $(MRB_ECO_REPORTS)/bad/spef.log
+	@echo "eco-bad: every fault caught"

@@ -41,10 +41,12 @@ place: floorplan
 flow-clean:
 	rm -rf $(MRB_FLOW_WORK)
 
-# the clock tree, routing and final stages run on more threads; the stock
-# metrics are skipped there because report_checks -from never ends where
-# scan_mode selects the clock ahead of the port delays' reference pin
-MRB_LATE_CORES ?= 8
+# the clock tree, routing and final stages run on more threads, twelve of
+# the machine's fifteen, pinned since the router's result depends on its
+# thread count (the router took 29.4 GB at eight threads, within the 48 GB);
+# the stock metrics are skipped there because report_checks -from never ends
+# where scan_mode selects the clock ahead of the port delays' reference pin
+MRB_LATE_CORES ?= 12
 ORFS_LATE = $(ORFS_MAKE) NUM_CORES=$(MRB_LATE_CORES) SKIP_REPORT_METRICS=1
 MRB_LOGS = $(MRB_FLOW_WORK)/logs/asap7/trowel_mrb/base
 MRB_TIMING = $(ORFS_LATE) run RUN_SCRIPT=$(MRB_ROOT)/flow/final_timing.tcl
