@@ -15,15 +15,20 @@ MRB_ECO_LAST_SETUP_MARGIN ?= 5
 MRB_ECO_LAST_HOLD_MARGIN ?= 5
 
 # passes of repair and route: the second repairs on the parasitics of the
-# first pass's route and routes again
-MRB_ECO_PASSES ?= 1
+# first pass's route and routes again; with one pass, the route of every net
+# left setup at -14.9 ps and 11 data pins over the slew limit at SS where the
+# repair had read +21.0 ps (attempt at 7e7c660), and a second pass with the
+# route of its 252 touched and nearby nets met setup (+4.8 ps), hold and slew
+MRB_ECO_PASSES ?= 2
 
 # nets routed again, all or touched, the touched ones with every net that has
-# a pin within the halo (um) of a changed cell; every net is routed, since the
-# route of the touched nets and their neighbours took 82 min for two of its
-# iterations on a trial layout (20,484 and 1,391 markers) against about
-# 85 min for the whole route of every net
+# a pin within the halo (um) of a changed cell; the first pass routes every
+# net, since the route of the touched nets and their neighbours took 82 min
+# for two of its iterations on a trial layout (20,484 and 1,391 markers)
+# against about 85 min for the whole route of every net; the last pass
+# routes only the touched nets, so that the wires that its repair read stay
 MRB_ECO_ROUTE ?= all
+MRB_ECO_LAST_ROUTE ?= touched
 MRB_ECO_ROUTE_HALO ?= 1.5
 MRB_ECO_ROUTE_TRIES ?= 3
 MRB_ECO_ROUTE_GB ?= 28
@@ -46,14 +51,15 @@ define mrb_eco_repair
 	test -s $(MRB_ECO_RESULTS)/$(1).odb
 endef
 
-# route of the nets that the repair sessions touched, in tries, each of which
-# also routes the nets that DRT-1231 named in the try before
+# route of the nets that the repair sessions touched, or of every net, in
+# tries, each of which also routes the nets that DRT-1231 named in the try
+# before: stem, the pass's last repair session, all or touched
 define mrb_eco_route
 	rm -f $(MRB_ECO_RESULTS)/$(1).retry
 	for try in $$(seq $(MRB_ECO_ROUTE_TRIES)) ; do \
 	  $(MRB_ECO_TIME)/$(1)_$$try.time $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=$(1)_$$try MRB_ECO_STEM=$(1) MRB_ECO_EARLIER=$(2) MRB_ECO_ODB=$(MRB_ECO_RESULTS)/$(2).odb \
-	    MRB_ECO_ROUTE=$(MRB_ECO_ROUTE) MRB_ECO_ROUTE_HALO=$(MRB_ECO_ROUTE_HALO) MRB_ECO_ROUTE_GB=$(MRB_ECO_ROUTE_GB) && break ; \
+	    MRB_ECO_ROUTE=$(3) MRB_ECO_ROUTE_HALO=$(MRB_ECO_ROUTE_HALO) MRB_ECO_ROUTE_GB=$(MRB_ECO_ROUTE_GB) && break ; \
 	  grep -q 'FLW-0861' $(MRB_ECO_LOGS)/$(1)_$$try.log && test $$try -lt $(MRB_ECO_ROUTE_TRIES) || exit 1 ; \
 	done
 	test -s $(MRB_ECO_RESULTS)/$(1).odb
@@ -84,12 +90,12 @@ eco: final
 	$(call mrb_eco_timing,before,$(MRB_RESULTS))
 	$(call mrb_eco_repair,5_4_eco_setup,setup,,$(MRB_RESULTS)/6_1_fill.odb,$(MRB_RESULTS)/6_final.spef,$(MRB_ECO_SLEW_MARGIN),$(MRB_ECO_SETUP_MARGIN),$(MRB_ECO_HOLD_MARGIN))
 	$(call mrb_eco_repair,5_5_eco_hold,hold,5_4_eco_setup,$(MRB_ECO_RESULTS)/5_4_eco_setup.odb,$(MRB_RESULTS)/6_final.spef,$(MRB_ECO_SLEW_MARGIN),$(MRB_ECO_SETUP_MARGIN),$(MRB_ECO_HOLD_MARGIN))
-	$(call mrb_eco_route,5_6_eco_route,5_5_eco_hold)
+	$(call mrb_eco_route,5_6_eco_route,5_5_eco_hold,$(MRB_ECO_ROUTE))
 	$(call mrb_eco_extract,5_6_eco_route,5_5_eco_hold)
 ifeq ($(MRB_ECO_PASSES),2)
 	$(call mrb_eco_repair,5_7_eco_setup,setup,,$(MRB_ECO_RESULTS)/5_6_eco_route.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
 	$(call mrb_eco_repair,5_8_eco_hold,hold,5_7_eco_setup,$(MRB_ECO_RESULTS)/5_7_eco_setup.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
-	$(call mrb_eco_route,5_9_eco_route,5_8_eco_hold)
+	$(call mrb_eco_route,5_9_eco_route,5_8_eco_hold,$(MRB_ECO_LAST_ROUTE))
 	$(call mrb_eco_extract,5_9_eco_route,5_8_eco_hold)
 endif
 	test -s $(MRB_ECO_RESULTS)/$(MRB_ECO_LAST).spef
