@@ -200,3 +200,23 @@ views are estimates.
      - not routed
      - not measured
      - Clock tree from taps, and port registers in bands
+   * - release-1.1 attempt
+     - 7e7c660, clean checkout
+     - make signoff completed; sign-off FAIL, make signoff returned 2 (scan simulation's cell model)
+     - -14.9 (setup, sign-off) / +797.8 (sign-off)
+     - -72.5 (func, sign-off)
+     - +7.3 (func and shift FF, sign-off)
+     - 0
+     - 0 router markers, sign-off routing, drc and lvs pass
+     - 65,928 cells, 54.7% of the core less the keep-out
+     - Release 1.1 attempt at 7e7c660
+   * - eco-pass-2
+     - second ECO pass of 7e7c660's flow with the route of touched nets, on a copy of the attempt's ECO layout
+     - ECO layout, flow timing and sign-off slack and electrical
+     - +4.8 (flow) / +797.8 (flow)
+     - 0 (func, flow)
+     - +6.5 (func and shift FF, flow)
+     - 0
+     - 0 router markers
+     - 4 buffers more than the attempt
+     - Release 1.1 attempt at 7e7c660, section Second ECO pass, trial

@@ -106,27 +106,32 @@ delays follow them.
 ## Since Release 1.0
 
 The flow on main differs from Release 1.0's in the placement of the port
-registers and in the clock tree, and neither has been through a release run
-or sign-off. The 2,136 registers on port paths stand in bands along their
-own edges (specification, section Port registers), and core_clk is built
-from taps, as section Clock tree specifies with its budget. The constraint
-check counts unconstrained endpoints in every mode and times shift mode
-behind the functional clock gates. On trial 6 (run record "Clock tree from
-taps, and port registers in bands"), at global route, the mean core_clk
-insertion is 466.2 ps at SS and the registers span 70.5 ps (Release 1.0:
-535.4 ps and 201 ps routed), no port register lies outside the 47.1 ps
-window at SS or FF, the group means lie within 2.3 ps, and setup and hold
-meet at +2.0 and +8.7 ps. Global skew and tree-pin slew still miss the
-budget. Trial 5, the same tree less the gate balance, was routed and read by
-sign-off's slack, clocks and electrical checks before any ECO: the clocks
-check passes (port skew and clock-pin slew), hold is met at every corner in
-both modes, setup misses by 1.1 ps at SS on two crossbar endpoints into
-egress 3 data registers, and 68 data pins exceed 320 ps (the scan enable of
-the egress 1 registers, up to 432 ps), which the ECO stage repairs.
-`signoff/pending` on main holds only what is expected to stay open on this
-flow: the mutant score and the project's clock-path slew row (one pin over
-60 ps on trial 5). The tables above remain those of Release 1.0 until a
-release run of this flow replaces them.
+registers (bands along their own edges, specification section Port
+registers), in the clock tree (built from taps to the budget of section
+Clock tree) and in the ECO stage (repair one corner a session). Commit
+7e7c660 was meant to be Release 1.1, and its release run, one
+`make signoff MRB_SIGNOFF_RECORD=1` from a clean checkout on 2026-12-27
+(08:31 to 13:42), did not make it one (run record "Release 1.1 attempt at
+7e7c660"). Sign-off gave SIGNOFF FAIL: setup misses by 14.9 ps at SS on 12
+endpoints into queue 1's tail registers, 11 data pins at SS and 25 at FF
+exceed 320 ps by at most 9.7 ps, and scan_out[1] takes a ring_clk register
+without a select (crossings); mutants stays open on its row. The project's
+scan simulation stopped on a missing model for the tree's ICGx4 clock gates,
+so `make signoff` returned 2. The three sign-off misses come
+from steps after the tree: the ECO stage's route of every net undid its
+repair on one heavily loaded net, and the scan stitch ended four chains on
+ring registers. On that layout the clocks check passes in full (no port
+register outside the 47.1 ps window, worst 21.8 ps at SS, against 199 in
+Release 1.0; register clock-pin slew 45.6 ps at TT against 65.9), hold is
+met at every corner in both modes (+7.3 ps at FF), the project's clock-path
+slew check passes (worst 54.2 ps against 60), the hold buffers fall from
+6,464 to 4,259 (3.82% of the cell area), and the static drop and every
+layout check pass. The commits after 7e7c660 end every chain on the core
+tree (sign-off's crossings pass on a trial placement), add the tree's ICGx4
+gates to the scan simulation's cell models (the simulation then passes on
+the attempt's netlist), and give the ECO stage a second pass that repairs on the first route's parasitics and routes only the nets it touched (on a copy of the attempt's ECO layout sign-off's slack and electrical checks pass: setup +4.8 ps at SS, hold +6.5 ps at FF, no data pin over the slew limit); none of these has been through a release run. `signoff/pending` now holds only the
+mutant score. The tables above remain those of Release 1.0 until a release
+run of this flow replaces them.
 
 RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed in
@@ -160,7 +165,7 @@ the list in `MRB_SIGNOFF_CHECKS`:
 | `signoff run signoff/trowel_mrb_shift.toml --only power,ir` | power and static drop on the shift run's activity |
 | `make scan-sim`, `make scan-sim-bad` | staggered shift through all 32 chains of the final netlist (Icarus), and three planted faults caught |
 | `make check-final`, `make check-final-bad` | utilization, keep-out, pins, macros, routing layers and chains on the final layout, SLVT share and hold-buffer area, and two planted faults caught |
-| `make eco-bad` | the ECO stage's timing session refuses two corners loaded at once and a before-figure that its own report does not give |
+| `make eco-bad` | the ECO stage's timing session refuses two corners loaded at once and a before-figure that its own report does not give; its repair session refuses two corners loaded at once and a SPEF that ends inside a net it drops |
 | `make check-clock-slew`, `make check-clock-slew-bad` | slew at every pin that a clock reaches on the final layout, each mode at SS, TT and FF in a session of its own, against the SDC's clock-path limit of 60 ps, and a 20 ps limit and a missing limit caught |
 
 Other targets: `make handoff` builds the hand-off views (GDS, netlist, LEF
