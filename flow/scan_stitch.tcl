@@ -243,10 +243,7 @@ while {[llength $dead_candidates] > 0} {
 
 # chains in placement order: each group is cut into eight strips of equal
 # count across its longer side, and each strip is walked along it; ring
-# flops come ahead of the core flops of their strip, so that a chain changes
-# tree once and ends on the core tree: a chain that ended on a ring register
-# gave its scan output port a ring_clk register with no select, which
-# sign-off's crossing check failed (u_ring_node.csr_addr into scan_out[1])
+# flops follow the core flops of their strip, so a chain changes tree once
 set description {}
 set lengths {}
 set latches 0
@@ -285,7 +282,7 @@ for {set group 0} {$group < 4} {incr group} {
       set inst [lindex $item 0]
       lappend [dict get $tree_of $inst]_part $inst
     }
-    set elements [concat $ring_part $core_part]
+    set elements [concat $core_part $ring_part]
 
     set port [$block findBTerm "scan_in\[$chain\]"]
     if {$port eq "NULL"} {

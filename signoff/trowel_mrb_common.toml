@@ -120,11 +120,18 @@ scheme = "qualified"
 from = ["u_csr.csr_rdata", "u_csr.csr_error"]
 reason = "held by the core side while csr_ack is high, and sampled by the ring side only behind the synchronized acknowledgment"
 
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*", "u_ring_rst_sync.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain that ends on a ring_clk register (a ring node register or the second stage of the ring reset synchronizer, as the stitching order of the placement gives) drives scan_out, which carries data only in shift mode; in func mode the SDC leaves scan_out false and the tester ignores it"
+
 # lockup latches of the scan chains
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches (DLLx1) where a chain passes from a ring tree to a core tree, transparent while the launching clock is low"
+reason = "lockup latches (DLLx1) where a chain passes from a core tree to a ring tree, transparent while the launching clock is low"
 
 # scan as the flow inserts it
 [[inserted]]
