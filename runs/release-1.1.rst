@@ -370,18 +370,28 @@ its core flops, so that a chain changes tree once. In group 0 the ring flops
 fall into strips 1 to 4, so chains 1 to 4 ended on ring registers
 (u_ring_node.csr_addr[0], resp_data[16], u_ring_rst_sync.rst_out_n,
 resp_data[4]). In func mode scan_out then takes a ring_clk register. The
-configuration's crossing entry of scheme other covered the three that the
-Release 1.0 placement gave, but csr_addr is a qualified crossing, and
+configuration's crossing entry of scheme other covers chains that end on
+ring node registers or the ring reset synchronizer, but csr_addr is a qualified crossing, and
 scan_out has no select that follows its synchroniser, so the check failed
 (the same check passed on Release 1.0's layout, whose chains were stitched
-before the full placement). The
-commit after 7e7c660 puts the ring flops first, so every chain ends on the
-core tree, and removes the entry of scheme other, which then matched no
-crossing. On a trial placement of that commit no chain ends on a ring flop
-(4 lockup latches, now on the ring-to-core hop, 32 chains of 302 to 303), the
-constraint checks pass in every mode, and sign-off's crossings check on the
-placed database passes 7 of 7 items; with the old entry still in, the same
-check failed on it as matching no crossing.
+before the full placement). A commit after 7e7c660 put the ring flops first, so that every chain
+ended on the core tree, and removed the entry of scheme other, which then
+matched no crossing. On a trial placement of it no chain ended on a ring flop
+(4 lockup latches, on the ring-to-core hop, 32 chains of 302 to 303), the
+constraint checks passed in every mode, and sign-off's crossings check on the
+placed database passed 7 of 7 items; with the old entry still in, the same
+check failed on it as matching no crossing. The CI rehearsal of that commit
+then failed in ``signoff run --early``: constrained found no bound on the
+paths core_clk to ring_clk into u_ring_node.csr_wdata[1]/SI,
+csr_wdata[8]/SI and two more, the first ring flops of chains 1 to 4, whose
+SI now takes the scan_in port (timed against core_clk and false in func
+mode, and a false path is no bound). The change was taken back, so main
+stitches as 7e7c660 did and the crossing at scan_out[1] stays open. The
+order that should serve both checks, not yet tried: one core flop first,
+then the strip's ring flops, then its other core flops, so that scan_in
+meets a core flop, the core-to-ring and ring-to-core hops fall under the
+SDC's register-to-register bounds, and each chain ends on the core tree, at
+the cost of a second lockup latch in each of the four chains.
 
 Release verdict
 ---------------
@@ -504,4 +514,4 @@ How each item of the release job stands after this attempt:
    * - 6, smaller items
      - integration tables name files by build path and checksum (earlier commit); the mutant row unchanged (22 of 30); stage times and peak memory above; the run cut from six hours to 5 h 10 min by twelve router threads
    * - done when: one ``make signoff`` gives PASS or OPEN
-     - not met: SIGNOFF FAIL on setup, data slew and one crossing, and ``make signoff`` returned 2 on the scan simulation's missing cell model. The crossing and the cell model are mended in the commits after 7e7c660 (crossings pass on a trial placement, the scan simulation passes on this netlist); the setup and slew misses follow from the route of every net after the repair. No release verdict, hand-off or integration tables were made
+     - not met: SIGNOFF FAIL on setup, data slew and one crossing, and ``make signoff`` returned 2 on the scan simulation's missing cell model. The cell model is mended after 7e7c660 (the scan simulation passes on this netlist) and the ECO stage gets its second pass (sign-off's slack and electrical pass on the trial); the crossing fix was tried and taken back (section "Scan chains that end on the core tree"). No release verdict, hand-off or integration tables were made

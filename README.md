@@ -126,11 +126,13 @@ Release 1.0; register clock-pin slew 45.6 ps at TT against 65.9), hold is
 met at every corner in both modes (+7.3 ps at FF), the project's clock-path
 slew check passes (worst 54.2 ps against 60), the hold buffers fall from
 6,464 to 4,259 (3.82% of the cell area), and the static drop and every
-layout check pass. The commits after 7e7c660 end every chain on the core
-tree (sign-off's crossings pass on a trial placement), add the tree's ICGx4
+layout check pass. The commits after 7e7c660 add the tree's ICGx4
 gates to the scan simulation's cell models (the simulation then passes on
-the attempt's netlist), and give the ECO stage a second pass that repairs on the first route's parasitics and routes only the nets it touched (on a copy of the attempt's ECO layout sign-off's slack and electrical checks pass: setup +4.8 ps at SS, hold +6.5 ps at FF, no data pin over the slew limit); none of these has been through a release run. `signoff/pending` now holds only the
-mutant score. The tables above remain those of Release 1.0 until a release
+the attempt's netlist), and give the ECO stage a second pass that repairs on the first route's parasitics and routes only the nets it touched (on a copy of the attempt's ECO layout sign-off's slack and electrical checks pass: setup +4.8 ps at SS, hold +6.5 ps at FF, no data pin over the slew limit); neither has been through a release run. Ending every chain on the core tree
+(ring flops first) passed sign-off's crossings on a trial placement but
+failed the early check's constrained (the scan_in ports then reach ring flops
+unbounded), and was taken back, so the crossing at scan_out[1] is still open
+on main. `signoff/pending` now holds only the mutant score. The tables above remain those of Release 1.0 until a release
 run of this flow replaces them.
 
 RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
