@@ -14,20 +14,24 @@ MRB_ECO_LAST_SLEW_MARGIN ?= 5
 MRB_ECO_LAST_SETUP_MARGIN ?= 5
 MRB_ECO_LAST_HOLD_MARGIN ?= 5
 
-# passes of repair and route: the second repairs on the parasitics of the
-# first pass's route and routes again; with one pass, the route of every net
-# left setup at -14.9 ps and 11 data pins over the slew limit at SS where the
-# repair had read +21.0 ps (attempt at 7e7c660), and a second pass with the
-# route of its 252 touched and nearby nets met setup (+4.8 ps), hold and slew
-MRB_ECO_PASSES ?= 2
+# passes of repair and route: one repairs on the routed base layout's
+# parasitics and routes again; the second repairs on the parasitics of the
+# first pass's route and routes again. With one pass and the route of every
+# net, setup came to -14.9 ps and 11 data pins over the slew limit at SS where
+# the repair had read +21.0 ps (attempt at 7e7c660); a second pass with the
+# route of its 252 touched and nearby nets then met setup (+4.8 ps), hold and
+# slew, but the two routes take about 95 min, and make signoff about 6 h 10 min.
+# The default is one pass whose route keeps the base route's wires, on which
+# its repair was timed, and routes only the touched nets and their neighbours
+MRB_ECO_PASSES ?= 1
 
 # nets routed again, all or touched, the touched ones with every net that has
-# a pin within the halo (um) of a changed cell; the first pass routes every
-# net, since the route of the touched nets and their neighbours took 82 min
-# for two of its iterations on a trial layout (20,484 and 1,391 markers)
-# against about 85 min for the whole route of every net; the last pass
-# routes only the touched nets, so that the wires that its repair read stay
-MRB_ECO_ROUTE ?= all
+# a pin within the halo (um) of a changed cell; the route of 252 such nets
+# took 46 min and that of every net 47 min (attempt at 7e7c660), and on an
+# earlier trial layout with more changed cells the route of the touched nets
+# and their neighbours took 82 min for two of its iterations (20,484 and 1,391
+# markers) against about 85 min for the route of every net
+MRB_ECO_ROUTE ?= touched
 MRB_ECO_LAST_ROUTE ?= touched
 MRB_ECO_ROUTE_HALO ?= 1.5
 MRB_ECO_ROUTE_TRIES ?= 3

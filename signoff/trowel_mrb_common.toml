@@ -110,6 +110,16 @@ from = ["ring_rst_n"]
 to = ["u_ring_rst_sync.meta_n"]
 reason = "asynchronous ring reset, released through a synchronizer in the ring domain"
 
+# ahead of the qualified entries, since the first entry that matches takes a
+# crossing and a chain may end on a ring node CSR register (scan_out[1] took
+# u_ring_node.csr_addr[0] under the qualified entry in the attempt at 7e7c660)
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.*", "u_ring_rst_sync.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain that ends on a ring_clk register (a ring node register or the second stage of the ring reset synchronizer, as the stitching order of the placement gives) drives scan_out, which carries data only in shift mode; in func mode the SDC leaves scan_out false and the tester ignores it"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.csr_addr", "u_ring_node.csr_write", "u_ring_node.csr_wdata"]
@@ -119,13 +129,6 @@ reason = "held by the ring side from raising csr_req until csr_ack returns, and 
 scheme = "qualified"
 from = ["u_csr.csr_rdata", "u_csr.csr_error"]
 reason = "held by the core side while csr_ack is high, and sampled by the ring side only behind the synchronized acknowledgment"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ring_node.*", "u_ring_rst_sync.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "a chain that ends on a ring_clk register (a ring node register or the second stage of the ring reset synchronizer, as the stitching order of the placement gives) drives scan_out, which carries data only in shift mode; in func mode the SDC leaves scan_out false and the tester ignores it"
 
 # lockup latches of the scan chains
 [[allow]]
