@@ -6,7 +6,8 @@ MRB_ECO_TIMING = $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco_timing.tcl
 MRB_ECO_TIME = /usr/bin/time -f '%e s, %M KB peak' -o $(MRB_ECO_LOGS)
 
 # margins of the first pass, on the base layout's parasitics, and of the
-# last, on those of the first pass's own route
+# second, on those of the first pass's own route (slew in percent of the
+# limit, setup and hold in ps)
 MRB_ECO_SLEW_MARGIN ?= 10
 MRB_ECO_SETUP_MARGIN ?= 15
 MRB_ECO_HOLD_MARGIN ?= 10
@@ -14,23 +15,28 @@ MRB_ECO_LAST_SLEW_MARGIN ?= 5
 MRB_ECO_LAST_SETUP_MARGIN ?= 5
 MRB_ECO_LAST_HOLD_MARGIN ?= 5
 
-# passes of repair and route: one repairs on the routed base layout's
+# passes of repair and route: the first repairs on the routed base layout's
 # parasitics and routes again; the second repairs on the parasitics of the
 # first pass's route and routes again. With one pass and the route of every
 # net, setup came to -14.9 ps and 11 data pins over the slew limit at SS where
 # the repair had read +21.0 ps (attempt at 7e7c660); a second pass with the
 # route of its 252 touched and nearby nets then met setup (+4.8 ps), hold and
-# slew, but the two routes take about 95 min, and make signoff about 6 h 10 min.
-# The default is one pass whose route keeps the base route's wires, on which
-# its repair was timed, and routes only the touched nets and their neighbours
-MRB_ECO_PASSES ?= 1
+# slew. With one pass and the route of the touched nets and their neighbours,
+# setup held (+15.3 ps at SS) but one neighbour's new wire took its data pins
+# from 271.6 ps to 328.6 ps (attempt at c0fbea9). With auto, the second pass
+# runs only when the first pass's route leaves a miss: negative setup or hold
+# slack, or a pin over its slew limit, in any mode at SS or FF; 1 and 2 run
+# one or both passes whatever the figures
+MRB_ECO_PASSES ?= auto
 
 # nets routed again, all or touched, the touched ones with every net that has
-# a pin within the halo (um) of a changed cell; the route of 252 such nets
-# took 46 min and that of every net 47 min (attempt at 7e7c660), and on an
-# earlier trial layout with more changed cells the route of the touched nets
-# and their neighbours took 82 min for two of its iterations (20,484 and 1,391
-# markers) against about 85 min for the route of every net
+# a pin within the halo (um) of a changed cell; the router's time goes to its
+# iterations over the whole die, whatever the number of nets: the route of 252
+# such nets took 46 min and that of every net 47 min (attempt at 7e7c660), on
+# the base layout of that attempt the route of 6,902 nets took 58 min in two
+# tries (DRT-1231 stopped the first after 27 min) and a second pass's 41 nets
+# 24 min (attempt at c0fbea9); the route of the touched nets keeps the wires
+# that the repair read on every other net
 MRB_ECO_ROUTE ?= touched
 MRB_ECO_LAST_ROUTE ?= touched
 MRB_ECO_ROUTE_HALO ?= 1.5
@@ -82,12 +88,19 @@ define mrb_eco_extract
 	cp -p $(MRB_ECO_LOGS)/6_report.log $(MRB_ECO_LOGS)/$(1)_report.log
 endef
 
-.PHONY: eco
+.PHONY: eco eco-second-pass
+
+# a miss in the figures of the sessions named, as the second pass's condition:
+# negative setup, output setup or hold slack, or a pin over its slew limit
+define mrb_eco_missed
+	awk -F': ' '/^(setup|output setup|hold) wns: / && $$2 != "none" && $$2 + 0 < 0 { missed = 1 } \
+	  /^slew misses: / && $$2 + 0 > 0 { missed = 1 } \
+	  END { exit !missed }' $(1)
+endef
 
 # setup repair at SS and hold repair at FF on the extracted parasitics of the
-# routed base layout, a route and extraction, and with MRB_ECO_PASSES=2 a last
-# pass of the same on the first pass's route; then timing by mode and GDS
-MRB_ECO_LAST = $(if $(filter 2,$(MRB_ECO_PASSES)),5_9_eco_route,5_6_eco_route)
+# routed base layout, a route and extraction, and a second pass of the same
+# on the first pass's route (MRB_ECO_PASSES); then timing by mode and GDS
 eco: final
 	mkdir -p $(MRB_ECO_RESULTS) $(MRB_ECO_REPORTS) $(MRB_ECO_LOGS)
 	rm -f $(MRB_ECO_REPORTS)/mrb_eco_* $(MRB_ECO_RESULTS)/5_* $(MRB_ECO_RESULTS)/6_* $(MRB_ECO_LOGS)/5_* $(MRB_ECO_LOGS)/*.time
@@ -96,13 +109,16 @@ eco: final
 	$(call mrb_eco_repair,5_5_eco_hold,hold,5_4_eco_setup,$(MRB_ECO_RESULTS)/5_4_eco_setup.odb,$(MRB_RESULTS)/6_final.spef,$(MRB_ECO_SLEW_MARGIN),$(MRB_ECO_SETUP_MARGIN),$(MRB_ECO_HOLD_MARGIN))
 	$(call mrb_eco_route,5_6_eco_route,5_5_eco_hold,$(MRB_ECO_ROUTE))
 	$(call mrb_eco_extract,5_6_eco_route,5_5_eco_hold)
-ifeq ($(MRB_ECO_PASSES),2)
-	$(call mrb_eco_repair,5_7_eco_setup,setup,,$(MRB_ECO_RESULTS)/5_6_eco_route.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
-	$(call mrb_eco_repair,5_8_eco_hold,hold,5_7_eco_setup,$(MRB_ECO_RESULTS)/5_7_eco_setup.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
-	$(call mrb_eco_route,5_9_eco_route,5_8_eco_hold,$(MRB_ECO_LAST_ROUTE))
-	$(call mrb_eco_extract,5_9_eco_route,5_8_eco_hold)
-endif
-	test -s $(MRB_ECO_RESULTS)/$(MRB_ECO_LAST).spef
+	case '$(MRB_ECO_PASSES)' in \
+	  1) echo "eco: one pass (MRB_ECO_PASSES=1)" ;; \
+	  2) echo "eco: second pass (MRB_ECO_PASSES=2)" && $(SUBMAKE) -C $(MRB_ROOT) eco-second-pass ;; \
+	  auto) $(call mrb_eco_timing,first,$(MRB_ECO_RESULTS)) ; \
+	    if $(call mrb_eco_missed,$(MRB_ECO_REPORTS)/mrb_eco_first_*.figures) ; then \
+	      echo "eco: second pass, the first pass's route left a miss" && $(SUBMAKE) -C $(MRB_ROOT) eco-second-pass ; \
+	    else echo "eco: no second pass, the first pass's route left no miss" ; fi ;; \
+	  *) echo "eco: MRB_ECO_PASSES is $(MRB_ECO_PASSES), not 1, 2 or auto" ; exit 1 ;; \
+	esac
+	test -s $(MRB_ECO_RESULTS)/6_final.spef
 	cp -p $(MRB_RESULTS)/scan_chains.txt $(MRB_ECO_RESULTS)/scan_chains.txt
 	$(call mrb_eco_timing,after,$(MRB_ECO_RESULTS))
 	$(MRB_ECO_TIME)/6_gds.time $(ORFS_ECO) do-gds
@@ -112,6 +128,14 @@ endif
 	  for step in $(MRB_ECO_LOGS)/*.time ; do echo "$$(basename $$step .time): $$(tr '\n' ' ' < $$step)" ; done ; } \
 	  > $(MRB_ECO_REPORTS)/mrb_eco.summary
 	cat $(MRB_ECO_REPORTS)/mrb_eco.summary
+
+# the second pass, on the first pass's route and its parasitics
+eco-second-pass:
+	test -s $(MRB_ECO_RESULTS)/5_6_eco_route.spef
+	$(call mrb_eco_repair,5_7_eco_setup,setup,,$(MRB_ECO_RESULTS)/5_6_eco_route.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
+	$(call mrb_eco_repair,5_8_eco_hold,hold,5_7_eco_setup,$(MRB_ECO_RESULTS)/5_7_eco_setup.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
+	$(call mrb_eco_route,5_9_eco_route,5_8_eco_hold,$(MRB_ECO_LAST_ROUTE))
+	$(call mrb_eco_extract,5_9_eco_route,5_8_eco_hold)
 
 # passes only when the timing read-back refuses both corners in one session
 # and a line of the figures before the ECO that it cannot read, and the repair
