@@ -220,3 +220,43 @@ views are estimates.
      - 0 router markers
      - 4 buffers more than the attempt
      - Release 1.1 attempt at 7e7c660, section Second ECO pass, trial
+   * - release-1.1 attempt 2
+     - c0fbea9, clean checkout
+     - stopped in detailed routing; floorplan, placement, scan chains and clock tree equal by checksum to the first attempt's
+     - not timed
+     -
+     -
+     -
+     - not routed
+     - not measured
+     - Release 1.1 attempt at c0fbea9
+   * - eco-c0fbea9
+     - ECO stage of c0fbea9 (one pass, route of touched nets and neighbours) on a copy of the first attempt's routed base layout
+     - ECO layout, flow timing, sign-off and the project's checks of the final layout
+     - +15.3 (flow and sign-off) / +796.9 (flow)
+     - 0 (func, flow)
+     - +7.2 (func and shift FF, flow)
+     - 0
+     - 0 router markers
+     - 65,928 cells, 54.7% of the core less the keep-out
+     - Release 1.1 attempt at c0fbea9, section ECO stage of c0fbea9
+   * - eco-second-pass
+     - second ECO pass (fb74fd1) on a copy of eco-c0fbea9's layout
+     - ECO layout, flow timing, sign-off
+     - +15.0 (flow) / +797.0 (flow)
+     - 0 (func, flow)
+     - +7.2 (func and shift FF, flow)
+     - 0
+     - 0 router markers
+     - 1 buffer more than eco-c0fbea9
+     - Release 1.1 attempt at c0fbea9, section Two trials on the same layouts
+   * - eco-margin-20
+     - ECO stage of c0fbea9 with a first-pass slew margin of 20%, on a copy of the first attempt's routed base layout
+     - repair sessions only; stopped while its route waited for memory
+     - +21.0 after the setup session (flow, base layout's wires)
+     -
+     - +10.0 after the hold session (FF, flow)
+     -
+     - not routed
+     - 211 cells added, 6 resized in the setup session
+     - Release 1.1 attempt at c0fbea9, section Two trials on the same layouts

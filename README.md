@@ -108,32 +108,45 @@ delays follow them.
 The flow on main differs from Release 1.0's in the placement of the port
 registers (bands along their own edges, specification section Port
 registers), in the clock tree (built from taps to the budget of section
-Clock tree) and in the ECO stage (repair one corner a session). Commit
-7e7c660 was meant to be Release 1.1, and its release run, one
+Clock tree) and in the ECO stage (repair one corner a session, the route of
+the touched nets and their neighbours only, and a second pass when the
+first leaves a miss). Two attempts at Release 1.1 have not made one; the
+tables above remain those of Release 1.0.
+
+The first, at 7e7c660 (run record "Release 1.1 attempt at 7e7c660"), was one
 `make signoff MRB_SIGNOFF_RECORD=1` from a clean checkout on 2026-12-27
-(08:31 to 13:42), did not make it one (run record "Release 1.1 attempt at
-7e7c660"). Sign-off gave SIGNOFF FAIL: setup misses by 14.9 ps at SS on 12
-endpoints into queue 1's tail registers, 11 data pins at SS and 25 at FF
-exceed 320 ps by at most 9.7 ps, and scan_out[1] takes a ring_clk register
-without a select (crossings); mutants stays open on its row. The project's
-scan simulation stopped on a missing model for the tree's ICGx4 clock gates,
-so `make signoff` returned 2. The three sign-off misses come
-from steps after the tree: the ECO stage's route of every net undid its
-repair on one heavily loaded net, and the scan stitch ended four chains on
-ring registers. On that layout the clocks check passes in full (no port
-register outside the 47.1 ps window, worst 21.8 ps at SS, against 199 in
-Release 1.0; register clock-pin slew 45.6 ps at TT against 65.9), hold is
-met at every corner in both modes (+7.3 ps at FF), the project's clock-path
-slew check passes (worst 54.2 ps against 60), the hold buffers fall from
-6,464 to 4,259 (3.82% of the cell area), and the static drop and every
-layout check pass. The commits after 7e7c660 add the tree's ICGx4
-gates to the scan simulation's cell models (the simulation then passes on
-the attempt's netlist), and give the ECO stage a second pass that repairs on the first route's parasitics and routes only the nets it touched (on a copy of the attempt's ECO layout sign-off's slack and electrical checks pass: setup +4.8 ps at SS, hold +6.5 ps at FF, no data pin over the slew limit); neither has been through a release run. Ending every chain on the core tree
-(ring flops first) passed sign-off's crossings on a trial placement but
-failed the early check's constrained (the scan_in ports then reach ring flops
-unbounded), and was taken back, so the crossing at scan_out[1] is still open
-on main. `signoff/pending` now holds only the mutant score. The tables above remain those of Release 1.0 until a release
-run of this flow replaces them.
+(08:31 to 13:42). Sign-off gave SIGNOFF FAIL: setup -14.9 ps at SS after the
+ECO stage's route of every net, 11 data pins at SS and 25 at FF up to 9.7 ps
+over 320 ps, and scan_out[1] taking a ring_clk register under the qualified
+crossing entry; mutants stayed open on its row. On that layout the clocks
+check passes in full (no port register outside the 47.1 ps window, worst
+21.8 ps at SS, against 199 in Release 1.0; register clock-pin slew 45.6 ps
+at TT against 65.9), hold is met at every corner in both modes (+7.3 ps at
+FF), the project's clock-path slew check passes (worst 54.2 ps against 60),
+and the hold buffers fall from 6,464 to 4,259 (3.82% of the cell area).
+
+The second, at c0fbea9 (run record "Release 1.1 attempt at c0fbea9"), moved
+the crossing entry for chains that end on ring registers ahead of the
+qualified ones and routed only the touched nets and their neighbours in one
+ECO pass. Its release run was stopped in detailed routing on the strength of
+a trial: its stages had given the first attempt's databases (equal by
+checksum through the clock tree), and the same ECO stage, run beside it on
+the first attempt's routed base layout, left two data pins over the slew
+limit. Its own verdict is therefore not known. Sign-off of the trial's
+layout failed electrical, on the two pins of one rerouted neighbour net
+at 328.6 and 323.2 ps against 320 ps, and record, which compares a run that
+does not write its figures with Release 1.0's; slack (setup +15.3 ps at SS, hold
++7.2 ps at FF), clocks and crossings passed, and so did every project check
+of the final layout, the scan simulation included (32 of 32 chains).
+The commit after c0fbea9 adds the ECO stage's conditional second pass
+(`MRB_ECO_PASSES=auto`). On that layout it added one buffer and routed 41
+nets in 24 min, and sign-off of the result passes every check but mutants
+(open on its pending row) and record (Release 1.0's figures, which a
+recording run writes over): setup +15.0 ps at SS, hold +7.2 ps at FF, no data
+pin over 320 ps, DRC and LVS clean. That is a trial on a copy, not a release
+run; the release run of the flow with the second pass is still to be made.
+
+`signoff/pending` holds only the mutant score.
 
 RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed in
