@@ -311,3 +311,8 @@ given the machine alone.
 Not done: the release run of fb74fd1, so no Release 1.1; the route of the
 first pass with a slew margin of 20%; the cause of DRT-1231 on a net that the
 route had not destroyed (the retry handles it at the cost of the first try).
+Read from the hold session's database: the flop whose scan input had no
+access point (u_payload_buffer.g_bank[2].command_data[186], an SDFHx1) lies
+4.6 um from the nearest changed cell (hold20648), outside the 1.5 um halo,
+as did one of the two nets that DRT-1231 named in an earlier trial (4.7 um);
+a halo wide enough to take such nets would route many times more nets.
