@@ -128,8 +128,12 @@ foreach side {max min} {
     figure endpoints $check - 0 -
     continue
   }
-  figure endpoints $check [ps [get_property $path slack]] [sta::endpoint_violation_count $side] \
-    [get_full_name [get_property $path endpoint]]
+  # the path's figures are read before the violation count, whose search
+  # frees the paths that find_timing_paths gave (in shift mode at SS the
+  # endpoint read after it stopped the session with signal 6)
+  set slack [get_property $path slack]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  figure endpoints $check [ps $slack] [sta::endpoint_violation_count $side] $endpoint
 }
 foreach {check side selection point} {output_setup max -to endpoint input_hold min -from startpoint} {
   set objects [expr {$selection eq "-to" ? [all_outputs] : [all_inputs]}]
