@@ -166,6 +166,7 @@ def read_clock_report(path, corner):
     latency = {}
     clocks = set()
     spread = None
+    port_mean = None
     slew = leaf = None
     clock = None
     for number_, line in enumerate(lines, 1):
@@ -188,8 +189,24 @@ def read_clock_report(path, corner):
             latency[(clock, match.group(2))] = (int(match.group(3)),) + tuple(float(match.group(index))
                                                                              for index in range(4, 7))
             continue
-        if re.match(r"^core_clk port registers against the mean, window [\d.]+ ps$", line):
+        if re.match(r"^core_clk port registers against the mean, window [\d.]+ ps"
+                    r"(: registers, min, mean, max, outside)?$", line):
             clock = None
+            continue
+        # the report by port interface: the corner's mean, then a row per
+        # interface and one for all port registers, as offsets from that mean
+        match = re.match(r"^  (\w+)\s+mean\s+(-?[\d.]+)$", line)
+        if match:
+            if match.group(1) != corner:
+                fail("%s line %d is for corner %s, the session loaded %s" % (path, number_, match.group(1), corner))
+            port_mean = float(match.group(2))
+            continue
+        match = re.match(r"^    (\w+)\s+(\d+)\s+([-+][\d.]+)\s+([-+][\d.]+)\s+([-+][\d.]+)\s+(\d+)$", line)
+        if match and port_mean is not None:
+            if match.group(1) == "all":
+                spread = {"mean": port_mean, "registers": int(match.group(2)),
+                          "early": float(match.group(3)), "late": float(match.group(5)),
+                          "outside": int(match.group(6))}
             continue
         match = re.match(r"^  (\w+)\s+mean\s+(-?[\d.]+)\s+port registers\s+(\d+)\s+spread\s+([-+][\d.]+)\s+"
                          r"([-+][\d.]+)\s+outside (\d+)$", line)
@@ -205,6 +222,8 @@ def read_clock_report(path, corner):
         match = re.match(r"^worst register clock-pin slew ([\d.]+) ps at (\S+)$", line)
         if match:
             slew = (float(match.group(1)), match.group(2))
+            continue
+        if re.match(r"^worst tree-pin slew [\d.]+ ps at \S+, \d+ of \d+ clock input pins over [\d.]+ ps$", line):
             continue
         fail("%s line %d not understood: %s" % (path, number_, line))
     for wanted in ("core_clk", "ring_clk", "shift_clk0", "shift_clk1", "shift_clk2", "shift_clk3"):
@@ -455,8 +474,11 @@ def main():
             ["macro row", "%.3f to %.3f by %.3f to %.3f" % (
                 min(macro["box"][0] for macro in macros), max(macro["box"][2] for macro in macros),
                 min(macro["box"][1] for macro in macros), max(macro["box"][3] for macro in macros))]]
+    # openings run from the die's edges, since pins may sit between the die
+    # and the core edge (scan_in[0] at 0.78 um, the core edge at 1.08 um, in
+    # the layouts of the Release 1.1 attempts)
     openings = []
-    edge = core[0]
+    edge = die[0]
     previous = None
     for macro in macros:
         if macro["box"][0] > edge + 1e-6:
@@ -468,7 +490,7 @@ def main():
         if macro["box"][1] <= core[1] + 2.0:
             edge = max(edge, macro["box"][2])
             previous = macro
-    openings.append(("east channel", edge, core[2]))
+    openings.append(("east channel", edge, die[2]))
     rows.append(["openings of the south edge between macros",
                  ", ".join("%.3f to %.3f (%s)" % (low, high, label) for label, low, high in openings)])
     tables.write("outline", "Outline (um)", ["item", "extent (um)"], rows)
