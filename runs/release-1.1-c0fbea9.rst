@@ -308,6 +308,46 @@ and 45 min of sign-off with the checks beside it: about 5 h in all, with
 quarter slower with other runs beside them, so the release run is best
 given the machine alone.
 
+Release steps tried on the second-pass layout
+---------------------------------------------
+
+So that the release run's last steps do not fail for the first time at the
+end of a session, they were run on the second-pass layout in the same clone
+(18:07 to 18:45):
+
+- ``signoff run signoff/trowel_mrb.toml -D layout=eco --release -j 6``:
+  SIGNOFF FAIL, 26 checks pass, mutants fails (the release bars allow no open
+  item) and record fails on the comparison with Release 1.0's figures. In a
+  release run the verdict with ``--release`` must therefore follow the
+  recording run, or the file must already hold figures of the same flow.
+- ``make handoff``: the ten views and the manifest, every view read back
+  (18:07 to 18:24).
+- ``make integration-figures`` stopped twice, on faults that a release run
+  would have met at its end: the shift-mode session at SS ended with signal
+  6 in OpenSTA (the worst path's endpoint was read after
+  ``sta::endpoint_violation_count``, whose search frees the paths), and the
+  table reader did not know the clock report's rows by port interface or its
+  tree-pin slew line, and took four scan_in pins between the die edge and the
+  core edge (0.78 to 1.068 um against 1.08 um) for pins behind a macro. With
+  both mended (the commits after fb74fd1), the session ends, the tables come
+  out (28, every one that the manual includes; port registers -22.1 to
+  +20.8 ps at SS and -12.2 to +11.4 ps at FF, none outside the window), and
+  ``make integration-figures-bad`` still catches its three faults. The
+  tables were not copied into the manual, since this layout is not a
+  release.
+
+Recorded figures. ``signoff run signoff/trowel_mrb.toml -D layout=eco -j 8
+--record`` on the second-pass layout (18:38 to 19:11) gave SIGNOFF OPEN: 26
+checks pass, mutants is open on its pending row (22 of 30 caught), and
+record is not applicable since the run wrote its 20 figures to
+``runs/signoff.csv``. That file, committed with this record, now holds the
+figures of this flow's layout in place of Release 1.0's: setup slack
++15.0 ps, hold slack +7.2 ps, 92.1 mW, 8,999.0 um2 of cell area, 735,095 um
+of wire, 43,586 timed and 2,603 excepted endpoints. A release run of the
+same flow compares its verdict with ``--release`` against them, so that
+run can go beside the recording run rather than after it, and its
+recording run writes its own figures over them.
+
 Not done: the release run of fb74fd1, so no Release 1.1; the route of the
 first pass with a slew margin of 20%; the cause of DRT-1231 on a net that the
 route had not destroyed (the retry handles it at the cost of the first try).

@@ -145,6 +145,13 @@ nets in 24 min, and sign-off of the result passes every check but mutants
 recording run writes over): setup +15.0 ps at SS, hold +7.2 ps at FF, no data
 pin over 320 ps, DRC and LVS clean. That is a trial on a copy, not a release
 run; the release run of the flow with the second pass is still to be made.
+The release's last steps were tried on the same layout: `make handoff`
+passes, the release verdict fails on mutants (no open item is allowed) and
+on record, and `make integration-figures` needed two mends to the new
+layout (run record, section "Release steps tried on the second-pass
+layout"). A recording sign-off run of that layout gave SIGNOFF OPEN (26
+checks pass, mutants open on its pending row), and `runs/signoff.csv` now
+holds its figures in place of Release 1.0's.
 
 `signoff/pending` holds only the mutant score.
 
