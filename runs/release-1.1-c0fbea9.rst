@@ -312,7 +312,7 @@ Release steps tried on the second-pass layout
 ---------------------------------------------
 
 So that the release run's last steps do not fail for the first time at the
-end of a session, they were run on the second-pass layout in the same clone
+end of that run, they were run on the second-pass layout in the same clone
 (18:07 to 18:45):
 
 - ``signoff run signoff/trowel_mrb.toml -D layout=eco --release -j 6``:
