@@ -873,7 +873,9 @@ def main():
             for index, line in enumerate(read_lines(path), 1):
                 if re.match(r"^(ok|MISS)\s+", line):
                     status, _, text = line.partition(" ")
-                    rows.append([name, "pass" if status == "ok" else "miss", text.strip(), "%s:%d" % (shown_path(path), index)])
+                    # a line that names a file by its machine path names it as shown_path does
+                    text = re.sub(r"/\S*/build/", "build/", text.strip())
+                    rows.append([name, "pass" if status == "ok" else "miss", text, "%s:%d" % (shown_path(path), index)])
         tables.write("handoff_views", "Read-back of the LEF abstract and the SPEF (copied from make handoff-check)",
                      ["log", "result", "line", "source"], rows)
         sources.append(shown_path(manifest_path))
