@@ -834,13 +834,15 @@ bump lies over the keep-out.
 Release
 -------
 
-This specification describes Release 1.0 of Trowel-MRB. The release is the
-commit whose clean checkout the run record "Release 1.0 run" names. Its release run is one
-``make signoff`` followed by one ``make handoff`` from a clean checkout of that
-commit, and the verdict of ``signoff run signoff/trowel_mrb.toml --release``
-on that run's layout; the run record "Release 1.0 run" gives what it measured
-and what stays open. The hand-off views and the integration manual describe
-that run's layout.
+This specification describes Release 1.1 of Trowel-MRB, commit 8beca17.
+Its release run is one ``make signoff`` from a clean checkout of that
+commit, with ``make handoff`` and the verdict of ``signoff run
+signoff/trowel_mrb.toml -D layout=eco --release`` on that run's layout; the
+run record "Release 1.1 run" gives what it measured and what stays open.
+The hand-off views and the integration manual describe that run's layout.
+Release 1.0 (commit 78a91f5, run record "Release 1.0 run") had the same RTL
+and constraints, with the stock clock tree and its repair, the port
+registers where the placer left them, and the ECO stage of that commit.
 
 RTL freeze
 ----------

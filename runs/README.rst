@@ -260,3 +260,13 @@ views are estimates.
      - not routed
      - 211 cells added, 6 resized in the setup session
      - Release 1.1 attempt at c0fbea9, section Two trials on the same layouts
+   * - release-1.1
+     - 8beca17, clean checkout
+     - make signoff completed, with make handoff and the release verdict beside its sign-off; sign-off OPEN (mutants), release verdict FAIL on mutants
+     - +15.0 (setup, sign-off) / +797.0 (sign-off)
+     - 0 (func, sign-off)
+     - +7.2 (func and shift FF, sign-off)
+     - 0
+     - 0 router markers, sign-off routing, drc and lvs pass
+     - 65,929 cells, 54.7% of the core less the keep-out
+     - Release 1.1 run

@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: core_clk group means and port registers against the core_clk mean
    :header-rows: 1
@@ -12,18 +12,18 @@
      - outside 5% of the period
      - worst register clock-pin slew
    * - SS
-     - 522.3 to 550.3 (28.0 apart)
-     - 2,104
-     - 535.4
-     - -37.8 to +104.0
-     - 199
-     - 67.9 ps at g_egress[1].u_egress.eg_data[156]$_DFF_P_/CLK
+     - 453.0 to 462.7 (9.7 apart)
+     - 2,103
+     - 457.1
+     - -22.1 to +20.8
+     - 0
+     - 46.1 ps at u_shift_clock.count[1]$_DFF_PN0_/CLK
    * - FF
-     - 311.2 to 332.9 (21.7 apart)
-     - 2,104
-     - 318.8
-     - -21.9 to +66.4
-     - 180
-     - 65.9 ps at g_egress[1].u_egress.eg_data[156]$_DFF_P_/CLK
+     - 273.9 to 282.5 (8.6 apart)
+     - 2,103
+     - 277.8
+     - -12.2 to +11.4
+     - 0
+     - 47.8 ps at u_shift_clock.count[1]$_DFF_PN0_/CLK
 
-Longest leaf net: clknet_4_8__leaf_g_egress[1].u_egress.data_clk, 5 registers over 79.9 um of half perimeter.
+Longest leaf net: clknet_1_1__leaf_clock_tap_net_0_0_regs, 1 registers over 84.6 um of half perimeter.

@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Port arcs of the Liberty views, rising edges, against the clock edge at the port (ps, copied from make handoff-check)
    :header-rows: 1
@@ -12,49 +12,49 @@
      - source
    * - ing_valid
      - setup, hold
-     - -67.8, 442.6
-     - -15.3, 272.5
-     - 0.5
+     - -20.1, 347.4
+     - -5.5, 222.0
+     - 0.8
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:46
    * - ing_data[0]
      - setup, hold
-     - -288.1, 416.3
-     - -193.4, 265.7
-     - 1.4
+     - -206.5, 331.4
+     - -141.8, 211.3
+     - 0.9
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:50
    * - eg2_credit
      - setup, hold
-     - -321.2, 418.9
-     - -203.6, 256.5
-     - 1.4
+     - -238.1, 326.4
+     - -157.3, 207.6
+     - 0.6
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:54
    * - ring_rx_valid
      - setup, hold
-     - 217.0, 354.0
-     - 107.6, 211.0
-     - 5.2
+     - 276.9, 346.0
+     - 146.1, 221.9
+     - 0.6
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:58
    * - ing_ready
      - clock-to-output
-     - 769.7
-     - 387.4
-     - 0.9
+     - 666.1
+     - 336.9
+     - 1.2
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:62
    * - eg1_valid
      - clock-to-output
-     - 797.7
-     - 415.5
-     - 0.6
+     - 640.0
+     - 326.7
+     - 0.8
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:64
    * - eg3_data[255]
      - clock-to-output
-     - 863.4
-     - 439.9
-     - 0.5
+     - 592.0
+     - 304.1
+     - 0.6
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:66
    * - ring_tx_valid
      - clock-to-output
-     - 712.7
-     - 350.5
-     - 1.2
+     - 602.0
+     - 312.4
+     - 0.7
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:68

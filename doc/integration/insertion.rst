@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Clock insertion delays in func mode
    :header-rows: 1
@@ -9,30 +9,30 @@
      - SS mean, min to max (ps)
      - FF mean, min to max (ps)
    * - core_clk, all groups
-     - 9,599
-     - 535.4, 480.5 to 681.7
-     - 318.8, 289.7 to 428.2
+     - 9,601
+     - 457.1, 429.7 to 512.7
+     - 277.8, 265.7 to 298.8
    * - core_clk, group 0
-     - 2,329
-     - 535.7, 490.6 to 639.4
-     - 316.5, 291.5 to 385.3
+     - 2,332
+     - 462.7, 443.8 to 512.7
+     - 282.5, 267.7 to 298.8
    * - core_clk, group 1
-     - 2,424
-     - 522.3, 510.0 to 559.0
-     - 311.2, 303.3 to 344.1
+     - 2,423
+     - 453.0, 441.5 to 458.5
+     - 273.9, 268.5 to 279.4
    * - core_clk, group 2
      - 2,423
-     - 550.3, 480.5 to 681.7
-     - 332.9, 289.7 to 428.2
+     - 458.8, 429.7 to 479.9
+     - 280.3, 266.0 to 295.8
    * - core_clk, group 3
      - 2,423
-     - 533.3, 516.4 to 546.4
-     - 314.6, 304.1 to 324.4
+     - 454.0, 435.0 to 464.9
+     - 274.8, 265.7 to 283.4
    * - ring_clk, all groups
      - 100
-     - 459.2, 456.9 to 461.5
-     - 263.6, 261.7 to 265.5
+     - 459.3, 451.2 to 487.2
+     - 280.7, 275.8 to 299.3
    * - ring_clk, group 0
      - 100
-     - 459.2, 456.9 to 461.5
-     - 263.6, 261.7 to 265.5
+     - 459.3, 451.2 to 487.2
+     - 280.7, 275.8 to 299.3

@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Outline (um)
    :header-rows: 1
@@ -17,4 +17,4 @@
    * - macro row
      - 13.436 to 203.916 by 1.104 to 86.160
    * - openings of the south edge between macros
-     - 1.080 to 13.436 (west end), 30.156 to 40.156 (bank 0), 73.596 to 83.596 (bank 1), 117.036 to 127.036 (bank 2), 160.476 to 170.476 (bank 3), 203.916 to 218.916 (east channel)
+     - 0.000 to 13.436 (west end), 30.156 to 40.156 (bank 0), 73.596 to 83.596 (bank 1), 117.036 to 127.036 (bank 2), 160.476 to 170.476 (bank 3), 203.916 to 220.000 (east channel)

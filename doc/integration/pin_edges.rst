@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Signal pins by edge (centres along the edge from the die origin, um)
    :header-rows: 1
@@ -31,7 +31,7 @@
    * - south
      - M5
      - 91
-     - 1.452 to 218.028
+     - 0.780 to 83.532
      - 0.096
      - 0.024 x 0.084
    * - all

@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Signal pins by interface (um)
    :header-rows: 1
@@ -18,7 +18,7 @@
      - east
      - M4
      - 330
-     - 88.236 to 126.540
+     - 88.236 to 140.364
    * - eg1_*
      - east
      - M4
@@ -28,7 +28,7 @@
      - north
      - M5
      - 330
-     - 2.028 to 192.876
+     - 2.028 to 192.780
    * - eg3_*
      - north
      - M5
@@ -38,14 +38,14 @@
      - south
      - M5
      - 20
-     - 81.612 to 83.436
+     - 9.036 to 83.436
    * - scan_*
      - south
      - M5
      - 68
-     - 1.452 to 218.028
+     - 0.780 to 30.636
    * - core_clk, ring_clk, test_clk, core_rst_n
      - south
      - M5
      - 4
-     - 81.036 to 83.532
+     - 30.732 to 83.532

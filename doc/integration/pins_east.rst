@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Pins of the east edge, centres in y (um)
    :header-rows: 1
@@ -9,40 +9,40 @@
      - span (um)
    * - eg0_data
      - 256
-     - 88.236 to 126.060
+     - 88.236 to 126.252
    * - eg0_ack_valid
      - 1
      - 100.236
-   * - eg0_ack_tag
-     - 6
-     - 100.524 to 103.788
    * - eg1_data
      - 256
      - 107.436 to 145.740
-   * - eg1_ack_valid
-     - 1
-     - 109.836
    * - eg0_hdr
      - 64
-     - 110.412 to 126.540
-   * - eg1_ack_tag
-     - 6
-     - 111.276 to 123.180
-   * - eg0_credit
-     - 1
-     - 115.308
-   * - eg0_last
-     - 1
-     - 116.076
+     - 110.508 to 126.444
    * - eg0_valid
      - 1
-     - 120.588
+     - 113.100
    * - eg1_credit
      - 1
-     - 122.988
+     - 115.788
+   * - eg0_last
+     - 1
+     - 118.284
+   * - eg1_ack_valid
+     - 1
+     - 119.340
+   * - eg0_credit
+     - 1
+     - 122.316
    * - eg1_hdr
      - 64
-     - 131.052 to 151.500
+     - 131.916 to 151.500
+   * - eg1_ack_tag
+     - 6
+     - 132.300 to 143.628
+   * - eg0_ack_tag
+     - 6
+     - 134.316 to 140.364
    * - eg1_last
      - 1
      - 147.468

@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Pins of the north edge, centres in x (um)
    :header-rows: 1
@@ -9,10 +9,10 @@
      - span (um)
    * - eg2_data
      - 256
-     - 2.028 to 192.876
+     - 2.028 to 192.780
    * - eg3_data
      - 256
-     - 2.316 to 192.588
+     - 2.316 to 192.972
    * - eg2_credit
      - 1
      - 99.276
@@ -36,16 +36,16 @@
      - 148.140
    * - eg2_hdr
      - 64
-     - 156.972 to 192.780
+     - 156.972 to 192.108
    * - eg3_hdr
      - 64
-     - 158.508 to 192.972
+     - 158.508 to 192.876
    * - eg3_ack_tag
      - 6
-     - 162.828 to 184.812
+     - 162.924 to 184.332
    * - eg2_ack_tag
      - 6
-     - 163.980 to 170.124
+     - 164.940 to 173.388
    * - eg2_ack_valid
      - 1
      - 166.092

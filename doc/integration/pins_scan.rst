@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Scan ports by opening of the south edge (um)
    :header-rows: 1
@@ -10,32 +10,32 @@
      - scan_out
      - other ports
    * - west end
-     - 1.452 to 2.028
-     - 0, 2, 4
-     - 1, 3
-     - scan_en
+     - 0.780 to 13.356
+     - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31
+     - 0, 1, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 15, 16, 17, 19, 20, 21, 22, 23, 24, 25, 26, 27, 29, 30, 31
+     - ring_rx_data, ring_rx_valid, ring_tx_data, ring_tx_valid, scan_en, scan_phase
    * - bank 0
-     - 31.116 to 40.140
-     - 6, 8, 10, 12, 14
-     - 5, 9, 11, 13
+     - 30.156 to 30.732
      - none
+     - 2, 3, 13, 18, 28
+     - scan_mode, test_clk
    * - bank 1
-     - 73.644 to 83.532
+     - 83.244 to 83.532
      - none
-     - 7, 15
-     - core_clk, core_rst_n, ring_clk, ring_rst_n, ring_rx_data, ring_rx_valid, ring_tx_data, ring_tx_valid, scan_mode, scan_phase, test_clk
+     - none
+     - core_clk, core_rst_n, ring_clk, ring_rst_n
    * - bank 2
-     - 117.036 to 127.020
-     - 1, 3, 5, 7, 9, 11, 13, 15, 16, 18, 20, 22, 24, 25, 26
-     - 0, 2, 4, 6, 8, 10, 12, 14, 17, 19, 21, 23, 24, 25, 26
+     - no pin
+     - none
+     - none
      - none
    * - bank 3
-     - 160.524 to 170.412
-     - 27, 28, 29
-     - 27, 28, 29, 30
+     - no pin
+     - none
+     - none
      - none
    * - east channel
-     - 203.916 to 218.028
-     - 17, 19, 21, 23, 30, 31
-     - 16, 18, 20, 22, 31
+     - no pin
+     - none
+     - none
      - none

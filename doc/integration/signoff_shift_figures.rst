@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 3f785e7d66b53cb38643d6a8722f297e4908eb8a76a7f0a3c577ef4da2ad0f79)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
 
 .. list-table:: Figures of shift sign-off (copied)
    :header-rows: 1
@@ -11,11 +11,11 @@
      - PARTIAL
      - build/signoff-shift/report.json:5
    * - power_mw
-     - 38.66
+     - 38.3
      - build/signoff-shift/report.json:42
    * - ir_drop_pct
-     - 0.5936
+     - 0.5873
      - build/signoff-shift/report.json:53
    * - ir_drop_mv
-     - 4.155
+     - 4.111
      - build/signoff-shift/report.json:54

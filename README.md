@@ -11,30 +11,26 @@ The block is implemented flat as `trowel_mrb` in ASAP7 at 1.0625 GHz with
 OpenROAD-flow-scripts and the project's own Tcl hooks, with four staggered
 scan shift groups.
 
-![standard cells by unit, ECO layout of the release run (drawn from the attempt at 17969a4, whose database is equal by checksum)](runs/img/release-1.0-units.png)
+![standard cells by unit, ECO layout of the Release 1.1 run](runs/img/release-1.1-units.png)
 
-Release 1.0 is commit 78a91f5. Its release run was one
-`make signoff MRB_SIGNOFF_RECORD=1` and one `make handoff` from a clean
-checkout of that commit with an empty build folder, run through without a
-stop, on 2026-12-26 from 09:16 to 15:15, and
+Release 1.1 is commit 8beca17. Its release run was one
+`make signoff MRB_SIGNOFF_RECORD=1` from a clean checkout of that commit
+with an empty build folder, run through without a stop from 2026-12-27 at
+20:10 to 2026-12-28 at 01:07 (4 h 57 min), with `make handoff` and
 `signoff run signoff/trowel_mrb.toml -D layout=eco --release` on the same
-layout (run record "Release 1.0 run"). Every figure below comes
-from that run unless its row names another.
+layout beside its sign-off (run record "Release 1.1 run"). Every figure
+below comes from that run unless its row names another.
 
 The design is not signed off. Sign-off of the release run gave
-SIGNOFF OPEN: 25 checks pass, and slack, clocks and mutants are open on
-items that each stood in that commit's `signoff/pending` with their figure,
-cause and attempts. One output
-setup endpoint misses by 2.0 ps at SS (eg1_data[143]), one scan-in hold
-endpoint misses by 2.0 ps at FF in both modes, 199 of the 2,104 core_clk
-port registers lie up to 104.0 ps from the mean against 47.1 ps, 12 register
-clock pins reach 65.9 ps at TT against 60 ps, and 22 of 30 mutants are
-caught against 26. The release verdict (`--release`, where nothing may stay
-open) is SIGNOFF FAIL on the same items. Static drop, routing, DRC, LVS,
-equivalence, gate-level simulation, the data slew and the staggered shift
-simulation pass. The project's own clock-path slew check, which holds every
-pin that a clock reaches to the SDC's 60 ps, is not met (51 pins at SS, worst
-170.8 ps at the input of a slew buffer).
+SIGNOFF OPEN: 26 checks pass, and mutants is open on the one row of
+`signoff/pending`: 22 of 30 mutants are caught against 26, and the survivors
+sit in logic that no input reaches or change only data that no port defines
+(run record "Bench tests for the surviving mutants"). The release verdict
+(`--release`, where nothing may stay open) is SIGNOFF FAIL on mutants
+alone (27 checks pass there, record among them). Setup and hold are met in both modes at SS, TT and FF; the
+clocks check (port registers and register clock-pin slew), the data slew,
+static drop, routing, DRC, LVS, equivalence, gate-level simulation,
+crossings and the staggered shift simulation pass.
 
 ## Acceptance
 
@@ -45,10 +41,10 @@ netlist.
 
 | acceptance item | result | figure (release run) |
 |---|---|---|
-| func and shift setup at SS and FF | not met | func output setup -2.0 ps at SS (1 of 1,306 endpoints); register setup +1.1 ps at SS; func at FF +163.0 ps; shift +791.7 ps at SS |
-| func and shift hold at SS and FF | not met | -2.0 ps at FF in both modes (1 endpoint, a scan-in hop); +11.3 ps at SS in both modes |
-| static drop, broadcast workload | met | VDD 1.31%, VSS 1.38% against 2.4%, at 93.0 mW |
-| static drop, shift | met | VDD 0.59%, VSS 0.57% against 2.4%, at 38.7 mW |
+| func and shift setup at SS and FF | met | func +15.0 ps at SS (output setup +30.7 ps), +178.8 ps at FF; shift +797.0 ps at SS, +857.9 ps at FF |
+| func and shift hold at SS and FF | met | +7.2 ps at FF and +11.7 ps at SS, in both modes |
+| static drop, broadcast workload | met | VDD 1.31%, VSS 1.68% against 2.4%, at 92.1 mW |
+| static drop, shift | met | VDD 0.59%, VSS 0.58% against 2.4%, at 38.3 mW |
 | staggered shift simulation on the final netlist | met | 32 of 32 chains |
 
 ## Targets and results
@@ -60,19 +56,21 @@ netlist.
 | full rate after staggered credit stalls | 1,000 | 1,000 | sign-off bench |
 | synthesized cells | about 50,000 planned (the locked size setting is a ceiling of 100,000) | 57,959, 16% over the plan (sign-off size, synth_cells); the synthesis report gives 57,969 because it counts the ten macros, and 53,512 without buffers and ties | sign-off size; synthesis report |
 | outline | aspect ratio at most 1.2 at 53%; die at most 41,343 um2 | 220 x 187.92 um die (41,342 um2), core 1.17 | floorplan |
-| utilization of the core less the keep-out, final | 53% (window 50% to 60%) | 55.0% | `make check-final` |
-| setup WNS at SS, func / shift | 0 | +1.1 ps register to register, -2.0 ps at the outputs (open) / +791.7 ps | sign-off slack |
-| hold WNS, func / shift | 0 | -2.0 ps at FF (open), +8.0 ps at TT, +11.3 ps at SS / the same | sign-off slack |
-| core group latencies matched | within 20 ps at SS and FF | 13.6 ps at SS after the tree, 37.6 ps after routing (open) | tree and final reports of the base layout |
-| port registers against the mean | within 47.1 ps | 104.0 ps at SS, 199 of 2,104 over; 66.4 ps at FF (open) | sign-off clocks |
-| clock-pin slew | at most 60 ps at TT (sign-off); the SDC's 60 ps at every clock pin, every corner (own check) | 65.9 ps at TT, 12 of 9,699 register clock pins over (open); 51 of 12,813 pins over at SS, worst 170.8 ps (open) | sign-off clocks, `make check-clock-slew` |
-| data slew and capacitance | at most 320 ps and the SDC's load | 0 pins over, worst 316.6 ps at SS | sign-off electrical |
-| scan chains | 32, lengths within 1%, lockup latches | 32 of 302 to 303 flops (0.33%), 2 lockup latches | `make check-final` |
+| utilization of the core less the keep-out, final | 53% (window 50% to 60%) | 54.7% | `make check-final` |
+| setup WNS at SS, func / shift | 0 | +15.0 ps (output setup +30.7 ps) / +797.0 ps | sign-off slack |
+| hold WNS, func / shift | 0 | +7.2 ps at FF, +9.8 ps at TT, +11.7 ps at SS / the same | sign-off slack |
+| core group latencies matched | within 20 ps at SS and FF | 9.7 ps at SS, 8.6 ps at FF | integration manual, clock tables |
+| core_clk insertion, mean and spread | specification's budget: mean at most 490 ps at SS and 290 at FF, spread at most 60 and 40 | 457.1 ps, 429.7 to 512.7 (83.0, missed; 4 lockup latches set it) at SS; 277.8 ps, 265.7 to 298.8 (33.1) at FF | integration manual, clock tables |
+| port registers against the mean | within 47.1 ps | 22.1 ps at SS, 15.5 at TT, 12.2 at FF; none of 2,104 over | sign-off clocks |
+| clock-pin slew | at most 60 ps at TT (sign-off); the SDC's 60 ps at every clock pin, every corner (own check) | 45.6 ps at TT, none of 9,703 register clock pins over; 54.5 ps at SS, none of 13,253 pins over | sign-off clocks, `make check-clock-slew` |
+| data slew and capacitance | at most 320 ps and the SDC's load | 0 pins over, worst 305.4 ps at SS | sign-off electrical |
+| port registers at their pins | in the band along their own edge, at most 50 um from their pins (specification, section Port registers) | 2,136 in their bands, farthest 46.8 um | `make check-final` |
+| scan chains | 32, lengths within 1%, lockup latches | 32 of 302 to 303 flops (0.33%), 4 lockup latches | `make check-final` |
 | staggered shift simulation | passes on the final netlist | 32 of 32 chains | `make scan-sim` |
-| SLVT share | at most 28% of cells | 5.0% of 68,185 | `make check-final` |
-| hold-buffer area | under 8% of cell area | 5.47% (6,464 buffers) | `make check-final` |
-| static drop, broadcast workload | at most 2.4% | VDD 1.31%, VSS 1.38%, at 93.0 mW | sign-off ir |
-| static drop, shift | at most 2.4% | VDD 0.59%, VSS 0.57% at 38.7 mW | shift variant |
+| SLVT share | at most 28% of cells | 5.0% of 65,929 | `make check-final` |
+| hold-buffer area | under 8% of cell area | 3.82% (4,259 buffers) | `make check-final` |
+| static drop, broadcast workload | at most 2.4% | VDD 1.31%, VSS 1.68%, at 92.1 mW | sign-off ir |
+| static drop, shift | at most 2.4% | VDD 0.59%, VSS 0.58% at 38.3 mW | shift variant |
 | routing and DRC | no marker | 0 router markers; sign-off routing, drc and lvs pass | router log, sign-off |
 | mutants caught | 26 of 30, 14 of 20 in control | 22 of 30 (open), 16 of 20 | sign-off mutants |
 | line and branch coverage | 90% | 99.7% and 99.1%, no exclusions | sign-off coverage |
@@ -86,74 +84,58 @@ manual (`doc/`), the Murphi protocol models (`make model`), the RTL (`rtl/`,
 frozen at commit 37c334d), the self-checking testbench with its reference
 model and occupancy assertion (`tb/`), the four-state reset simulation
 (`make xcheck`), the constraints of both modes with a clock-path slew limit
-(`constraints/`), the flow from synthesis to GDS with the ECO stage
-(`flow/`, `mk/`), and the hand-off views with their read-back tests
-(`make handoff`). In the release run the static drop, routing, DRC, LVS,
-equivalence to the RTL, the gate-level simulations, the data slew, the
-staggered shift simulation, the Vt mix, the hold-buffer area and the
-floorplan and scan targets pass.
+(`constraints/`), the flow from synthesis to GDS with the clock tree from
+taps, the port registers in bands and the ECO stage (`flow/`, `mk/`), and
+the hand-off views with their read-back tests (`make handoff`). In the
+release run every sign-off check but mutants passes, and so do the
+project's checks of the final layout: staggered shift simulation, Vt mix,
+hold-buffer area, floorplan, port bands and scan, and clock-path slew.
 
-Open in Release 1.0, each in that commit's `signoff/pending` with its
-figure, cause and attempts: the output setup endpoint and the scan-in hold
-endpoint at -2.0 ps, the port-register spread, the register clock-pin slew at
-TT, the mutant score, and two rows of the project's own checks (core group
-latencies after routing, and clock-path slew at every clock pin). The
-clock-tree rows share one cause. The slew repair after the tree chains up to
-three buffers on a net whose pins stay over the limit, which makes the bank 3
-read clock and descriptor macro 1's outlying register late, and the group
-delays follow them.
+Open: the mutant score, the one row of `signoff/pending` (22 of 30 against
+26). Three figures of the specification's own clock budget (section Clock
+tree, Budget) are missed without failing any limit: the spread of core_clk
+arrivals at SS (83.0 ps against 60, set by the four scan lockup latches;
+about 50 ps over flip-flops alone), the worst tree-pin slew (54.5 ps
+against 45) and the worst register clock-pin slew at SS (46.1 ps against
+45), both under the SDC's 60 ps. The ring subtree's delay chain ends about
+30 ps after core group 0's mean at SS, where the specification asks for its
+core group's mean.
 
-## Since Release 1.0
+## From Release 1.0 to Release 1.1
 
-The flow on main differs from Release 1.0's in the placement of the port
-registers (bands along their own edges, specification section Port
-registers), in the clock tree (built from taps to the budget of section
-Clock tree) and in the ECO stage (repair one corner a session, the route of
-the touched nets and their neighbours only, and a second pass when the
-first leaves a miss). Two attempts at Release 1.1 have not made one; the
-tables above remain those of Release 1.0.
+Release 1.0 (commit 78a91f5, run record "Release 1.0 run") gave SIGNOFF OPEN
+with slack, clocks and mutants open: output setup and scan-in hold at
+-2.0 ps, 199 of 2,104 port registers up to 104.0 ps from the mean, register
+clock-pin slew 65.9 ps at TT, and 51 clock pins over 60 ps in the project's
+own check. Release 1.1 keeps the RTL and every constraint, and changes the
+flow: the port registers sit in bands along their own edges (specification,
+section Port registers), the clock tree is built from taps to a budget
+written before the run (section Clock tree), and the ECO stage repairs one
+corner a session, routes the touched nets and their neighbours, and runs a
+second pass when the first leaves a miss.
 
-The first, at 7e7c660 (run record "Release 1.1 attempt at 7e7c660"), was one
-`make signoff MRB_SIGNOFF_RECORD=1` from a clean checkout on 2026-12-27
-(08:31 to 13:42). Sign-off gave SIGNOFF FAIL: setup -14.9 ps at SS after the
-ECO stage's route of every net, 11 data pins at SS and 25 at FF up to 9.7 ps
-over 320 ps, and scan_out[1] taking a ring_clk register under the qualified
-crossing entry; mutants stayed open on its row. On that layout the clocks
-check passes in full (no port register outside the 47.1 ps window, worst
-21.8 ps at SS, against 199 in Release 1.0; register clock-pin slew 45.6 ps
-at TT against 65.9), hold is met at every corner in both modes (+7.3 ps at
-FF), the project's clock-path slew check passes (worst 54.2 ps against 60),
-and the hold buffers fall from 6,464 to 4,259 (3.82% of the cell area).
+| figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| mean core_clk insertion at SS / FF | 535.4 / 318.8 ps | 457.1 / 277.8 ps |
+| core_clk arrivals, latest less earliest, SS / FF | 201.2 / 138.5 ps | 83.0 / 33.1 ps |
+| core group means apart, SS / FF | 28.0 / 21.7 ps | 9.7 / 8.6 ps |
+| port registers outside 47.1 ps at SS, worst | 199, 104.0 ps | 0, 22.1 ps |
+| register clock-pin slew at TT (sign-off) | 65.9 ps, 12 over 60 | 45.6 ps, none over |
+| clock pins over 60 ps at SS (own check) | 51, worst 170.8 ps | 0, worst 54.5 ps |
+| hold buffers | 6,464 (5.47% of the cell area) | 4,259 (3.82%) |
+| setup WNS / TNS at SS, func | -2.0 / -2.0 ps | +15.0 / 0 ps |
+| hold WNS / TNS at FF | -2.0 / -2.0 ps | +7.2 / 0 ps |
+| sign-off; release verdict | OPEN (slack, clocks, mutants); FAIL | OPEN (mutants); FAIL on mutants |
 
-The second, at c0fbea9 (run record "Release 1.1 attempt at c0fbea9"), moved
-the crossing entry for chains that end on ring registers ahead of the
-qualified ones and routed only the touched nets and their neighbours in one
-ECO pass. Its release run was stopped in detailed routing on the strength of
-a trial: its stages had given the first attempt's databases (equal by
-checksum through the clock tree), and the same ECO stage, run beside it on
-the first attempt's routed base layout, left two data pins over the slew
-limit. Its own verdict is therefore not known. Sign-off of the trial's
-layout failed electrical, on the two pins of one rerouted neighbour net
-at 328.6 and 323.2 ps against 320 ps, and record, which compares a run that
-does not write its figures with Release 1.0's; slack (setup +15.3 ps at SS, hold
-+7.2 ps at FF), clocks and crossings passed, and so did every project check
-of the final layout, the scan simulation included (32 of 32 chains).
-The commit after c0fbea9 adds the ECO stage's conditional second pass
-(`MRB_ECO_PASSES=auto`). On that layout it added one buffer and routed 41
-nets in 24 min, and sign-off of the result passes every check but mutants
-(open on its pending row) and record (Release 1.0's figures, which a
-recording run writes over): setup +15.0 ps at SS, hold +7.2 ps at FF, no data
-pin over 320 ps, DRC and LVS clean. That is a trial on a copy, not a release
-run; the release run of the flow with the second pass is still to be made.
-The release's last steps were tried on the same layout: `make handoff`
-passes, the release verdict fails on mutants (no open item is allowed) and
-on record, and `make integration-figures` needed two mends to the new
-layout (run record, section "Release steps tried on the second-pass
-layout"). A recording sign-off run of that layout gave SIGNOFF OPEN (26
-checks pass, mutants open on its pending row), and `runs/signoff.csv` now
-holds its figures in place of Release 1.0's.
+Two attempts came before the release run: at 7e7c660 (run record "Release
+1.1 attempt at 7e7c660"; SIGNOFF FAIL on setup -14.9 ps after the ECO
+stage's route of every net, data slew, and a crossing at scan_out[1]) and at
+c0fbea9 (run record "Release 1.1 attempt at c0fbea9"; stopped in detailed
+routing, its ECO stage tried on the first attempt's routed layout). Their
+causes were mended in the commits before 8beca17, and the release run's
+stages up to the routed base layout gave the first attempt's databases.
 
-`signoff/pending` holds only the mutant score.
+![clock trees by group, ECO layout of the Release 1.1 run](runs/img/release-1.1-clock.png)
 
 RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
 reason from a report, a review finding or a failing test, and is listed in
