@@ -125,7 +125,7 @@ Ports
      - 256
      - core_clk
      - as above
-     - data flit on the beats of a write; not specified for a snoop
+     - data flit on the beats of a write, all zeros on the beat of a snoop
    * - egN_credit
      - in
      - 1
@@ -304,8 +304,9 @@ Egress framing
 Each egress port sends the copies of the messages in its mask in ingress
 order. A write copy is two beats, data flit 0 then data flit 1 with
 ``egN_last`` high, and both beats carry the header on ``egN_hdr``. A snoop
-copy is one beat with ``egN_last`` high. The beats of one copy need not be
-in consecutive cycles. ``egN_valid`` is high for exactly one cycle per beat
+copy is one beat with ``egN_last`` high, and ``egN_data`` is all zeros on
+that beat on every port. The beats of one copy need not be in consecutive
+cycles. ``egN_valid`` is high for exactly one cycle per beat
 and there is no ready signal, so each beat needs one credit.
 
 Credits

@@ -1,4 +1,4 @@
-MRB_HANDOFF_RESULTS ?= $(if $(wildcard $(MRB_FLOW_WORK)/results/asap7/trowel_mrb/eco/6_final.odb),$(MRB_FLOW_WORK)/results/asap7/trowel_mrb/eco,$(MRB_FLOW_WORK)/results/asap7/trowel_mrb/base)
+MRB_HANDOFF_RESULTS ?= $(MRB_FLOW_WORK)/results/asap7/trowel_mrb/$(MRB_SIGNOFF_LAYOUT)
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(BUILD)/handoff-work
 HANDOFF_THREADS ?= 4

@@ -1,9 +1,9 @@
 # Release 1.1's layout, which the snoop-zero ECO starts from: a committed copy
-# of the ECO stage's 6_final.odb and its scan chains from the Release 1.1 run,
-# and their rebuild by the flow of this tree, whose RTL, constraints and
-# scripts of that layout are those of commit 8beca17
+# of the ECO stage's 6_final.odb, its SDC and its scan chains from the Release
+# 1.1 run, and their rebuild by the flow of this tree, whose RTL, constraints
+# and scripts of that layout are those of commit 8beca17
 MRB_RELEASE_1_1 = $(MRB_ROOT)/eco/release-1.1
-MRB_RELEASE_1_1_FILES = 6_final.odb scan_chains.txt
+MRB_RELEASE_1_1_FILES = 6_final.odb 6_final.sdc scan_chains.txt
 
 .PHONY: release-1.1 release-1.1-compare release-1.1-pack
 

@@ -1,6 +1,2 @@
-include = ["signoff/trowel_mrb.limits.toml", "signoff/bumps.toml", "signoff/trowel_mrb_common.toml"]
-
-# full-rate broadcast, the functional power case
-[power]
-workload = "test=broadcast"
-mode = "func"
+include = ["signoff/trowel_mrb.limits.toml", "signoff/bumps.toml", "signoff/trowel_mrb_common.toml",
+  "signoff/trowel_mrb_layout.toml", "signoff/trowel_mrb_power.toml"]

@@ -1,18 +1,5 @@
-design = "design.json"
-
 # a flat design of about 64,000 cells, so every tool gets three times its time-out
 patience = 3
-
-# the flow's work folder, which a trial run may move (-D flow=build/...), and
-# the layout's variant: make signoff signs the ECO stage's (-D layout=eco)
-[vars]
-flow = "build/flow"
-layout = "base"
-
-[files]
-synth = "$flow/results/asap7/trowel_mrb/base/1_2_yosys.v"
-odb = "$flow/results/asap7/trowel_mrb/$layout/6_final.odb"
-gds = "$flow/results/asap7/trowel_mrb/$layout/6_final.gds"
 
 [[mode]]
 name = "func"

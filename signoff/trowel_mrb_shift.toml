@@ -1,10 +1,3 @@
-include = ["signoff/trowel_mrb.limits.toml", "signoff/bumps.toml", "signoff/trowel_mrb_common.toml"]
+include = ["signoff/trowel_mrb.limits.toml", "signoff/bumps.toml", "signoff/trowel_mrb_common.toml",
+  "signoff/trowel_mrb_layout.toml", "signoff/trowel_mrb_shift_power.toml"]
 name = "trowel_mrb-shift"
-
-# the shift power case, run only for power and ir: the chains shift random
-# data at test_clk's period from the first edge to the core reset
-[power]
-workload = "test=shift"
-mode = "shift"
-from_ns = "shift_start_ns"
-to_ns = "shift_end_ns"

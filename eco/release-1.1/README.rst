@@ -3,8 +3,8 @@ Release 1.1 layout
 
 These files are generated. ``make release-1.1-pack`` wrote them from the
 layout of the Release 1.1 run (commit 8beca17, run record "Release 1.1
-run"): the ECO stage's database (6_final.odb) and the scan chains of that
-layout, each compressed with ``xz -9 -T1``, and SHA256SUMS with the
+run"): the ECO stage's database (6_final.odb), its SDC and the scan chains of
+that layout, each compressed with ``xz -9 -T1``, and SHA256SUMS with the
 checksums of the uncompressed files. The snoop-zero ECO starts from this
 database.
 
