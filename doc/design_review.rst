@@ -6,7 +6,10 @@ step. Each row gives a failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Rows O, L and B are the first review (ordinary operation, limits and mode
 changes, budgets), and rows R are the second. Decisions D1 to D7 are listed
-in the specification, section Decisions.
+in the specification, section Decisions. Rows S are a review of the
+snoop-zero change, worked from the statement of work, the changed sections
+of the interface manual (Ports and Egress framing) and the RTL diff. Every
+case it was asked to work has a row, including those that hold.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +130,47 @@ in the specification, section Decisions.
      - serious
      - Decision D5: the scan_phase port, and test_clk stopped for 10 ns on each side of a scan_mode change.
      - shift run and scan shift simulation
+   * - S1
+     - A snoop on a line that no write has reached since the last core reset holds. Its commit in c1 loads the even bank's command register with a write of zeros, and the SRAM write at the end of c2 comes before the read of the earliest grant at the end of c3, so the read register in c4 and the egress register in c5 hold zeros. The select comes from wr_data_en, a decode of reset registers, so it is known after reset while the ingress data register is still unknown.
+     - none
+     - None needed. The snoop already had the flit 0 slot for its header, so bank use, credits, rate and the six-cycle latency do not change. Each snoop now writes the two macros of one bank, as a write's flit 0 does, so a full-rate snoop stream uses no more banks per cycle than the broadcast power case.
+     - snoop_reset run (four snoops on lines 0 to 3, written before a core reset, 16 zero beats, 16 errors on the Release 1.1 RTL), four-state snoop run with unknown ingress data (8 zero beats, X on the Release 1.1 RTL), and the twelve sign-off runs with random initial values
+   * - S2
+     - A write and a snoop on one line, as close as the allocator allows, hold. The line is released in the cycle in which its last copy's last beat is on the port, and the earliest commit that takes it again is two cycles later, when the prefetch register of that parity was emptied in the release cycle. The zero write reaches the SRAM at the end of the third cycle, at least seven cycles after the last read of the old flit 0. Consecutive commits alternate parity, so a write and a snoop back to back at ingress use different banks.
+     - none
+     - None needed. A write that takes a snoop's line writes its own flit 0 over the zeros.
+     - snoop_reuse run (3,000 messages at full rate, 56 snoops on a write's line and 47 writes on a snoop's line two cycles after the release, none sooner), snoop_zero cases of the core_reset run, mixed run
+   * - S3
+     - A snoop whose port waits for credits holds. Its zero flit 0 sits at word L[8:1] of bank {L[0], 0}, which only a commit of line L writes, and line L stays taken until the waiting port's copy has left. Reads of other lines change only the bank's read register, which the waiting port loads again in c4 of its own grant.
+     - none
+     - None needed. The port still takes one credit at the grant of the beat.
+     - snoop_credit run (ports 2 and 3 without credit, 110 writes into the snoop's bank during the wait and none into its word, zero beats on ports 2 and 3 about 380 and 410 cycles after ports 0 and 1)
+   * - S4
+     - Snoops to all four ports hold. Mask 1111 gives one commit, one zero write and a count of four. Heads on the same line share one grant and one bank read, and all four crossbar selects point at the same read register. Ports that read in different cycles get separate reads of the unchanged word, and a bank is not granted two different lines in one cycle, because it serves the oldest (line, flit).
+     - none
+     - None needed.
+     - snoop_zero cases (mask 1111 on a new line and on the broadcast write's line, read by all four ports in one cycle), snoop_credit run (ports 0 and 1 in one cycle, ports 2 and 3 later and apart), stagger run (18,376 snoop beats checked)
+   * - S5
+     - Shift mode through the change holds. The change adds no register and no clock gate. The bank write gates existed before, and scan_en still holds them open in shift. The new logic is a 256-bit select of zeros on the functional input of the command data registers, which scan_en deselects once the registers are scan flops, so chain lengths, groups, shift clocks and the test-mode holds are unchanged.
+     - none
+     - None needed. The scan shift simulation of the ECO netlist was not run by the review.
+     - elaboration of both RTL versions in Yosys (the same 22,867 cells and register and clock gate counts, one 256-bit mux more and one AND gate less), shift run of the bench (800 zero snoop beats after shift and reset)
+   * - S6
+     - The bench's snoop on a line never written since power-up passes on the Release 1.1 RTL, because Verilator starts the SRAM arrays at zero unless a run asks for random initial values. Of the five snoops in the snoop_zero cases, only the two on written lines fail there.
+     - minor
+     - Take the case from lines written before a core reset, as the snoop_reset run does, or give the runs random initial values (+verilator+rand+reset+2).
+     - +test=snoop_zero on the Release 1.1 RTL (5 errors, 11 with random initial values)
+   * - S7
+     - The kit's simulation model of the SRAM macros ORs each write into the old word, so with it a snoop's zero write changes nothing. A four-state run of the changed RTL with that model shows X on all 8 snoop beats of never-written lines. The bench and ``make line-check-bad`` use a copy that writes the new word alone, and ``make xcheck`` copies the kit model unchanged but sends no traffic.
+     - minor
+     - None in the design. A simulation that sends snoops must use the corrected model, as the line check does.
+     - four-state snoop run with the kit model (8 errors) and with the corrected one (pass)
 
-The bench runs named in the table exist and pass. The scan shift simulation,
+The bench runs named in rows O to R exist and pass. The runs snoop_reset,
+snoop_reuse and snoop_credit and the four-state snoop run of rows S pass on
+the changed RTL but are not yet part of the ECO's testbench change, and row
+S6 stays open until the bench's case on a never-written line fails on the
+Release 1.1 RTL. The scan shift simulation,
 the shift-mode drop and the hold-buffer area are run by ``make signoff`` on
 the final layout, and the run records give their results.
 
