@@ -5,7 +5,7 @@ The plan was reviewed twice by working concrete cases through it, step by
 step. Each row gives a failing case, its severity, the fix now in the
 specification or the reason for none, and the test or run that covers it.
 Rows O, L and B are the first review (ordinary operation, limits and mode
-changes, budgets), and rows R are the second. Decisions D1 to D7 are listed
+changes, budgets), and rows R are the second. Decisions D1 to D8 are listed
 in the specification, section Decisions. Rows S are a review of the
 snoop-zero change, worked from the statement of work, the changed sections
 of the interface manual (Ports and Egress framing) and the RTL diff. Every
@@ -168,7 +168,10 @@ case it was asked to work has a row, including those that hold.
 
 The bench runs named in rows O to R exist and pass. The runs snoop_reset,
 snoop_reuse and snoop_credit and the four-state snoop run of rows S pass on
-the changed RTL but are not yet part of the ECO's testbench change, and row
+the changed RTL but are not part of the ECO's testbench change. They are kept
+as eco/snoop_zero_review.patch, for ``patch -p1`` on the sources that ``make
+snoop-zero-sources`` writes. They probe signals inside the RTL, which the
+netlist simulations of sign-off do not have, and make does not run them. Row
 S6 stays open until the bench's case on a never-written line fails on the
 Release 1.1 RTL. The scan shift simulation,
 the shift-mode drop and the hold-buffer area are run by ``make signoff`` on
