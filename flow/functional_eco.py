@@ -139,7 +139,9 @@ def read_netlist(path):
         for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", connections):
             if net.strip():
                 pins[pin] = clean(net)
-        instances[clean(name)] = (master, pins)
+        # taps and other physical cells have no signal pins
+        if pins:
+            instances[clean(name)] = (master, pins)
     return ports, instances
 
 
@@ -570,6 +572,12 @@ def main():
         masters[routed.instances[name][0]] = masters.get(routed.instances[name][0], 0) + 1
     for master, number in sorted(masters.items()):
         say("  %s %d" % (master, number))
+    report.write("cells copied:\n")
+    for cell, master, pin, target, inputs, drives in copies:
+        report.write("  %s %s\n" % (cell, master))
+    report.write("cells removed:\n")
+    for name in sorted(removed):
+        report.write("  %s %s\n" % (name, routed.instances[name][0]))
     report.close()
 
 

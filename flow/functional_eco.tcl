@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join $::env(MRB_ROOT) flow eco_nets.tcl]
 
 read_db $::env(MRB_PATCH_START)
@@ -28,11 +29,20 @@ exec python3 [file join $::env(MRB_ROOT) flow functional_eco.py] --new $::env(MR
   --prefix $::env(MRB_PATCH_PREFIX) --tcl $stem.edits.tcl --report $::env(REPORTS_DIR)/$::env(MRB_PATCH_STEM).rpt \
   >@ stdout 2>@ stderr
 
-proc patch_net {name} {
+# the netlist gives names as written, the database escapes brackets inside them
+proc patch_find {kind name} {
   set block [ord::get_db_block]
-  set net [$block findNet $name]
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $found
+}
+
+proc patch_net {name} {
+  set net [patch_find Net $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create [ord::get_db_block] $name]
   }
   return $net
 }
@@ -57,7 +67,7 @@ proc eco_patch_cell {name master pin net inputs} {
 }
 
 proc eco_patch_drive {name master pin net inputs} {
-  set target [[ord::get_db_block] findNet $net]
+  set target [patch_find Net $net]
   if {$target eq "NULL"} {
     utl::error FLW 871 "no net $net for $name to drive"
   }
@@ -66,7 +76,7 @@ proc eco_patch_drive {name master pin net inputs} {
 }
 
 proc eco_patch_release {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [patch_find Inst $name]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm disconnect
@@ -75,13 +85,13 @@ proc eco_patch_release {name} {
 }
 
 proc eco_patch_move {name pin net} {
-  set iterm [[[ord::get_db_block] findInst $name] findITerm $pin]
+  set iterm [[patch_find Inst $name] findITerm $pin]
   $iterm disconnect
   $iterm connect [patch_net $net]
 }
 
 proc eco_patch_remove {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [patch_find Inst $name]
   if {$inst eq "NULL"} {
     utl::error FLW 872 "no cell $name to remove"
   }
