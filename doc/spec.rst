@@ -10,10 +10,14 @@ into one completion per transaction. The bridge accepts one flit per cycle
 and sends it on all four ports in the same cycle when credits allow, so a
 64-byte broadcast leaves every two cycles.
 
-The block is the single flat level ``trowel_mrb`` in ASAP7, with about 50,000
-standard cells and ten SRAM macros, clocked at 1.0625 GHz. Everything that is
+The block is the single flat level ``trowel_mrb`` in ASAP7, with about 58,000
+standard cells and ten SRAM macros, clocked at 1.0625 GHz. The statement of
+work estimated about 50,000 cells. The planned size is now the measured one,
+57,959 cells at a replica queue depth of 32 (sign-off's synth_cells in the
+Release 1.1 run), 16% over that estimate with the sizing parameter at the
+floor of its range. Sign-off's cell ceiling stays as locked. Everything that is
 visible at the ports and in the registers is defined in the interface manual,
-and this specification does not repeat it. Decisions D1 to D7 below are part
+and this specification does not repeat it. Decisions D1 to D8 below are part
 of the design and are cited where they apply.
 
 Units
@@ -176,8 +180,60 @@ in an even bank and flit 1 in an odd bank. The header of line L is stored in
 descriptor macro L[0] at word L[8:1], written with flit 0 and read with flit
 0, so descriptor macro 0 follows bank 0 and descriptor macro 1 follows bank 2
 and needs no arbitration of its own. A snoop uses the flit 0 slot of its line
-for the header alone. The egress register keeps the header of flit 0 and
+for its header and a flit 0 of zeros, which its beat carries on every port
+(decision D8). The egress register keeps the header of flit 0 and
 repeats it on flit 1.
+
+Snoop data
+----------
+
+A snoop copy's beat carries zero data on every port (interface manual,
+section Egress framing). The egress port reads flit 0 of the snoop's line like
+that of a write, so the zero is written there: every write command of the
+ingress now writes the data bank, and the payload buffer's write data is zero
+when the ingress has no flit to write (``wr_data_en`` low), which is the case
+exactly for a snoop's command (decision D8). The bank slot of that command was
+already reserved for the snoop's header, so reads, credits and the rate are
+unchanged. Without the zero, a snoop beat carried the flit 0 of the last write
+that had used the line, which need not have gone to that port.
+
+The zero could also be made at the crossbar, by a select that drives no bank,
+or at the egress data registers. The table compares the three on the Release
+1.1 layout at SS in func mode. Cells are those that the ECO script copies from
+the resynthesized netlist into that layout (section Release), against the
+cells that it then removes, and the slack is the worst of the paths that the
+new logic joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 40 20
+
+   * - where
+     - cells copied, removed
+     - path joined
+     - slack on Release 1.1
+   * - ingress write data (chosen)
+     - 321, 283
+     - ``u_ingress.state`` and ``beat_write`` to the command registers of the banks
+     - +58.3 ps
+   * - ingress write data (chosen)
+     - (same cells)
+     - beat data (``u_ingress.wr_data``) to ``command_data``
+     - +339.9 ps
+   * - crossbar select
+     - 3,848, 4,173
+     - ``stage_bank`` and ``stage_last`` through the select to ``eg_data``
+     - +24.5 ps
+   * - egress data registers
+     - 4,359, 4,718
+     - every path to ``eg_data`` (worst through the select)
+     - +24.5 ps
+
+The crossbar and egress variants change the function of all 1,024 egress data
+registers, and synthesis maps each bit's 4:1 multiplexer anew with the zero
+term, so the script copies every bit's cone; even a hand patch would need one
+gate per bit. The ingress variant changes 256 bits once, ahead of the four
+banks' command registers, where the old inverter of each bit becomes a NOR2.
 
 Line allocator
 --------------
@@ -214,8 +270,12 @@ queue can therefore hold more than 64 entries, and no more than 64 lines hold
 data. At a depth of 64 the tag hold always binds first and the queue-full
 hold is unreachable. Depths above 64 would add entries that never fill.
 
-REPLICA_QUEUE_DEPTH is chosen within 32 to 64 from the first synthesis, as the
-value that brings the synthesized cell count nearest 50,000. The first
+The statement of work accepts a replica queue depth of 32 to 96 once trial
+synthesis gives the area. This specification narrows the range to 32 to 64,
+because above 64 the tag hold always binds first and the extra entries never
+fill. REPLICA_QUEUE_DEPTH is chosen within 32 to 64 from the first synthesis,
+as the value that brings the synthesized cell count nearest the estimate of
+50,000. The first
 synthesis gave 73,560 cells at 64 and 57,969 at 32 (run record "First
 synthesis and the replica queue depth"), so the depth is 32. Each entry of depth costs 68
 registers over the four queues. The depth sets how far a slow destination can
@@ -376,6 +436,9 @@ Decisions
    * - D7
      - The ring node forwards cut-through with one register stage and consumes requests with HOP 0.
      - Register ring crossing
+   * - D8
+     - A snoop's write command writes a zero flit 0 into the even bank of its line.
+     - Snoop data
 
 Clocks, resets and modes
 ------------------------
@@ -847,10 +910,26 @@ registers where the placer left them, and the ECO stage of that commit.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 37c334d, the last commit that changed a file
-under rtl/. Every run from the trial placement on was made from it. A later
-RTL change needs a reason from a report, a review finding or a failing test,
-and is listed in this section with that reason. None has been made.
+The RTL of Release 1.1 is frozen at commit 37c334d, the last commit that
+changed a file under rtl/. Every run from the trial placement to Release 1.1
+was made from it, and rtl/ stays as it is so that make rebuilds that layout.
+A later RTL change needs a reason from a report, a review finding or a failing
+test, is made as an ECO on that layout, and is listed here with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - change
+     - reason
+     - made as
+   * - snoop zero data
+     - A snoop beat carried the stale flit 0 of the line that the snoop took, the data of an earlier write whose mask need not include the port, so one die's data could reach another and 256 link wires toggled on every snoop. The failing case is a write with mask 0001 on even line L, then a snoop with mask 0010 that takes L after it returns.
+     - eco/snoop_zero.patch on rtl/ and tb/, decision D8, section Snoop data
+
+The RTL is frozen again at the commit that added eco/snoop_zero.patch
+(3568fa5): rtl/ with that patch applied, which ``make snoop-zero-sources``
+writes to build/snoop_zero.
 
 Sizes and margins
 -----------------
@@ -1209,7 +1288,7 @@ loads the EGN_DEPTH registers through the ring after reset.
    * - ring
      - every register through the ring, forwarding, refused accesses, and a depth other than the default
    * - core_reset
-     - core reset alone and with the ring reset, in mid-traffic, in each cycle of a ring access, with remote models that answer late, and an access in the first cycle after
+     - first the snoop cases (a snoop to every port on a line never written since power-up, then a snoop with mask 0010 on the even line that a write with mask 0001 left on port 0, and a snoop to every port on the line of a broadcast write), then core reset alone and with the ring reset, in mid-traffic, in each cycle of a ring access, with remote models that answer late, and an access in the first cycle after
    * - ring_reset
      - ring reset alone in each cycle of a ring access while core traffic continues, and a request right after the quiet time
    * - stagger
@@ -1217,8 +1296,15 @@ loads the EGN_DEPTH registers through the ring after reset.
    * - shift
      - scan_mode entry with test_clk stopped, the first edge on group 0, no edge on two groups, and scan_phase
 
-Sign-off is ``signoff run signoff/trowel_mrb.toml``. The project's own
-scripts cover what it does not measure. These exist and run in CI:
+Every run also checks that ``egN_data`` is all zeros on every snoop beat,
+which the reference model marks, and prints the number of snoop beats
+checked. The snoop cases also run alone as ``+test=snoop_zero``, since
+sign-off takes at most twelve runs.
+
+Sign-off of the block is ``signoff run signoff/trowel_mrb_snoop_zero.toml``,
+on the RTL and bench with eco/snoop_zero.patch applied and on the ECO's
+layout. Release 1.1's layout keeps ``signoff/trowel_mrb.toml``. The project's
+own scripts cover what sign-off does not measure. These exist and run in CI:
 
 * a four-state reset simulation (Icarus, ``make xcheck``), in which no
   control output is unknown after both resets
@@ -1235,8 +1321,8 @@ scripts cover what it does not measure. These exist and run in CI:
   that holds SLVT to 28% of the standard cells and the hold buffers
   (hold repair's ``hold<N>`` cells) to under 8% of their area, with a
   bad-input run (``make check-final-bad``)
-* the shift power case, ``signoff run signoff/trowel_mrb_shift.toml --only
-  power,ir``, whose power comes from the shift run between FIGURE
+* the shift power case, ``signoff run signoff/trowel_mrb_snoop_zero_shift.toml
+  --only power,ir``, whose power comes from the shift run between FIGURE
   shift_start_ns and shift_end_ns, 2,000 test_clk edges of random scan data
 
 * the clock-path slew check (``make check-clock-slew``), which reads the

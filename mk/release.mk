@@ -5,7 +5,11 @@
 MRB_RELEASE_1_1 = $(MRB_ROOT)/eco/release-1.1
 MRB_RELEASE_1_1_FILES = 6_final.odb 6_final.sdc scan_chains.txt
 
-.PHONY: release-1.1 release-1.1-compare release-1.1-pack
+# the hand-off views that an ECO's views are compared with, from the make
+# handoff of the Release 1.1 run
+MRB_RELEASE_1_1_VIEWS = trowel_mrb.lef trowel_mrb_func_ss.lib trowel_mrb_func_ff.lib
+
+.PHONY: release-1.1 release-1.1-compare release-1.1-pack release-1.1-pack-views
 
 # the whole flow to the ECO layout, about four hours, then the comparison
 release-1.1: eco
@@ -23,4 +27,10 @@ release-1.1-pack:
 	cd $(MRB_ECO_RESULTS) && sha256sum $(MRB_RELEASE_1_1_FILES) > $(MRB_RELEASE_1_1)/SHA256SUMS
 	for file in $(MRB_RELEASE_1_1_FILES) ; do \
 	  xz -9 -T1 -c $(MRB_ECO_RESULTS)/$$file > $(MRB_RELEASE_1_1)/$$file.xz || exit 1 ; \
+	done
+
+release-1.1-pack-views:
+	cd $(HANDOFF_OUT) && sha256sum $(MRB_RELEASE_1_1_VIEWS) > $(MRB_RELEASE_1_1)/VIEWS.SHA256SUMS
+	for file in $(MRB_RELEASE_1_1_VIEWS) ; do \
+	  xz -9 -T1 -c $(HANDOFF_OUT)/$$file > $(MRB_RELEASE_1_1)/$$file.xz || exit 1 ; \
 	done

@@ -14,7 +14,8 @@ MRB_SNOOP_TIME = /usr/bin/time -f '%e s, %M KB peak' -o $(MRB_SNOOP_LOGS)
 
 # repair margins: none in the first pass, so that only what the change breaks
 # is repaired (Release 1.1 has +15.0 ps of setup at SS and +7.2 ps of hold at
-# FF), and those of Release 1.1's second pass in a pass after the route
+# FF), and 5 ps of setup and hold in a pass after the route; no slew margin in
+# either, because Release 1.1's worst data pin lies 4.6% under its limit
 MRB_SNOOP_SLEW_MARGIN ?= 0
 MRB_SNOOP_SETUP_MARGIN ?= 0
 MRB_SNOOP_HOLD_MARGIN ?= 0
@@ -118,7 +119,9 @@ snoop-zero: snoop-zero-synth snoop-zero-start
 	{ printf '%-36s %10s %10s\n' figure before after && \
 	  cat $(foreach mode,func shift,$(foreach corner,slow fast,$(MRB_SNOOP_REPORTS)/mrb_eco_$(mode)_$(corner).summary)) && \
 	  grep -o -E 'FLW-08(4[0-3]|4[68]|5[68]|6[12]|7[04])\].*' $(MRB_SNOOP_LOGS)/5_*.log | sed 's|^.*/||' && \
-	  for step in $(MRB_SNOOP_LOGS)/*.time ; do echo "$$(basename $$step .time): $$(tr '\n' ' ' < $$step)" ; done ; } \
+	  for step in $(MRB_SNOOP_LOGS)/*.time ; do echo "$$(basename $$step .time): $$(tr '\n' ' ' < $$step)" ; done && \
+	  python3 $(MRB_ROOT)/flow/eco_cells.py --start $(MRB_START_RESULTS)/6_final.v --final $(MRB_SNOOP_RESULTS)/6_final.v \
+	    --patch-prefix snoop_zero_cell ; } \
 	  > $(MRB_SNOOP_REPORTS)/snoop_zero.summary
 	cat $(MRB_SNOOP_REPORTS)/snoop_zero.summary
 
@@ -150,3 +153,25 @@ snoop-zero-bad:
 	  --report $(MRB_SNOOP_BAD)/unknown.rpt > $(MRB_SNOOP_BAD)/unknown.log 2>&1
 	grep -q 'cells without a liberty view: INVx1_ASAP7_75t_UNKNOWN' $(MRB_SNOOP_BAD)/unknown.log
 	@echo "snoop-zero-bad: every fault caught"
+
+# the hand-off views against Release 1.1's: the LEF abstract compared whole,
+# and the clock-to-output arcs of the egress data and header buses
+MRB_SNOOP_VIEWS = $(BUILD)/snoop-zero-views
+
+.PHONY: snoop-zero-views
+snoop-zero-views:
+	rm -rf $(MRB_SNOOP_VIEWS)
+	mkdir -p $(MRB_SNOOP_VIEWS)
+	for file in $(MRB_RELEASE_1_1_VIEWS) ; do \
+	  xz -dc $(MRB_RELEASE_1_1)/$$file.xz > $(MRB_SNOOP_VIEWS)/$$file || exit 1 ; \
+	done
+	cd $(MRB_SNOOP_VIEWS) && sha256sum -c $(MRB_RELEASE_1_1)/VIEWS.SHA256SUMS
+	{ if cmp -s $(MRB_SNOOP_VIEWS)/trowel_mrb.lef $(HANDOFF_OUT)/trowel_mrb.lef ; then \
+	    echo "LEF: equal to Release 1.1's" ; \
+	  else echo "LEF: $$(diff $(MRB_SNOOP_VIEWS)/trowel_mrb.lef $(HANDOFF_OUT)/trowel_mrb.lef | grep -c '^[<>]') lines differ from Release 1.1's" ; fi && \
+	  python3 $(MRB_ROOT)/flow/liberty_arcs.py --before $(MRB_SNOOP_VIEWS)/trowel_mrb_func_ss.lib \
+	    --after $(HANDOFF_OUT)/trowel_mrb_func_ss.lib --pins 'eg*_data' 'eg*_hdr' --label SS && \
+	  python3 $(MRB_ROOT)/flow/liberty_arcs.py --before $(MRB_SNOOP_VIEWS)/trowel_mrb_func_ff.lib \
+	    --after $(HANDOFF_OUT)/trowel_mrb_func_ff.lib --pins 'eg*_data' 'eg*_hdr' --label FF | tail -n +2 ; } \
+	  > $(MRB_SNOOP_VIEWS)/compare.txt
+	cat $(MRB_SNOOP_VIEWS)/compare.txt

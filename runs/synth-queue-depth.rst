@@ -5,8 +5,11 @@ The first synthesis of the full RTL ran at REPLICA_QUEUE_DEPTH = 64, the
 plan's value, with the flow of this repository at the slow corner (yosys
 through OpenROAD-flow-scripts, LVT and SLVT, no ABC adder map). It gave
 73,560 cells against the estimate of about 50,000. The depth is the sizing
-parameter and may be set between 32 and 64, so the second synthesis ran at 32,
-the value that comes nearest the estimate, and the RTL now sets 32.
+parameter. The statement of work accepts 32 to 96 once trial synthesis gives
+the area, and the specification (section Replica queues and depth) narrows
+that to 32 to 64, because above 64 the tag hold binds first. The second
+synthesis therefore ran at 32, the value in that range that comes nearest the
+estimate, and the RTL now sets 32.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +45,8 @@ Lines from the synthesis report at depth 32 (synth_stat.txt)::
         2 1.38E+03   fakeram_256x64
    Chip area for module '\trowel_mrb': 19700.472160
 
-The count stays about 16% above the estimate at the smallest allowed depth.
+The count stays about 16% above the estimate at the smallest depth that the
+statement of work accepts.
 The largest contributors are the reference counts (about 14,000 generic cells
 before mapping, with predecoded line addresses so that four decrements fit one
 cycle), the replica queues, and the sequence numbers that oldest-first
