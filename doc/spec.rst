@@ -907,6 +907,49 @@ Release 1.0 (commit 78a91f5, run record "Release 1.0 run") had the same RTL
 and constraints, with the stock clock tree and its repair, the port
 registers where the placer left them, and the ECO stage of that commit.
 
+Release 1.2 is to be Release 1.1 with the snoop-zero change (section Snoop
+data), made as an ECO on Release 1.1's final layout by ``make snoop-zero``:
+
+#. ``make snoop-zero-sources`` applies eco/snoop_zero.patch to copies of
+   rtl/ and tb/, and the flow's synthesis runs on the patched RTL.
+#. The committed copy of Release 1.1's final database, its SDC and scan
+   chains (eco/release-1.1) is unpacked, its checksums are compared, and
+   the stock final report extracts its parasitics.
+#. The patch script writes the layout's netlist and compares it with the
+   resynthesized one by random simulation. Registers are matched by name,
+   without the suffix of the flop kind, and otherwise by the words of their
+   next state, because resynthesis renames some of them. An endpoint
+   (register, clock gate or macro input, output port) whose word differs is
+   changed. Its cone is copied from the new netlist down to the first nets
+   whose word a net of the layout already carries. A clock gate that the
+   tree builder cloned follows the gate whose enable net it shares. Where
+   the buffer tree of a changed endpoint feeds only endpoints that change
+   alike, the copy drives the tree's root in place of its old driver. The
+   cells left without loads are removed, and are listed under ``except`` in
+   the ECO's [frozen] table. The script also writes the resynthesized
+   netlist with its registers named as in the layout, which sign-off's
+   equivalence check reads as the synthesized netlist.
+#. The new cells are placed at the mean of the cells they connect to and
+   legalized with every other cell locked. The route set is every net that
+   the patch touched and every other signal net of the cells on those nets,
+   because in Release 1.1's ECO route DRT-1231 named a scan net of a flop
+   whose data net had been routed again.
+#. Setup is repaired at SS and hold at FF without margin, on Release 1.1's
+   parasitics for the untouched nets, so that only what the change breaks is
+   repaired. The touched nets and every net with a pin within 1.5 um of a
+   changed cell are routed by Release 1.1's ECO route, and extracted. Where
+   that leaves a miss, a second repair with 5 ps of setup and hold margin
+   runs on the route's parasitics, and a second route follows.
+
+The ECO starts from the committed copy, not from a rebuild, because of the
+run's length. Release 1.1's run took 4 h 04 min from a clean checkout to
+its final database and 4 h 57 min with sign-off. The ECO stage took about
+2 h 10 min in its trial without the time it waited for memory (run record
+"Release 1.2 ECO trial"), so with a rebuild one ``make signoff`` would take
+about 7 h against the 5.5 h that a release run may take, and from the copy
+about 3 h. ``make release-1.1`` rebuilds Release 1.1's layout with the flow
+of this tree and compares it with the copy.
+
 RTL freeze
 ----------
 

@@ -256,6 +256,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--debug", action="store_true")
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--renamed", help="the new netlist with its registers named as in the routed netlist")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -442,6 +443,28 @@ def main():
                     sinks.append((name, pin))
         return nets, sinks
 
+    # clock gates that the tree builder cloned have no counterpart in the new
+    # netlist; each follows the gate whose enable it shares, so its enable is
+    # an endpoint with the word of that gate's enable in the new netlist
+    originals = {}
+    for routed_name, new_name in reverse.items():
+        if routed.instances[routed_name][0].startswith("ICG") and (routed_name, "ENA") in routed_points:
+            originals.setdefault(tree_root(routed_points[(routed_name, "ENA")]), []).append(new_name)
+    clones = 0
+    for routed_name in sorted(routed_states - set(reverse)):
+        enable = routed_points.get((routed_name, "ENA"))
+        if not routed.instances[routed_name][0].startswith("ICG") or enable is None:
+            continue
+        followed = originals.get(tree_root(enable), [])
+        words = {new_words.get(new_points[(n, "ENA")], 0) for n in followed}
+        if len(words) != 1:
+            sys.exit("clock gate %s follows no gate of the new netlist" % routed_name)
+        clones += 1
+        net = new_points[(followed[0], "ENA")]
+        if new_words.get(net, 0) != routed_words.get(enable, 0):
+            changed.append((followed[0], routed_name, "ENA", net, enable))
+    say("cloned clock gates: %d, endpoints changed with them: %d" % (clones, len(changed)))
+
     # a changed endpoint whose buffer tree feeds only endpoints that change
     # alike keeps its tree: the copied cone drives the tree's root in place of
     # the old driver; any other is moved onto the copy
@@ -556,6 +579,11 @@ def main():
     for name in sorted(removed):
         tcl.append("eco_patch_remove %s" % tcl_word(name))
 
+    if args.renamed:
+        write_renamed(args.new, args.renamed, {n: r for n, r in matched.items() if n != r})
+        say("registers of the new netlist renamed after the routed netlist: %d"
+            % sum(1 for n, r in matched.items() if n != r))
+
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(tcl) + "\n")
     say("buffer trees driven by a copy in place of their old driver: %d; endpoints moved onto a copy: %d"
@@ -579,6 +607,35 @@ def main():
     for name in sorted(removed):
         report.write("  %s %s\n" % (name, routed.instances[name][0]))
     report.close()
+
+
+def write_renamed(source, target, renames):
+    """The new netlist with its registers named as in the routed netlist."""
+    with open(source) as handle:
+        text = handle.read()
+    pattern = re.compile(r"^(\s*)(\w+)(\s+)(\\\S+\s|\w+)(\s*\()", re.M)
+    present = {clean(m.group(4)) for m in pattern.finditer(text) if m.group(2) not in ("module", "input", "output", "wire")}
+    taken = set(renames.values())
+    moved = {}
+    for name in present:
+        if name in taken and name not in renames:
+            other = name + "_synth"
+            while other in present or other in taken:
+                other += "_"
+            moved[name] = other
+    renames = dict(renames, **moved)
+
+    def spelled(name):
+        return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+    def replace(match):
+        name = clean(match.group(4))
+        if match.group(2) in ("module", "input", "output", "wire") or name not in renames:
+            return match.group(0)
+        return match.group(1) + match.group(2) + match.group(3) + spelled(renames[name]) + match.group(5)
+
+    with open(target, "w") as handle:
+        handle.write(pattern.sub(replace, text))
 
 
 def tcl_word(text):

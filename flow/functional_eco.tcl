@@ -27,6 +27,7 @@ close $file
 exec python3 [file join $::env(MRB_ROOT) flow functional_eco.py] --new $::env(MRB_PATCH_NETLIST) \
   --routed $stem.routed.v --liberty {*}$liberty --hold scan_en=0 scan_mode=0 --ignore-ports scan_out* \
   --prefix $::env(MRB_PATCH_PREFIX) --tcl $stem.edits.tcl --report $::env(REPORTS_DIR)/$::env(MRB_PATCH_STEM).rpt \
+  --renamed $::env(RESULTS_DIR)/1_2_yosys_renamed.v \
   >@ stdout 2>@ stderr
 
 # the netlist gives names as written, the database escapes brackets inside them

@@ -9,6 +9,15 @@ MRB_RELEASE_1_1_FILES = 6_final.odb 6_final.sdc scan_chains.txt
 # handoff of the Release 1.1 run
 MRB_RELEASE_1_1_VIEWS = trowel_mrb.lef trowel_mrb_func_ss.lib trowel_mrb_func_ff.lib
 
+# unpacks committed files into a folder and compares their checksums: the
+# files, their checksum list, the folder
+define release_1_1_unpack
+	for file in $(1) ; do \
+	  xz -dc $(MRB_RELEASE_1_1)/$$file.xz > $(3)/$$file || exit 1 ; \
+	done
+	cd $(3) && sha256sum -c $(MRB_RELEASE_1_1)/$(2)
+endef
+
 .PHONY: release-1.1 release-1.1-compare release-1.1-pack release-1.1-pack-views
 
 # the whole flow to the ECO layout, about four hours, then the comparison

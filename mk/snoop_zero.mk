@@ -40,10 +40,7 @@ snoop-zero-synth: snoop-zero-sources
 snoop-zero-start:
 	rm -rf $(MRB_START_RESULTS)
 	mkdir -p $(MRB_START_RESULTS)
-	for file in $(MRB_RELEASE_1_1_FILES) ; do \
-	  xz -dc $(MRB_RELEASE_1_1)/$$file.xz > $(MRB_START_RESULTS)/$$file || exit 1 ; \
-	done
-	cd $(MRB_START_RESULTS) && sha256sum -c $(MRB_RELEASE_1_1)/SHA256SUMS
+	$(call release_1_1_unpack,$(MRB_RELEASE_1_1_FILES),SHA256SUMS,$(MRB_START_RESULTS))
 	mv $(MRB_START_RESULTS)/6_final.odb $(MRB_START_RESULTS)/6_1_fill.odb
 	cp -p $(MRB_START_RESULTS)/6_final.sdc $(MRB_START_RESULTS)/6_1_fill.sdc
 	$(ORFS_START) do-6_report
@@ -162,10 +159,7 @@ MRB_SNOOP_VIEWS = $(BUILD)/snoop-zero-views
 snoop-zero-views:
 	rm -rf $(MRB_SNOOP_VIEWS)
 	mkdir -p $(MRB_SNOOP_VIEWS)
-	for file in $(MRB_RELEASE_1_1_VIEWS) ; do \
-	  xz -dc $(MRB_RELEASE_1_1)/$$file.xz > $(MRB_SNOOP_VIEWS)/$$file || exit 1 ; \
-	done
-	cd $(MRB_SNOOP_VIEWS) && sha256sum -c $(MRB_RELEASE_1_1)/VIEWS.SHA256SUMS
+	$(call release_1_1_unpack,$(MRB_RELEASE_1_1_VIEWS),VIEWS.SHA256SUMS,$(MRB_SNOOP_VIEWS))
 	{ if cmp -s $(MRB_SNOOP_VIEWS)/trowel_mrb.lef $(HANDOFF_OUT)/trowel_mrb.lef ; then \
 	    echo "LEF: equal to Release 1.1's" ; \
 	  else echo "LEF: $$(diff $(MRB_SNOOP_VIEWS)/trowel_mrb.lef $(HANDOFF_OUT)/trowel_mrb.lef | grep -c '^[<>]') lines differ from Release 1.1's" ; fi && \

@@ -270,3 +270,13 @@ views are estimates.
      - 0 router markers, sign-off routing, drc and lvs pass
      - 65,929 cells, 54.7% of the core less the keep-out
      - Release 1.1 run
+   * - snoop-zero-trial
+     - 3568fa5 to 93a9eb5, a work folder of its own
+     - snoop-zero ECO on the committed Release 1.1 layout to GDS and sign-off; sign-off FAIL (frozen placement, equiv, gatesim, rtl), mutants open; the patch script mended since, its patch alone passing equiv, gatesim and rtl
+     - +6.0 (setup SS, ECO stage's own timing) / +796.3
+     - 0
+     - +6.7 (func and shift FF)
+     - 0
+     - 0 router markers in both routes, sign-off routing and drc pass
+     - 66,007 cells, 54.7% of the core less the keep-out
+     - Release 1.2 ECO trial
