@@ -213,7 +213,7 @@ new logic joins.
      - path joined
      - slack on Release 1.1
    * - ingress write data (chosen)
-     - 321, 283
+     - 321, 287
      - ``u_ingress.state`` and ``beat_write`` to the command registers of the banks
      - +58.3 ps
    * - ingress write data (chosen)
@@ -234,6 +234,9 @@ registers, and synthesis maps each bit's 4:1 multiplexer anew with the zero
 term, so the script copies every bit's cone; even a hand patch would need one
 gate per bit. The ingress variant changes 256 bits once, ahead of the four
 banks' command registers, where the old inverter of each bit becomes a NOR2.
+The repair then adds buffers for the new enable, which drives 256 gates (40
+cells added and 5 resized in the trial, run record "Release 1.2 ECO
+trial").
 
 Line allocator
 --------------

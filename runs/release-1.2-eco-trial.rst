@@ -171,7 +171,7 @@ Sign-off of the trial layout
 ----------------------------
 
 ``signoff run signoff/trowel_mrb_snoop_zero.toml -j 6`` on the trial layout
-(05:26 to SIGNOFF_END), and ``make signoff-checks`` beside it:
+(05:26 to 06:28), and ``make signoff-checks`` beside it:
 
 .. code-block:: text
 
@@ -186,7 +186,15 @@ Sign-off of the trial layout
            fail registers: 1959 of 9204 registers' next states differ from the RTL: u_completion.above[10], ...
    OPEN  mutants      1 of 2 items passed, 2001 s
 
-SIGNOFF_REST
+The verdict was SIGNOFF FAIL, with 24 checks passing: slack (setup +6.0
+ps at SS, hold +6.7 ps at FF, +9.9 ps at TT), clocks (port registers within
+27.4 ps, register clock-pin slew 45.5 ps), electrical, corners, parasitics,
+routing, drc, lvs, power (92.2 mW) and ir (1.66%), crossings, coverage,
+bench and the rest. Failed were frozen, equiv, gatesim, rtl and record;
+record because ``runs/signoff.csv`` has no row for this configuration yet,
+which a run with ``--record`` writes. [frozen] gave cells_added 361,
+cells_removed 283, cells_resized 5, cells_moved 0 and nets_rerouted 5,701,
+and its clock_tree, pins, pin_order and outline items passed.
 
 ``make signoff-checks`` failed none: snoop-zero-bad caught both faults, the
 staggered shift simulation passed 32 of 32 chains and scan-sim-bad caught
@@ -282,6 +290,33 @@ larger patience changed nothing that these proofs reached. The
 configuration keeps patience 3, and the mutants row of ``signoff/pending``
 says so. Why the proofs end without output was not looked into, since
 sign-off's own steps are not the project's to test.
+
+The bench change
+----------------
+
+The bench of eco/snoop_zero.patch checks ``egN_data`` against zero on every
+snoop beat of every run and opens the core_reset run with the snoop cases
+(specification, section Verification). On the Release 1.1 RTL 10 of the 12
+runs failed (for example ``ERROR at 667.9 ns: port 0: snoop beat of tag 6
+(message 5) carries data 6c12550d...``), and ``+test=snoop_zero`` failed with
+5 errors, among them the snoop with mask 0010 on the line of the write with
+mask 0001 (``port 1: snoop beat of tag 7 (message 6) carries data
+b4c9f6c0...``, that write's flit 0). The broadcast and ring runs passed
+there, because their snoops take only lines that no write has used. With the
+change every run passes (for example 7,979 snoop beats checked in the mixed
+run and 18,376 in the stagger run), and coverage is 99.7% of lines and 99.2%
+of branches. Weaknesses found in the bench and left:
+
+- The snoop on a line never written since power-up passes on the Release
+  1.1 RTL too, because the simulator starts the SRAM arrays at zero (design
+  review, row S6).
+- After a wrong flit 0 the model loses its place in the copy and reports
+  errors on the later beats of it as well.
+- The summary counts falling edges of ``core_rst_n``, so the reset at time
+  zero is not counted.
+- Strictly alternating writes and snoops put every snoop on a line of the
+  other parity, which no write uses, so such traffic does not show stale
+  snoop data.
 
 Rebuild of Release 1.1
 ----------------------
