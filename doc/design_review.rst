@@ -153,7 +153,7 @@ case it was asked to work has a row, including those that hold.
    * - S5
      - Shift mode through the change holds. The change adds no register and no clock gate. The bank write gates existed before, and scan_en still holds them open in shift. The new logic is a 256-bit select of zeros on the functional input of the command data registers, which scan_en deselects once the registers are scan flops, so chain lengths, groups, shift clocks and the test-mode holds are unchanged.
      - none
-     - None needed. The scan shift simulation of the ECO netlist was not run by the review.
+     - None needed. The scan shift simulation was not run by the review. It passed 32 of 32 chains on the trial layout of the ECO (run record "Release 1.2 ECO trial"), whose patch differs from the mended one only in the enables of cloned clock gates.
      - elaboration of both RTL versions in Yosys (the same 22,867 cells and register and clock gate counts, one 256-bit mux more and one AND gate less), shift run of the bench (800 zero snoop beats after shift and reset)
    * - S6
      - The bench's snoop on a line never written since power-up passes on the Release 1.1 RTL, because Verilator starts the SRAM arrays at zero unless a run asks for random initial values. Of the five snoops in the snoop_zero cases, only the two on written lines fail there.

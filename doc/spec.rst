@@ -213,7 +213,7 @@ new logic joins.
      - path joined
      - slack on Release 1.1
    * - ingress write data (chosen)
-     - 321, 287
+     - 323, 285
      - ``u_ingress.state`` and ``beat_write`` to the command registers of the banks
      - +58.3 ps
    * - ingress write data (chosen)
@@ -927,7 +927,8 @@ data), made as an ECO on Release 1.1's final layout by ``make snoop-zero``:
    whose word a net of the layout already carries. A clock gate that the
    tree builder cloned follows the gate whose enable net it shares. Where
    the buffer tree of a changed endpoint feeds only endpoints that change
-   alike, the copy drives the tree's root in place of its old driver. The
+   alike and cells that the patch removes, the copy drives the tree's root
+   in place of its old driver. The
    cells left without loads are removed, and are listed under ``except`` in
    the ECO's [frozen] table. The script also writes the resynthesized
    netlist with its registers named as in the layout, which sign-off's

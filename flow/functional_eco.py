@@ -468,114 +468,122 @@ def main():
     # a changed endpoint whose buffer tree feeds only endpoints that change
     # alike keeps its tree: the copied cone drives the tree's root in place of
     # the old driver; any other is moved onto the copy
-    groups = {}
-    for name, routed_name, pin, net, routed_net in changed:
-        groups.setdefault(tree_root(routed_net), []).append((routed_name, pin, net))
-    driven = {}
-    held_nets = set()
-    moves = []
-    for root, members in sorted(groups.items()):
-        nets, sinks = tree(root)
-        words = {new_words.get(net, 0) for _, _, net in members}
-        driver = routed.driver.get(root)
-        if len(words) == 1 and sorted(sinks) == sorted((r, p) for r, p, _ in members) \
-                and driver is not None and driver[0] is not None and routed.kind(driver[0]) == "logic":
-            driven[members[0][2]] = root
-            held_nets.update(nets)
-        else:
-            moves.extend(members)
+    # the patch, built twice: a buffer tree whose other sinks are cells that the
+    # first build removes is driven at its root in the second
+    def build(removable):
+        groups = {}
+        for name, routed_name, pin, net, routed_net in changed:
+            groups.setdefault(tree_root(routed_net), []).append((routed_name, pin, net))
+        driven = {}
+        held_nets = set()
+        moves = []
+        for root, members in sorted(groups.items()):
+            nets, sinks = tree(root)
+            words = {new_words.get(net, 0) for _, _, net in members}
+            driver = routed.driver.get(root)
+            others = set(sinks) - {(r, p) for r, p, _ in members}
+            if len(words) == 1 and len(sinks) == len(set(sinks)) and all(cell in removable for cell, _ in others) \
+                    and driver is not None and driver[0] is not None and routed.kind(driver[0]) == "logic":
+                driven[members[0][2]] = root
+                held_nets.update(nets)
+            else:
+                moves.extend(members)
 
-    # routed nets by word, drivers first, buffers and hold delays last
-    def weight(net):
-        driver = routed.driver.get(net)
-        if driver is None or driver[0] is None:
-            return 0
-        return 2 if is_buffer(driver[0]) else 1
+        # routed nets by word, drivers first, buffers and hold delays last
+        def weight(net):
+            driver = routed.driver.get(net)
+            if driver is None or driver[0] is None:
+                return 0
+            return 2 if is_buffer(driver[0]) else 1
 
-    by_word = {}
-    for net in sorted(routed_words, key=lambda n: (weight(n), n)):
-        if net in held_nets:
-            continue
-        driver = routed.driver.get(net)
-        if driver is not None and driver[0] is not None and routed.kind(driver[0]) != "logic" \
-                and routed.instances[driver[0]][0].startswith(("ICG", "DLL", "DHL")):
-            continue
-        by_word.setdefault(routed_words[net], net)
+        by_word = {}
+        for net in sorted(routed_words, key=lambda n: (weight(n), n)):
+            if net in held_nets:
+                continue
+            driver = routed.driver.get(net)
+            if driver is not None and driver[0] is not None and routed.kind(driver[0]) != "logic" \
+                    and routed.instances[driver[0]][0].startswith(("ICG", "DLL", "DHL")):
+                continue
+            by_word.setdefault(routed_words[net], net)
 
-    # copies of the changed cones
-    tcl = []
-    created = {}
-    copies = []
-    count = [0]
+        # copies of the changed cones
+        tcl = []
+        created = {}
+        copies = []
+        count = [0]
 
-    def realize(net):
-        if net in created:
-            return created[net]
-        word = new_words.get(net, 0)
-        if net not in driven and word in by_word:
-            return by_word[word]
-        driver = new.driver.get(net)
-        if driver is None or driver[0] is None or new.kind(driver[0]) != "logic":
-            sys.exit("net %s of the new netlist has no counterpart in the routed one" % net)
-        name, pin = driver
-        master, pins = new.instances[name]
-        if master.startswith("BUF") and net not in driven:
-            created[net] = realize(pins["A"])
-            return created[net]
-        count[0] += 1
-        cell = "%s_cell_%d" % (args.prefix, count[0])
-        target = driven.get(net, "%s_net_%d" % (args.prefix, count[0]))
-        created[net] = target
-        inputs = {p: realize(n) for p, n in pins.items() if p in new.library[master]["inputs"]}
-        copies.append((cell, master, pin, target, inputs, net in driven))
-        return target
+        def realize(net):
+            if net in created:
+                return created[net]
+            word = new_words.get(net, 0)
+            if net not in driven and word in by_word:
+                return by_word[word]
+            driver = new.driver.get(net)
+            if driver is None or driver[0] is None or new.kind(driver[0]) != "logic":
+                sys.exit("net %s of the new netlist has no counterpart in the routed one" % net)
+            name, pin = driver
+            master, pins = new.instances[name]
+            if master.startswith("BUF") and net not in driven:
+                created[net] = realize(pins["A"])
+                return created[net]
+            count[0] += 1
+            cell = "%s_cell_%d" % (args.prefix, count[0])
+            target = driven.get(net, "%s_net_%d" % (args.prefix, count[0]))
+            created[net] = target
+            inputs = {p: realize(n) for p, n in pins.items() if p in new.library[master]["inputs"]}
+            copies.append((cell, master, pin, target, inputs, net in driven))
+            return target
 
-    for net in sorted(driven):
-        realize(net)
-    moved = []
-    for routed_name, pin, net in moves:
-        if routed_name is None:
-            sys.exit("changed output port %s: moving a port is not supported" % pin)
-        moved.append((routed_name, pin, routed_points[(routed_name, pin)], realize(net)))
+        for net in sorted(driven):
+            realize(net)
+        moved = []
+        for routed_name, pin, net in moves:
+            if routed_name is None:
+                sys.exit("changed output port %s: moving a port is not supported" % pin)
+            moved.append((routed_name, pin, routed_points[(routed_name, pin)], realize(net)))
 
-    # old drivers of the trees that the copies drive, then cells left without loads
-    loads = {net: list(items) for net, items in routed.loads.items()}
-    queue = []
-    for root in driven.values():
-        name = routed.driver[root][0]
-        tcl.append("eco_patch_release %s" % tcl_word(name))
-        queue.append(root)
-    for cell, master, pin, target, inputs, drives in copies:
-        verb = "eco_patch_drive" if drives else "eco_patch_cell"
-        tcl.append("%s %s %s %s %s {%s}" % (verb, cell, master, pin, tcl_word(target),
-                                          " ".join("%s %s" % (p, tcl_word(n)) for p, n in sorted(inputs.items()))))
-        for p, n in inputs.items():
-            loads.setdefault(n, []).append((cell, p))
-    for routed_name, pin, routed_net, target in moved:
-        tcl.append("eco_patch_move %s %s %s" % (tcl_word(routed_name), pin, tcl_word(target)))
-        loads[routed_net] = [l for l in loads.get(routed_net, []) if l != (routed_name, pin)]
-        queue.append(routed_net)
+        # old drivers of the trees that the copies drive, then cells left without loads
+        loads = {net: list(items) for net, items in routed.loads.items()}
+        queue = []
+        for root in driven.values():
+            name = routed.driver[root][0]
+            tcl.append("eco_patch_release %s" % tcl_word(name))
+            queue.append(root)
+        for cell, master, pin, target, inputs, drives in copies:
+            verb = "eco_patch_drive" if drives else "eco_patch_cell"
+            tcl.append("%s %s %s %s %s {%s}" % (verb, cell, master, pin, tcl_word(target),
+                                              " ".join("%s %s" % (p, tcl_word(n)) for p, n in sorted(inputs.items()))))
+            for p, n in inputs.items():
+                loads.setdefault(n, []).append((cell, p))
+        for routed_name, pin, routed_net, target in moved:
+            tcl.append("eco_patch_move %s %s %s" % (tcl_word(routed_name), pin, tcl_word(target)))
+            loads[routed_net] = [l for l in loads.get(routed_net, []) if l != (routed_name, pin)]
+            queue.append(routed_net)
 
-    removed = set()
-    released = {routed.driver[root][0] for root in driven.values()}
-    while queue:
-        net = queue.pop()
-        driver = routed.driver.get(net)
-        if driver is None or driver[0] is None or driver[0] in removed:
-            continue
-        name = driver[0]
-        if routed.kind(name) != "logic":
-            continue
-        master, pins = routed.instances[name]
-        outputs = [n for p, n in pins.items() if p in routed.library[master]["outputs"]]
-        if name not in released and any(loads.get(n) for n in outputs):
-            continue
-        removed.add(name)
-        for p, n in pins.items():
-            if p in routed.library[master]["inputs"]:
-                loads[n] = [l for l in loads.get(n, []) if l[0] != name]
-                if not loads[n]:
-                    queue.append(n)
+        removed = set()
+        released = {routed.driver[root][0] for root in driven.values()}
+        while queue:
+            net = queue.pop()
+            driver = routed.driver.get(net)
+            if driver is None or driver[0] is None or driver[0] in removed:
+                continue
+            name = driver[0]
+            if routed.kind(name) != "logic":
+                continue
+            master, pins = routed.instances[name]
+            outputs = [n for p, n in pins.items() if p in routed.library[master]["outputs"]]
+            if name not in released and any(loads.get(n) for n in outputs):
+                continue
+            removed.add(name)
+            for p, n in pins.items():
+                if p in routed.library[master]["inputs"]:
+                    loads[n] = [l for l in loads.get(n, []) if l[0] != name]
+                    if not loads[n]:
+                        queue.append(n)
+        return tcl, copies, moved, removed, driven
+
+    tcl, copies, moved, removed, driven = build(set())
+    tcl, copies, moved, removed, driven = build(removed)
     for name in sorted(removed):
         tcl.append("eco_patch_remove %s" % tcl_word(name))
 

@@ -235,11 +235,40 @@ unrouted database gave:
    PASS  gatesim      24 of 24 items passed, 336 s
    PASS  rtl          6 of 6 items passed, 522 s
 
+That patch had moved the 64 gates' enables one by one onto a new net,
+because each enable's buffer tree also fed a cell of the old enable logic.
+The script now drives a tree's root with the copy when the tree's other
+sinks are cells that the patch removes, so the gates keep their enable nets
+and buffers. That patch (06:40) copies 323 cells and removes 285, drives 278
+trees at their root and moves no endpoint, and sign-off on it gave:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 56 s
+   PASS  gatesim      24 of 24 items passed, 334 s
+   PASS  rtl          6 of 6 items passed, 511 s
+
+Its setup repair at SS reached +3.2 ps and then stopped in the incremental
+global route that follows the legalization, as had the one of the 05:53
+patch:
+
+.. code-block:: text
+
+   [INFO FLW-0842] slow after the setup repair: setup wns 3.2 tns 0.0, hold wns 13.8 tns 0.0, 0 slew misses
+   [INFO GRT-0009] rerouting 38 nets.
+   [ERROR GRT-0183] Net net20709: heap underflow during 3D maze routing.
+
+net20709 is a net that the repair created, and the trial's patch passed the
+same step with the same repair script. Its cause was not looked into in
+this session. The section of ``signoff help closing`` on sky130hd at size
+reports GRT-0183 on a clock net that went away once the tree's non-default
+rules were taken off, which was not tried here. The mended ECO has
+therefore not been routed or signed off.
+
 The frozen placement failure is the removed cells, which the configuration
 did not list yet. They are now listed under ``except`` in
-``signoff/trowel_mrb_snoop_zero_layout.toml``, all 287 of the mended patch,
-from its report. No route or full sign-off of the mended patch was made in
-this trial.
+``signoff/trowel_mrb_snoop_zero_layout.toml``, all 285 of the last patch,
+from its report.
 
 Mutants with a larger patience
 ------------------------------
@@ -336,8 +365,9 @@ left to it.
 Not done in this trial
 ----------------------
 
-- The route, extraction and full sign-off of the mended patch, and so the
-  [frozen] figures and slack of the layout that Release 1.2 will have.
+- The repair past GRT-0183, the route, extraction and full sign-off of the
+  mended patch, and so the [frozen] figures and slack of the layout that
+  Release 1.2 will have.
 - ``make handoff`` and ``make snoop-zero-views`` on an ECO layout, and the
   integration manual's ECO note.
 - The release run of Release 1.2 and the rebuild of Release 1.1 to its

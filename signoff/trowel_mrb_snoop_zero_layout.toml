@@ -55,5 +55,5 @@ except = [
   "_054323_", "_054790_", "_054795_", "_054818_", "_054832_", "_054848_", "_054849_", "_054879_",
   "_055137_", "_055138_", "_056291_", "_056307_", "_056330_", "_056331_", "_056368_", "_057785_",
   "_057803_", "_057884_", "_057940_", "_099811_", "_099812_", "_099853_", "_100777_", "_100790_",
-  "_100791_", "_100940_", "_100941_", "_100947_", "place11633", "place11732", "place14952"
+  "_100791_", "_100940_", "_100941_", "_100947_", "place14952"
 ]
