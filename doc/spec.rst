@@ -933,8 +933,9 @@ data), made as an ECO on Release 1.1's final layout by ``make snoop-zero``:
    the ECO's [frozen] table. The script also writes the resynthesized
    netlist with its registers named as in the layout, which sign-off's
    equivalence check reads as the synthesized netlist.
-#. The new cells are placed at the mean of the cells they connect to and
-   legalized with every other cell locked. The route set is every net that
+#. The new cells are placed at the mean of the cells they connect to,
+   leaving out nets of more than eight pins where a cell has other
+   neighbours, and legalized with every other cell locked. The route set is every net that
    the patch touched and every other signal net of the cells on those nets,
    because in Release 1.1's ECO route DRT-1231 named a scan net of a flop
    whose data net had been routed again.

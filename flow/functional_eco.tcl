@@ -116,8 +116,13 @@ source $stem.edits.tcl
 global_connect
 
 # new cells start at the mean of the cells they connect to, placed ones
-# first, and the legalizer moves only them
+# first, and the legalizer moves only them; nets of more than eight pins
+# are left out of the mean while any cell can be placed without them,
+# because the 256 data gates share the enable net, which pulled them all to
+# one spot, where the global route of the repair's buffers on that net
+# stopped with GRT-0183
 set pending $patch_cells
+set fanout_limit 8
 while {[llength $pending]} {
   set later {}
   foreach inst $pending {
@@ -125,7 +130,7 @@ while {[llength $pending]} {
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > $fanout_limit} {
         continue
       }
       foreach other [$net getITerms] {
@@ -146,7 +151,11 @@ while {[llength $pending]} {
     $inst setPlacementStatus PLACED
   }
   if {[llength $later] == [llength $pending]} {
-    utl::error FLW 873 "[llength $later] new cells connect to no placed cell"
+    if {$fanout_limit < 1000000} {
+      set fanout_limit 1000000
+    } else {
+      utl::error FLW 873 "[llength $later] new cells connect to no placed cell"
+    }
   }
   set pending $later
 }

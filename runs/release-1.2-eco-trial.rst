@@ -258,12 +258,23 @@ patch:
    [INFO GRT-0009] rerouting 38 nets.
    [ERROR GRT-0183] Net net20709: heap underflow during 3D maze routing.
 
-net20709 is a net that the repair created, and the trial's patch passed the
-same step with the same repair script. Its cause was not looked into in
-this session. The section of ``signoff help closing`` on sky130hd at size
-reports GRT-0183 on a clock net that went away once the tree's non-default
-rules were taken off, which was not tried here. The mended ECO has
-therefore not been routed or signed off.
+net20709 is a net that the repair's slew buffers made on the new enable,
+which drives the 256 data gates. It ran from buffer load_slew20710 to
+load_slew20709 and 22 of the NOR2 copies, all within about 3 by 0.5 um
+(x 33.8 to 37.0 um, y 85.6 to 86.1 um): the patch had placed every copy at
+the mean of the cells it connects to, and the enable net, which all 256
+share, pulled them to one spot. The patch session now leaves nets of more
+than eight pins out of that mean while a cell can be placed without them,
+so each data gate starts beside its own bit's register and buffer tree. With
+that, the setup repair of the same patch (07:07) passed the global route:
+
+.. code-block:: text
+
+   [INFO FLW-0842] slow after the setup repair: setup wns 2.0 tns 0.0, hold wns 13.8 tns 0.0, 0 slew misses
+   [INFO FLW-0843] slow setup repair: 43 cells added, 33 resized, 0 moved, 0 removed; 118 nets touched, 3659 with the earlier session's
+
+Its hold repair and route were still running when this record was written,
+so the mended ECO has not been routed or signed off.
 
 The frozen placement failure is the removed cells, which the configuration
 did not list yet. They are now listed under ``except`` in
@@ -365,9 +376,8 @@ left to it.
 Not done in this trial
 ----------------------
 
-- The repair past GRT-0183, the route, extraction and full sign-off of the
-  mended patch, and so the [frozen] figures and slack of the layout that
-  Release 1.2 will have.
+- The route, extraction and full sign-off of the mended patch, and so the
+  [frozen] figures and slack of the layout that Release 1.2 will have.
 - ``make handoff`` and ``make snoop-zero-views`` on an ECO layout, and the
   integration manual's ECO note.
 - The release run of Release 1.2 and the rebuild of Release 1.1 to its

@@ -56,10 +56,10 @@ copied, 40 added and 5 resized by the repair, and 283 removed. Its sign-off
 failed equivalence, the RTL comparison and the gate-level runs, because the
 patch had left the tree builder's clones of two clock gates on their old
 enable. The patch script is mended, and equivalence, the RTL comparison and
-the gate-level runs pass on the mended patch before routing, but the setup
-repair after it stops in the incremental global route (GRT-0183, heap
-underflow on a net of the repair's buffers), so the mended ECO has not been
-routed and signed off yet.
+the gate-level runs pass on the mended patch before routing. Its setup
+repair first stopped in the incremental global route (GRT-0183) where the
+copies sat in one spot, and passed once they start beside their own bits;
+the mended ECO has not been routed and signed off yet.
 
 ## Acceptance
 
