@@ -273,8 +273,10 @@ that, the setup repair of the same patch (07:07) passed the global route:
    [INFO FLW-0842] slow after the setup repair: setup wns 2.0 tns 0.0, hold wns 13.8 tns 0.0, 0 slew misses
    [INFO FLW-0843] slow setup repair: 43 cells added, 33 resized, 0 moved, 0 removed; 118 nets touched, 3659 with the earlier session's
 
-Its hold repair and route were still running when this record was written,
-so the mended ECO has not been routed or signed off.
+The hold repair at FF then went from -20.4 ps to 0.0 ps with 2 cells added,
+and the route of 8,816 nets (3,661 touched, 5,155 within the halo) started
+at 07:23. It was still running when this record was written, so the
+mended ECO has not been routed or signed off.
 
 The frozen placement failure is the removed cells, which the configuration
 did not list yet. They are now listed under ``except`` in
