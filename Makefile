@@ -2,17 +2,15 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 TOP := trowel_mrb
-# the block is Release 1.1 with the snoop-zero ECO: its sign-off configuration
-# reads the RTL and bench of eco/snoop_zero.patch, made on a copy by make
-SIGNOFF_CONFIG := signoff/$(TOP)_snoop_zero.toml
-SIGNOFF_SHIFT_CONFIG := signoff/$(TOP)_snoop_zero_shift.toml
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_SHIFT_CONFIG := signoff/$(TOP)_shift.toml
 EARLY_CONFIG := signoff/$(TOP).toml
 BUILD := build
 THREADS ?= 4
 CI_SIM_JOBS ?= 6
-# the layout that sign-off and the checks of the final layout read: the
-# snoop-zero ECO's, which that stage makes from Release 1.1's routed database
-MRB_SIGNOFF_LAYOUT ?= snoop_zero
+# the layout that sign-off and the checks of the final layout read: the ECO
+# stage's, which that stage makes from the routed database
+MRB_SIGNOFF_LAYOUT ?= eco
 PLACED_ODB ?= $(BUILD)/flow/results/asap7/$(TOP)/base/3_6_place_repair_timing.odb
 
 export TMPDIR := /tmp
@@ -36,16 +34,16 @@ help:
 $(BUILD):
 	mkdir -p $(BUILD)
 
-bench: snoop-zero-sources | $(BUILD)
+bench: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
-mutants: snoop-zero-sources | $(BUILD)
+mutants: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff-mutants
 
-coverage: snoop-zero-sources | $(BUILD)
+coverage: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(BUILD)/signoff-coverage
 
-ci-signoff: snoop-zero-sources | $(BUILD)
+ci-signoff: | $(BUILD)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_SIM_JOBS) --out $(BUILD)/signoff-ci
 
 early: | $(BUILD)

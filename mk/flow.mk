@@ -90,7 +90,7 @@ MRB_SIGNOFF_RECORD ?=
 # the project's checks of the final layout, each with its bad-input target;
 # each target is made on its own, so that a check that fails does not stop
 # the bad-input target after it
-MRB_SIGNOFF_CHECKS ?= snoop-zero-bad scan-sim scan-sim-bad check-final check-final-bad \
+MRB_SIGNOFF_CHECKS ?= eco-bad scan-sim scan-sim-bad check-final check-final-bad \
   check-clock-slew check-clock-slew-bad
 
 # every script and every check runs even when another fails, so that a run
@@ -101,7 +101,7 @@ MRB_SIGNOFF_CHECKS ?= snoop-zero-bad scan-sim scan-sim-bad check-final check-fin
 # that is printed when all have ended), which takes about 18 min off the 61
 # that they took one after the other in the attempt at 7e7c660
 MRB_SIGNOFF_SHIFT_JOBS ?= 4
-signoff: snoop-zero bumps
+signoff: eco bumps
 	cd $(MRB_ROOT) && mkdir -p build && \
 	{ signoff run $(SIGNOFF_CONFIG) -D layout=$(MRB_SIGNOFF_LAYOUT) -j $(MRB_SIGNOFF_JOBS) \
 	    $(if $(MRB_SIGNOFF_RECORD),--record) --out build/signoff-full > build/signoff-full.log 2>&1 & full=$$! ; \

@@ -298,14 +298,22 @@ module trowel_mrb
   logic [FLIT_W-1:0] bank_rdata [BANKS];
   logic [HDR_W-1:0] desc_rdata [2];
 
+  // every write command of the ingress writes the data bank: a write's
+  // flits carry the beat's data, and the command of a snoop writes a zero
+  // flit 0 into the even bank of its line, so that a snoop copy's beat carries
+  // zero data on every port (interface manual, section Egress framing)
+  logic [FLIT_W-1:0] bank_wr_data;
+
+  assign bank_wr_data = wr_data_en ? wr_data : '0;
+
   mrb_payload_buffer u_payload_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
-    .wr_valid   (wr_valid & wr_data_en),
+    .wr_valid   (wr_valid),
     .wr_bank    (wr_bank),
     .wr_word    (wr_word),
-    .wr_data    (wr_data),
+    .wr_data    (bank_wr_data),
     .rd_valid   (rd_valid),
     .rd_word    (rd_word),
     .bank_rdata (bank_rdata)

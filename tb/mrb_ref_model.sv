@@ -387,6 +387,16 @@ package mrb_ref_model;
       endcase
     endfunction
 
+    // message of the snoop copy that the next beat on port p belongs to, or -1
+    function int snoop_copy(int p);
+      int id;
+      if (copy_id[p] >= 0 || expect_copies[p].size() == 0) begin
+        return -1;
+      end
+      id = expect_copies[p][0];
+      return messages[id].write ? -1 : id;
+    endfunction
+
     // one egress beat on port p, with an empty string when it matches
     function string egress_beat(int p, logic [63:0] hdr, logic [255:0] data, bit last, longint cycle, output bit copy_done);
       int id;
