@@ -238,7 +238,8 @@ are both high. A write is two beats: the first carries the header on
 ``ing_hdr`` and data flit 0 on ``ing_data``, the second carries data flit 1
 and has ``ing_last`` high. ``ing_hdr`` is ignored on the second beat. A snoop
 is one beat with ``ing_last`` high, and its ``ing_data`` is ignored. Beats of
-one message need not be in consecutive cycles.
+one message need not be in consecutive cycles. Before a beat is accepted, the
+source may lower ``ing_valid`` or change the beat.
 
 ``ing_ready`` is driven from a register and does not depend on any input in
 the same cycle. It is low while the core is in reset, and after ``core_rst_n``
@@ -292,7 +293,8 @@ before it issues:
   and its completion has not yet been accepted on the completion channel;
 * a replica queue of a port in its dest_mask is full.
 
-The tag hold applies to malformed messages too. The queues hold 32 entries,
+The tag hold applies to malformed messages too, and the queue hold does not,
+since they take no queue entry. The queues hold 32 entries,
 so a destination that withholds credits fills its queue, and the queue hold
 then stops ingress before the 64 tags run out. Two messages with one tag in consecutive
 cycles therefore produce two completions, the second only after the first
@@ -335,7 +337,8 @@ has not yet acknowledged it. Any other acknowledgment is spurious: it is
 ignored and counted in ``EGN_SPURIOUS_ACK``. A duplicate acknowledgment is
 spurious by this rule, and so is an acknowledgment that arrives before the
 copy has left, which is how an acknowledgment from before a core reset shows
-when the tag has been used again.
+when the tag has been used again. An acknowledgment in the cycle in which the
+copy's last beat is on the port is taken.
 
 When every port of the dest_mask has acknowledged, the transaction is
 complete. A malformed message is complete as soon as it is issued. Complete
@@ -391,7 +394,8 @@ Outcome where requests meet
 Latency
 ~~~~~~~
 
-A beat is uncontended when its header is not held (see Holds) and, from its
+A beat is uncontended when neither its header nor an earlier one is held (see
+Holds) and, from its
 acceptance until it has left, every port in its mask has a credit and no
 older message still has a beat to send on any port. An uncontended beat leaves every port in its mask six cycles
 after it was accepted on the ingress channel, or seven when its read meets an
@@ -448,14 +452,16 @@ forwarded unchanged. Forwarded bytes leave on ``ring_tx_data`` one cycle
 after they arrive. A request with HOP equal to 0 is taken by this node and
 not forwarded. The node performs the access and then sends a response frame
 in six consecutive cycles, with RESP set, WRITE, HOP and ADDR as in the
-request, DATA holding the read data for a read and the written data for a
-write, and ERR set when the access was refused. The response starts at most
+request, DATA holding the read data for a read and the request's DATA for a
+write, refused or not, and ERR set when the access was refused. The response starts at most
 16 ``ring_clk`` cycles after the last byte of the request.
 
 An access is refused, with no effect on any register, when the core is in
 reset or the last core reset has not yet been seen to end by the ring side,
 when ADDR is not in the register map, or when a read-only register is
-written. A refused read returns DATA of 0.
+written. A refused read returns DATA of 0. The ring side sees the end of a
+core reset within four ring cycles of ``core_rst_n`` rising, and a request
+whose last byte arrives later is served.
 
 Only one frame may be on the ring at a time: the ring's master sends a
 request only after the response of the previous one has come back. A frame
