@@ -8,8 +8,8 @@ module mrb_fanout_sched
   input  queue_entry_t head [PORTS],
   output logic [PORTS-1:0] pop,
 
-  input  logic slot_valid,
   input  logic [1:0] slot_bank,
+  output logic slot_wanted,
   input  logic filling_valid,
   input  logic [LINE_W-1:0] filling_line,
 
@@ -42,7 +42,6 @@ module mrb_fanout_sched
   logic [1:0] bank [PORTS];
   logic [PORTS-1:0] has_credit;
   logic [PORTS-1:0] filling_hit;
-  logic [PORTS-1:0] slot_hit;
   logic [PORTS-1:0] want;
   logic [SEQ_W-1:0] base;
   logic [SEQ_W-1:0] oldest;
@@ -62,9 +61,21 @@ module mrb_fanout_sched
       bank[p] = {entry[p].line[0], flit[p]};
       has_credit[p] = credit[p] != '0;
       filling_hit[p] = filling_valid && flit[p] && entry[p].line == filling_line;
-      slot_hit[p] = slot_valid && bank[p] == slot_bank;
-      want[p] = head_valid[p] && has_credit[p] && !filling_hit[p] && !slot_hit[p];
+      want[p] = head_valid[p] && has_credit[p] && !filling_hit[p];
       last[p] = flit[p] == entry[p].last_flit;
+    end
+  end
+
+  // reads have the bank before the ingress write, which waits while a head
+  // wants the bank that it would write. a write after a cycle without one
+  // would otherwise take the bank that a lagging read stream wants next, and
+  // take back every cycle that the stream gained.
+  always_comb begin
+    slot_wanted = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (want[p] && bank[p] == slot_bank) begin
+        slot_wanted = 1'b1;
+      end
     end
   end
 

@@ -31,8 +31,8 @@ module mrb_ingress
   output logic [FLIT_W-1:0] wr_data,
   output logic wr_desc_en,
   output logic [HDR_W-1:0] wr_hdr,
-  output logic slot_valid,
   output logic [1:0] slot_bank,
+  input  logic slot_wanted,
   output logic filling_valid,
   output logic [LINE_W-1:0] filling_line,
   output logic count_msg,
@@ -70,7 +70,6 @@ module mrb_ingress
   logic [TAG_W-1:0] beat_tag;
 
   state_t state;
-  logic held;
   logic parity;
   logic [SEQ_W-1:0] seq;
   logic [LINE_W-1:0] fill_line;
@@ -80,6 +79,7 @@ module mrb_ingress
   logic tag_hold;
   logic queue_hold;
   logic line_hold;
+  logic flit_write;
   logic issue;
   logic beat_free;
   logic skid_valid_next;
@@ -113,12 +113,11 @@ module mrb_ingress
   assign queue_hold = |(beat_mask & queue_full);
   assign line_hold = !prefetch_valid[parity];
 
-  // a header that was held in the previous cycle has its slot withdrawn, so
-  // that the reads it would block can drain the transactions it waits for.
-  // it is issued one cycle after the holds clear, once the slot is back.
-  assign commit_valid = at_head && !beat_malformed && !held && !tag_hold && !queue_hold && !line_hold;
+  // a write waits while a queue head wants its bank
+  assign commit_valid = at_head && !beat_malformed && !tag_hold && !queue_hold && !line_hold && !slot_wanted;
   assign bad_valid = at_head && beat_malformed && !tag_hold;
-  assign issue = commit_valid || bad_valid || (beat_valid && state != HEAD);
+  assign flit_write = beat_valid && state == FLIT1 && !slot_wanted;
+  assign issue = commit_valid || bad_valid || flit_write || (beat_valid && (state == DROP_BAD || state == DROP_EXTRA));
 
   // commit
   assign commit_line = prefetch_line[parity];
@@ -129,11 +128,11 @@ module mrb_ingress
   assign alloc_take = commit_valid;
   assign alloc_parity = parity;
   assign bad_tag = beat_tag;
-  assign err_set_valid = beat_valid && state == FLIT1 && !beat_last;
+  assign err_set_valid = flit_write && !beat_last;
   assign err_set_tag = fill_tag;
 
   // write command
-  assign wr_valid = commit_valid || (beat_valid && state == FLIT1);
+  assign wr_valid = commit_valid || flit_write;
   assign wr_bank = slot_bank;
   assign wr_word = state == FLIT1 ? fill_line[LINE_W-1:1] : commit_line[LINE_W-1:1];
   assign wr_data_en = state == FLIT1 || beat_write;
@@ -142,7 +141,6 @@ module mrb_ingress
   assign wr_hdr = beat_hdr;
 
   // bank slot and line being filled
-  assign slot_valid = beat_valid && ((state == HEAD && !beat_malformed && !held) || state == FLIT1);
   assign slot_bank = state == FLIT1 ? {fill_line[0], 1'b1} : {parity, 1'b0};
   assign filling_valid = state == FLIT1;
   assign filling_line = fill_line;
@@ -216,13 +214,11 @@ module mrb_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= HEAD;
-      held <= 1'b0;
       parity <= 1'b0;
       seq <= '0;
       fill_line <= '0;
       fill_tag <= '0;
     end else begin
-      held <= at_head && !beat_malformed && (tag_hold || queue_hold || line_hold);
       if (commit_valid) begin
         parity <= !parity;
         seq <= seq + 1'b1;
@@ -240,9 +236,9 @@ module mrb_ingress
           end
         end
         FLIT1: begin
-          if (beat_valid && beat_last) begin
+          if (flit_write && beat_last) begin
             state <= HEAD;
-          end else if (beat_valid) begin
+          end else if (flit_write) begin
             state <= DROP_EXTRA;
           end
         end

@@ -149,8 +149,8 @@ module trowel_mrb
   logic wr_desc_en;
   logic [HDR_W-1:0] wr_hdr;
 
-  // ingress to scheduler
-  logic slot_valid;
+  // ingress and scheduler
+  logic slot_wanted;
   logic [1:0] slot_bank;
   logic filling_valid;
   logic [LINE_W-1:0] filling_line;
@@ -195,7 +195,7 @@ module trowel_mrb
     .wr_data          (wr_data),
     .wr_desc_en       (wr_desc_en),
     .wr_hdr           (wr_hdr),
-    .slot_valid       (slot_valid),
+    .slot_wanted      (slot_wanted),
     .slot_bank        (slot_bank),
     .filling_valid    (filling_valid),
     .filling_line     (filling_line),
@@ -278,7 +278,7 @@ module trowel_mrb
     .head_valid    (head_valid),
     .head          (head),
     .pop           (pop),
-    .slot_valid    (slot_valid),
+    .slot_wanted   (slot_wanted),
     .slot_bank     (slot_bank),
     .filling_valid (filling_valid),
     .filling_line  (filling_line),
