@@ -113,8 +113,8 @@ case it was asked to work has a row, including those that hold.
    * - R2
      - After one credit stall, port 0 wants a different line from ports 1 to 3. Snoops then need one write and two reads on the two flit-0 banks, so the rate stays near two beats in three cycles, and write broadcasts on four different lines need five accesses on four banks.
      - serious
-     - Decision D2: each bank serves the oldest (line, flit), so the lagging port catches up and the streams merge.
-     - stagger run
+     - Decision D2: each bank serves the oldest (line, flit), and a read has its bank before the ingress write, which waits (specification, section Pipeline, rules 1 and 3). Oldest-first alone did not restore full rate while ingress stayed busy, because the write after each gap took the bank that the lagging stream wanted next.
+     - stagger run, staggered stalls and cases A to C
    * - R3
      - With counters restarting from the depth register's reset value, a configured depth can never reach them, because software can write only after the reset. An adapter shallower than the reset value overflows.
      - serious

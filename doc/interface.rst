@@ -246,7 +246,7 @@ the same cycle. It is low while the core is in reset, and after ``core_rst_n``
 rises at the pin it stays low for four or five core cycles (two or three for
 the synchronizer and two more while the allocator fills its prefetch
 registers), and it falls when the one-entry skid register is
-occupied. A header that cannot be issued is held inside the block (see
+occupied. A beat that cannot be written is held inside the block (see
 Holds), and the beats behind it fill the skid register, so ``ing_ready``
 falls one cycle later.
 
@@ -285,16 +285,23 @@ Holds
 ~~~~~
 
 A header is issued in the cycle after it is accepted unless one of these
-holds it. A held header is issued in the cycle after the first cycle in which
-none holds it, because a held header gives up its bank slot and takes it back
-before it issues:
+holds it, and a held header is issued in the first cycle in which none holds
+it:
 
 * its tag is outstanding, that is, a message with the same tag has been issued
   and its completion has not yet been accepted on the completion channel;
-* a replica queue of a port in its dest_mask is full.
+* a replica queue of a port in its dest_mask is full;
+* the bank that it would write is wanted by the read of an earlier message
+  (bank hold).
 
-The tag hold applies to malformed messages too, and the queue hold does not,
-since they take no queue entry. The queues hold 32 entries,
+The bank hold also holds the second beat of a write. A read has its bank
+before a write, so a port that lags after a credit stall catches up with the
+others and full rate returns. The bank hold lasts only while reads of
+earlier messages want that bank, so it never holds an uncontended beat (see
+Latency).
+
+The tag hold applies to malformed messages too, and the queue and bank holds
+do not, since they take no queue entry and write no bank. The queues hold 32 entries,
 so a destination that withholds credits fills its queue, and the queue hold
 then stops ingress before the 64 tags run out. Two messages with one tag in consecutive
 cycles therefore produce two completions, the second only after the first
@@ -365,7 +372,7 @@ Outcome where requests meet
      - all are applied in the same cycle
    * - bank and descriptor macro
      - an ingress write and reads
-     - the write has the bank; reads are scheduled in other cycles
+     - the read has the bank; the write waits (bank hold)
    * - bank
      - reads of different (line, flit)
      - the oldest message is read, and every port whose next beat is that (line, flit) gets it
@@ -398,9 +405,9 @@ A beat is uncontended when neither its header nor an earlier one is held (see
 Holds) and, from its
 acceptance until it has left, every port in its mask has a credit and no
 older message still has a beat to send on any port. An uncontended beat leaves every port in its mask six cycles
-after it was accepted on the ingress channel, or seven when its read meets an
-ingress write to the same bank, and never later than eight cycles. The second
-beat of a write follows one cycle after the first under the same condition.
+after it was accepted on the ingress channel, within the limit of eight
+cycles. The second beat of a write follows one cycle after the first under
+the same condition.
 
 A beat that is not uncontended has no bound beyond the order rules. A bank
 serves the oldest message that wants it, so a beat waits while older messages

@@ -121,24 +121,24 @@ one cycle behind it.
      - beat valid on the port for one cycle
 
 A grant in cycle t therefore gives a beat on the port in cycle t + 4. An
-uncontended beat leaves six cycles after it was accepted, and seven after one
-lost bank arbitration. The limit is eight.
+uncontended beat leaves six cycles after it was accepted, and a beat that
+loses a bank to an older message's read leaves later. The limit for an
+uncontended beat is eight.
 
 These rules hold the pipeline together:
 
-1. A bank and its descriptor macro take one access per cycle, and a write
-   always has them. The scheduler leaves out the bank that the beat in the
-   ingress register would write in the same SRAM cycle (slot_bank, taken from
-   registers only), so a grant is never overruled and a credit is never
-   taken twice. Because consecutive write slots alternate between banks, a
-   read stream that slips one cycle behind the write stream no longer meets
-   it. A header that is held gives up its slot after its first held cycle
-   and takes it back in the cycle in which it issues, which is the cycle
-   after the holds clear. Keeping the slot could block the read of the line
-   whose completion the hold waits for (the tag's earlier message on the
-   same bank), and the bridge would deadlock. The holds cannot return in the
-   extra cycle, because only ingress sets a tag busy, fills a queue or takes
-   a prefetched line.
+1. A bank and its descriptor macro take one access per cycle, and a read
+   has them before the ingress write. The beat in the ingress register
+   writes bank slot_bank ({parity, 0} for a header, the odd bank of the line
+   being filled for flit 1), and it waits in every cycle in which a queue
+   head wants that bank (slot_wanted). The scheduler grants from the heads
+   alone, so a grant is never overruled and a credit is never taken twice,
+   and a write and a read never meet in a bank command register. A held
+   header reserves no bank, so it cannot block the read of the line whose
+   completion its hold waits for, and it issues in the first cycle in which
+   no hold remains and its bank is not wanted. Because consecutive writes
+   alternate between banks, a read stream one position behind the write
+   stream never wants the bank being written.
 2. Flit 1 of a line that ingress is still filling is not granted before its
    write command has been issued.
 3. For each bank, the scheduler grants the oldest (line, flit) among the
@@ -153,12 +153,19 @@ These rules hold the pipeline together:
    next cycle.
 5. A port pops its queue when it is granted the line's last flit.
 
-Round-robin would not recover from a stall. Once a port has been held back
-by a credit stall, it wants a different line from the other ports, and
-round-robin can keep the two read streams apart indefinitely.
-Oldest-first gives the lagging port the contested bank, which holds the
-leading ports until the streams meet on one (line, flit) and are read once
-again, so full rate returns.
+After a credit stall the read streams lag the write stream, and a port can
+send no faster than ingress accepts, so a lag closes only in cycles in which
+the read advances and the write does not. Such cycles come from the holds,
+from an idle source and from rule 1 itself. When the write waited for a read
+in the previous cycle, or ingress wrote nothing, the next write may fall on
+the bank that the lagging stream wants next; rule 1 gives that bank to the
+read, so every cycle gained is kept. Had the write kept its bank, each gap
+would be taken back in the following cycle, the streams would stay at a
+fixed offset, and the queue or tag hold would keep firing below full rate. Between the read streams, rule 3 gives the lagging port the
+contested bank over younger reads, so it reaches the leading ports, and the
+streams then share each (line, flit) and are read once again, so full rate
+returns. Round-robin between ports would not recover, because it can keep
+two read streams apart indefinitely.
 
 The live queue heads can lie more than 64 messages apart, although at most 64
 messages are outstanding. A port that is long without credit keeps an old
@@ -422,8 +429,8 @@ Decisions
      - A line is taken only at the commit of a header that is not malformed, in c1.
      - Line allocator
    * - D2
-     - Each bank serves the oldest (line, flit) wanted by any port, by sequence number measured from the oldest head of the previous cycle.
-     - Pipeline, rule 3
+     - Each bank serves the oldest (line, flit) wanted by any port, by sequence number measured from the oldest head of the previous cycle, and a read has the bank before the ingress write, which waits.
+     - Pipeline, rules 1 and 3
    * - D3
      - Credit counters are zero after a core reset and are loaded by the first EGN_DEPTH write.
      - Scheduler and credits
@@ -958,11 +965,12 @@ of this tree and compares it with the copy.
 RTL freeze
 ----------
 
-The RTL of Release 1.1 is frozen at commit 37c334d, the last commit that
-changed a file under rtl/. Every run from the trial placement to Release 1.1
-was made from it, and rtl/ stays as it is so that make rebuilds that layout.
-A later RTL change needs a reason from a report, a review finding or a failing
-test, is made as an ECO on that layout, and is listed here with its reason.
+The RTL of Release 1.1 is frozen at commit 37c334d. Every run from the trial
+placement to Release 1.1 was made from it. A later RTL change needs a reason
+from a report, a review finding or a failing test, and is listed here with
+its reason. The changes below are laid out together in a new run from
+synthesis, since the bank rule changes the scheduler's and the ingress's
+logic on the paths between the queue heads and the write commands.
 
 .. list-table::
    :header-rows: 1
@@ -973,11 +981,12 @@ test, is made as an ECO on that layout, and is listed here with its reason.
      - made as
    * - snoop zero data
      - A snoop beat carried the stale flit 0 of the line that the snoop took, the data of an earlier write whose mask need not include the port, so one die's data could reach another and 256 link wires toggled on every snoop. The failing case is a write with mask 0001 on even line L, then a snoop with mask 0010 that takes L after it returns.
-     - eco/snoop_zero.patch on rtl/ and tb/, decision D8, section Snoop data
+     - rtl/trowel_mrb.sv, decision D8, section Snoop data
+   * - bank rule
+     - Full rate did not return after a credit stall while ingress stayed busy. The read streams followed the write stream's bank order at a fixed offset, and the write after each cycle without one took the bank that the lagging stream wanted next, so every cycle gained was lost again. Failing cases are the stagger run's cases A to C, writes and snoops with acknowledgments 1 or 57 cycles after the last beat, at queue depths 32 and 64.
+     - rtl/mrb_fanout_sched.sv and rtl/mrb_ingress.sv, decision D2, section Pipeline, rule 1
 
-The RTL is frozen again at the commit that added eco/snoop_zero.patch
-(3568fa5): rtl/ with that patch applied, which ``make snoop-zero-sources``
-writes to build/snoop_zero.
+The RTL is frozen again at commit 135b02e.
 
 Sizes and margins
 -----------------
