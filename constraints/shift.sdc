@@ -16,6 +16,18 @@ foreach group {0 1 2 3} {
 }
 set_max_transition -clock_path 60 [get_clocks {test_clk shift_clk*}]
 
+# shift clocks at the test_clk port
+# the tester drives and samples the scan ports on the test_clk edge at the
+# port, so each group has a virtual clock with its shift clock's edges and no
+# latency, and the whole insertion delay of the shift clock falls inside the
+# block
+foreach group {0 1 2 3} {
+  set rise [expr {2500 * $group}]
+  create_clock -name shift_clk${group}_port -period 10000 -waveform [list $rise [expr {$rise + 1250}]]
+  set_clock_uncertainty -setup 28 [get_clocks shift_clk${group}_port]
+  set_clock_uncertainty -hold 8 [get_clocks shift_clk${group}_port]
+}
+
 # mode
 if {![info exists ::mrb_test_pins_free]} {
   # shift mode: the group clock muxes select the shift clocks, scan flops take SI
@@ -46,10 +58,9 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
-source /opt/signoff/sdc.tcl
-
 # scan ports
-# chain c belongs to group c / 8 and is timed against that group's shift clock at the test_clk pin
+# chain c belongs to group c / 8 and is timed against that group's shift clock
+# at the test_clk port, and scan_phase against test_clk at its port
 foreach group {0 1 2 3} {
   set low [expr {8 * $group}]
   set chain_inputs {}
@@ -58,15 +69,14 @@ foreach group {0 1 2 3} {
     lappend chain_inputs "scan_in\[$chain\]"
     lappend chain_outputs "scan_out\[$chain\]"
   }
-  set group_outside [at_mean_arrival shift_clk$group]
-  set_input_delay {*}$group_outside -max 2000 [get_ports $chain_inputs]
-  set_input_delay {*}$group_outside -min 200 [get_ports $chain_inputs]
-  set_output_delay {*}$group_outside -max 2000 [get_ports $chain_outputs]
-  set_output_delay {*}$group_outside -min 0 [get_ports $chain_outputs]
+  set port_clock shift_clk${group}_port
+  set_input_delay -clock $port_clock -max 2000 [get_ports $chain_inputs]
+  set_input_delay -clock $port_clock -min 200 [get_ports $chain_inputs]
+  set_output_delay -clock $port_clock -max 2000 [get_ports $chain_outputs]
+  set_output_delay -clock $port_clock -min 0 [get_ports $chain_outputs]
 }
-set test_outside [at_mean_arrival test_clk]
-set_output_delay {*}$test_outside -max 1000 [get_ports scan_phase*]
-set_output_delay {*}$test_outside -min 0 [get_ports scan_phase*]
+set_output_delay -clock test_clk -max 1000 [get_ports scan_phase*]
+set_output_delay -clock test_clk -min 0 [get_ports scan_phase*]
 
 # resets
 # core_rst_n and ring_rst_n are asynchronous and reach only the first stages of

@@ -12,7 +12,12 @@ proc ps {value} {
 }
 
 # clocks
+# the virtual clocks of the scan ports reach no register, so they have no
+# mean arrival
 foreach clock [all_clocks] {
+  if {[get_property $clock is_virtual]} {
+    continue
+  }
   set sources [lmap source [get_property $clock sources] {get_full_name $source}]
   figure clock [get_property $clock name] [format %.2f [get_property $clock period]] \
     [expr {[get_property $clock is_generated] ? "generated" : "port"}] [join $sources " "]

@@ -46,10 +46,13 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_L"
 
+# the scan ports count from the test_clk edge at the port, as the tester
+# drives and samples them, not from the mean register arrival
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.2, 2.0]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -57,6 +60,7 @@ load_ff = 10
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -64,6 +68,7 @@ load_ff = 10
 name = "scan_phase*"
 modes = ["shift"]
 output_ns = [0.0, 1.0]
+against = "pin"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
