@@ -917,50 +917,16 @@ Release 1.0 (commit 78a91f5, run record "Release 1.0 run") had the same RTL
 and constraints, with the stock clock tree and its repair, the port
 registers where the placer left them, and the ECO stage of that commit.
 
-Release 1.2 is to be Release 1.1 with the snoop-zero change (section Snoop
-data), made as an ECO on Release 1.1's final layout by ``make snoop-zero``:
-
-#. ``make snoop-zero-sources`` applies eco/snoop_zero.patch to copies of
-   rtl/ and tb/, and the flow's synthesis runs on the patched RTL.
-#. The committed copy of Release 1.1's final database, its SDC and scan
-   chains (eco/release-1.1) is unpacked, its checksums are compared, and
-   the stock final report extracts its parasitics.
-#. The patch script writes the layout's netlist and compares it with the
-   resynthesized one by random simulation. Registers are matched by name,
-   without the suffix of the flop kind, and otherwise by the words of their
-   next state, because resynthesis renames some of them. An endpoint
-   (register, clock gate or macro input, output port) whose word differs is
-   changed. Its cone is copied from the new netlist down to the first nets
-   whose word a net of the layout already carries. A clock gate that the
-   tree builder cloned follows the gate whose enable net it shares. Where
-   the buffer tree of a changed endpoint feeds only endpoints that change
-   alike and cells that the patch removes, the copy drives the tree's root
-   in place of its old driver. The
-   cells left without loads are removed, and are listed under ``except`` in
-   the ECO's [frozen] table. The script also writes the resynthesized
-   netlist with its registers named as in the layout, which sign-off's
-   equivalence check reads as the synthesized netlist.
-#. The new cells are placed at the mean of the cells they connect to,
-   leaving out nets of more than eight pins where a cell has other
-   neighbours, and legalized with every other cell locked. The route set is every net that
-   the patch touched and every other signal net of the cells on those nets,
-   because in Release 1.1's ECO route DRT-1231 named a scan net of a flop
-   whose data net had been routed again.
-#. Setup is repaired at SS and hold at FF without margin, on Release 1.1's
-   parasitics for the untouched nets, so that only what the change breaks is
-   repaired. The touched nets and every net with a pin within 1.5 um of a
-   changed cell are routed by Release 1.1's ECO route, and extracted. Where
-   that leaves a miss, a second repair with 5 ps of setup and hold margin
-   runs on the route's parasitics, and a second route follows.
-
-The ECO starts from the committed copy, not from a rebuild, because of the
-run's length. Release 1.1's run took 4 h 04 min from a clean checkout to
-its final database and 4 h 57 min with sign-off. The ECO stage took about
-2 h 10 min in its trial without the time it waited for memory (run record
-"Release 1.2 ECO trial"), so with a rebuild one ``make signoff`` would take
-about 7 h against the 5.5 h that a release run may take, and from the copy
-about 3 h. ``make release-1.1`` rebuilds Release 1.1's layout with the flow
-of this tree and compares it with the copy.
+The next release is made from the RTL of section RTL freeze, with the
+snoop-zero change and the bank rule, and from the constraints of section
+Clocks, resets and modes, in one new run from synthesis to sign-off with the
+flow of Release 1.1 (``make signoff``). Its layout is not made as an ECO on
+Release 1.1's, because the bank rule changes logic from the queue heads to
+the write commands and the constraints now add hold buffers on every scan
+input and SRAM input. The snoop-zero ECO that was tried on Release 1.1's
+layout (run record "Release 1.2 ECO trial") runs at commit f5293fb, and its
+make files, scripts, patches and sign-off configuration stay in eco/ and
+eco/snoop_zero/, outside the build.
 
 RTL freeze
 ----------
@@ -1240,15 +1206,22 @@ source.
      - up to 20 ps between group subtrees, one HB1xp67
      - 60
      - 0.7%
+   * - scan inputs
+     - 32
+     - shift clock insertion from the test_clk port of up to 690 ps at SS plus 8 ps, less the 0.2 ns minimum input delay and the port buffer, about 470 ps, met by about ten HB4xp67
+     - 33
+     - 0.4%
    * - total
      -
      -
-     - 590
-     - 6.7%
+     - 623
+     - 7.1%
 
-The total is under the limit of 8% of cell area (about 710 um2) with 120 um2
-to spare (estimate). The scan inputs need none, since their minimum input
-delay of 0.2 ns exceeds the shift clock insertion delay.
+The total is under the limit of 8% of cell area (about 710 um2) with 87 um2
+to spare (estimate). The scan inputs are timed from the test_clk edge at the
+port, and their minimum input delay of 0.2 ns is less than the shift clock
+insertion delay (374 to 406 ps at FF, 598 to 690 ps at SS), so each needs hold
+buffers, which the repairs after the clock tree add at both corners.
 
 IR drop
 ~~~~~~~
@@ -1358,9 +1331,7 @@ which the reference model marks, and prints the number of snoop beats
 checked. The snoop cases also run alone as ``+test=snoop_zero``, since
 sign-off takes at most twelve runs.
 
-Sign-off of the block is ``signoff run signoff/trowel_mrb_snoop_zero.toml``,
-on the RTL and bench with eco/snoop_zero.patch applied and on the ECO's
-layout. Release 1.1's layout keeps ``signoff/trowel_mrb.toml``. The project's
+Sign-off of the block is ``signoff run signoff/trowel_mrb.toml``. The project's
 own scripts cover what sign-off does not measure. These exist and run in CI:
 
 * a four-state reset simulation (Icarus, ``make xcheck``), in which no
@@ -1378,7 +1349,7 @@ own scripts cover what sign-off does not measure. These exist and run in CI:
   that holds SLVT to 28% of the standard cells and the hold buffers
   (hold repair's ``hold<N>`` cells) to under 8% of their area, with a
   bad-input run (``make check-final-bad``)
-* the shift power case, ``signoff run signoff/trowel_mrb_snoop_zero_shift.toml
+* the shift power case, ``signoff run signoff/trowel_mrb_shift.toml
   --only power,ir``, whose power comes from the shift run between FIGURE
   shift_start_ns and shift_end_ns, 2,000 test_clk edges of random scan data
 

@@ -28,9 +28,9 @@ foreach view $views {
     [quoted $name] [quoted $kind] [file size $view] [quoted [sha256 $view]] [quoted "make handoff: $command"]]
 }
 
-set shift_reason "No shift-mode Liberty: in shift mode the scan ports are timed against\
-  shift_clk0 to shift_clk3, which the block derives from test_clk on inner clock gates, and\
-  write_timing_model gives such ports no arc (only scan_phase against test_clk). The top\
+set shift_reason "No shift-mode Liberty: in shift mode the scan ports are timed against the\
+  edges of shift_clk0 to shift_clk3 at the test_clk port, which the block derives from test_clk\
+  on inner clock gates, and write_timing_model gives such ports no arc (only scan_phase against test_clk). The top\
   meets the scan port budgets of trowel_mrb_shift.sdc at the ports, and flat sign-off times them."
 
 set output [open [file join $out manifest.json] w]
