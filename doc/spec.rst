@@ -480,7 +480,8 @@ Clocks, resets and modes
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps on every clock. Timing
 is signed off at SS (0.63 V, 100 C) and at FF, with 5% derates on cells and
-nets and 10% on the SRAMs, whose Liberty is typical only. Figures that rest
+nets and 10% on the SRAMs' delays and on their setup and hold times, since
+their Liberty is typical only. Figures that rest
 on the SRAM views are estimates.
 
 Two modes are signed off. In func the group clock muxes pass core_clk and

@@ -176,33 +176,29 @@ The test command, which CI runs on every landing, is
 
     make ci
 
-It runs `make snoop-zero-sources`, which writes the RTL and bench of the
-snoop-zero ECO (eco/snoop_zero.patch on copies of `rtl/` and `tb/`) to
-`build/snoop_zero`, and
-`signoff run signoff/trowel_mrb_snoop_zero.toml --only lock,design,bench,coverage,mutants`
-on them, the four-state reset simulation, the flow through placement (which fails on an
+It runs `signoff run signoff/trowel_mrb.toml --only lock,design,bench,coverage,mutants`,
+the four-state reset simulation, the flow through placement (which fails on an
 unconstrained endpoint in any mode, an unmatched constraint, an illegal macro
 or a floating supply), the floorplan, port-band and scan check with its
 bad-input counterpart, the constraint check's bad-input counterpart
 (`make check-constraints-bad`), and `signoff run --early` on the placed
-database of Release 1.1's RTL (`signoff/trowel_mrb.toml`). Other targets: `make bench`,
+database. Other targets: `make bench`,
 `make model` (outside CI), `make synth`, `make floorplan`, `make place`,
 `make cts`, `make route`, `make final`, `make gds`.
 
-`make signoff` synthesizes the ECO's RTL, unpacks Release 1.1's layout from
-its committed copy (`eco/release-1.1`, checksums compared), makes the ECO on
-it (`make snoop-zero`) to GDS and then runs the steps below, each made on its own whatever the one before gave (a check that
+`make signoff` rebuilds everything from synthesis to GDS and then runs the
+steps below, each made on its own whatever the one before gave (a check that
 fails does not stop its bad-input target), and fails when any of them fails.
 `make signoff-checks` runs the project's checks of the final layout alone,
 the list in `MRB_SIGNOFF_CHECKS`:
 
 | step | what it judges |
 |---|---|
-| `signoff run signoff/trowel_mrb_snoop_zero.toml` | every sign-off check, both modes, SS and FF, and [frozen] against Release 1.1's layout |
-| `signoff run signoff/trowel_mrb_snoop_zero_shift.toml --only power,ir` | power and static drop on the shift run's activity |
+| `signoff run signoff/trowel_mrb.toml` | every sign-off check, both modes, SS and FF |
+| `signoff run signoff/trowel_mrb_shift.toml --only power,ir` | power and static drop on the shift run's activity |
 | `make scan-sim`, `make scan-sim-bad` | staggered shift through all 32 chains of the final netlist (Icarus), and three planted faults caught |
 | `make check-final`, `make check-final-bad` | utilization, keep-out, pins, macros, routing layers and chains on the final layout, SLVT share and hold-buffer area, and two planted faults caught |
-| `make snoop-zero-bad` | the ECO's patch script stops on a register of the new netlist without a counterpart (renamed, with another next state) and on a cell without a Liberty view |
+| `make eco-bad` | the ECO stage's timing session refuses two corners loaded at once and a before-figure that its own report does not give; its repair session refuses two corners loaded at once and a SPEF that ends inside a net it drops |
 | `make check-clock-slew`, `make check-clock-slew-bad` | slew at every pin that a clock reaches on the final layout, each mode at SS, TT and FF in a session of its own, against the SDC's clock-path limit of 60 ps, and a 20 ps limit and a missing limit caught |
 
 Other targets: `make handoff` builds the hand-off views (GDS, netlist, LEF
@@ -214,11 +210,7 @@ of a routed database; `make integration-figures` writes the integration
 manual's tables from the signed layout and the sign-off and hand-off reports,
 and `make integration-doc` copies them to `doc/integration/`;
 `make line-check-bad` shows the bench's occupancy
-assertion failing on two injected faults; `make release-1.1` rebuilds
-Release 1.1's layout with the flow of this tree (about four hours) and
-compares it with the committed copy; `make snoop-zero-views`, after
-`make handoff`, compares the LEF abstract and the egress buses'
-clock-to-output arcs with Release 1.1's views; `python3 flow/drop_estimate.py`
+assertion failing on two injected faults; `python3 flow/drop_estimate.py`
 is the supply mesh's drop estimate. The flow writes the chain description to
 `build/flow/results/asap7/trowel_mrb/base/scan_chains.txt`.
 
