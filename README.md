@@ -32,34 +32,33 @@ clocks check (port registers and register clock-pin slew), the data slew,
 static drop, routing, DRC, LVS, equivalence, gate-level simulation,
 crossings and the staggered shift simulation pass.
 
-## Release 1.2, in progress
+## Next release, in progress
 
-Release 1.2 changes one thing: a snoop copy's beat carries zero data on
-every egress port (interface manual, sections Ports and Egress framing),
-where it carried the stale flit 0 of the line that the snoop took
-(specification, sections Snoop data and RTL freeze). The change is made as
-an ECO on Release 1.1's routed layout. `rtl/` and `tb/` stay as Release 1.1,
-so that `make release-1.1` rebuilds that layout, and the RTL and bench
-change is `eco/snoop_zero.patch`, which `make snoop-zero-sources` applies to
-copies. `make snoop-zero` resynthesizes the patched RTL, unpacks the
-committed copy of Release 1.1's final database (`eco/release-1.1`,
-checksums compared), copies the changed cones into it by script, repairs
-only what the change breaks, routes the touched nets and extracts. Its own
-sign-off configuration (`signoff/trowel_mrb_snoop_zero.toml`) has the same
-limits and a [frozen] table against Release 1.1's layout.
+The next release changes the RTL in two ways and the constraints in two, and
+is laid out in one new run from synthesis:
 
-No release run of Release 1.2 has been made yet, so Release 1.1 stays the
-hand-off and every figure below is Release 1.1's. One trial of the ECO
-stage (run record "Release 1.2 ECO trial") met setup and hold in both modes
-at SS and FF (+6.0 ps setup at SS, +6.7 ps hold at FF) with 321 cells
-copied, 40 added and 5 resized by the repair, and 283 removed. Its sign-off
-failed equivalence, the RTL comparison and the gate-level runs, because the
-patch had left the tree builder's clones of two clock gates on their old
-enable. The patch script is mended, and equivalence, the RTL comparison and
-the gate-level runs pass on the mended patch before routing. Its setup
-repair first stopped in the incremental global route (GRT-0183) where the
-copies sat in one spot, and passed once they start beside their own bits;
-the mended ECO has not been routed and signed off yet.
+- A snoop copy's beat carries zero data on every egress port (interface
+  manual, sections Ports and Egress framing; specification, section Snoop
+  data), where it carried the stale flit 0 of the line that the snoop took.
+- A read has its bank before the ingress write, which waits (the bank hold
+  of the interface manual's section Holds; specification, section Pipeline,
+  rule 1). Before, the write after each cycle without one took the bank that
+  a lagging read stream wanted next, so full rate did not return after a
+  credit stall while ingress stayed busy.
+- The scan ports are timed from the test_clk edge at the port, as the
+  interface manual's section Test gives them, where they were timed from the
+  shift clocks' mean register arrival, and the 32 scan inputs now get hold
+  buffers.
+- The SRAMs' setup and hold times take the 10% derate, which reached only
+  their clock-to-output arcs.
+
+No run of that layout has reached sign-off yet, so Release 1.1 stays the
+hand-off and every figure below is Release 1.1's unless its row says
+otherwise. The snoop-zero change was first tried as an ECO on Release 1.1's
+layout (run record "Release 1.2 ECO trial"). That ECO's make files, scripts,
+patches and sign-off configuration stay in `eco/` and `eco/snoop_zero/`,
+outside the build and CI, and run at commit f5293fb (`make snoop-zero`,
+`make release-1.1`).
 
 ## Acceptance
 
@@ -110,7 +109,8 @@ The run records in `runs/` give the reports behind each figure.
 
 Closed: the specification, interface manual, review table and integration
 manual (`doc/`), the Murphi protocol models (`make model`), the RTL (`rtl/`,
-frozen at commit 37c334d), the self-checking testbench with its reference
+frozen at commit 37c334d for Release 1.1 and at 135b02e for the next
+release), the self-checking testbench with its reference
 model and occupancy assertion (`tb/`), the four-state reset simulation
 (`make xcheck`), the constraints of both modes with a clock-path slew limit
 (`constraints/`), the flow from synthesis to GDS with the clock tree from
@@ -166,9 +166,10 @@ stages up to the routed base layout gave the first attempt's databases.
 
 ![clock trees by group, ECO layout of the Release 1.1 run](runs/img/release-1.1-clock.png)
 
-RTL freeze: the RTL is frozen at commit 37c334d. A later RTL change needs a
-reason from a report, a review finding or a failing test, and is listed in
-the specification's section RTL freeze.
+RTL freeze: the RTL of Release 1.1 is frozen at commit 37c334d, and that of
+the next release at commit 135b02e. A later RTL change needs a reason from a
+report, a review finding or a failing test, and is listed in the
+specification's section RTL freeze.
 
 ## Tests
 
