@@ -28,6 +28,7 @@ help:
 	@echo "make bench       signoff lock, design and bench"
 	@echo "make model       Murphi protocol models"
 	@echo "make xcheck      four-state reset simulation"
+	@echo "make stagger-deep  stagger run at a replica queue depth of 64"
 	@echo "make synth | floorplan | place"
 	@echo "make signoff     full rebuild and sign-off"
 
@@ -52,6 +53,7 @@ early: | $(BUILD)
 # the flow half runs beside the simulation half, each step after the last
 ci-flow: | $(BUILD)
 	$(SUBMAKE) xcheck
+	$(SUBMAKE) stagger-deep
 	$(SUBMAKE) place
 	$(SUBMAKE) check-floorplan check-floorplan-bad
 	$(SUBMAKE) check-constraints-bad

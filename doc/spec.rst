@@ -1340,9 +1340,52 @@ loads the EGN_DEPTH registers through the ring after reset.
    * - ring_reset
      - ring reset alone in each cycle of a ring access while core traffic continues, and a request right after the quiet time
    * - stagger
-     - one port held back by credits so that the read streams separate, for writes and for snoops, and the rate after recovery
+     - one port held back by credits so that the read streams separate, for writes and for snoops, and the rate after recovery, then the long-stall cases below
    * - shift
      - scan_mode entry with test_clk stopped, the first edge on group 0, no edge on two groups, and scan_phase
+
+Each long-stall case of the stagger run starts from a core reset with
+EGN_DEPTH 64 on every port. Every adapter returns a credit 2 cycles after each
+beat, ``cpl_ready`` stays high and ingress offers a beat in every cycle, all
+with dest_mask 1111. A header takes the next tag in round-robin order among
+the tags whose completion was accepted at least 2 cycles earlier, or the next
+tag in plain order when none is free, and then waits on the tag hold. After
+1,000 cycles at full rate one adapter holds its credits for the stated time
+and then returns them as before. The rate on ingress and on every port is
+measured from 2,000 to 3,000 cycles after the stall and must be 1,000 beats per
+1,000 cycles. FIGURE stagger_flits_per_kcycle gives the worst rate of the
+whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - REPLICA_QUEUE_DEPTH
+     - messages
+     - acknowledgment after the copy's last beat
+     - stall
+   * - A
+     - 32
+     - writes and snoops at random, 3 to 1
+     - 1 cycle
+     - 126 cycles on port 2
+   * - B
+     - 32
+     - writes
+     - 57 cycles
+     - 210 cycles on port 1
+   * - C
+     - 64
+     - writes
+     - 1 cycle
+     - 250 cycles on port 0
+
+The bench cannot override the depth, and the netlist has no parameter, so the
+sign-off runs on the RTL and in gatesim take cases A and B. Case C runs in
+``make stagger-deep`` on a copy of the RTL whose default depth is 64, with
+``+queue_depth=64`` for the reference model. The stalled port's backlog shows
+whether the queue-full hold or the tag hold bound the stall, and a backlog
+that does not fit the stated depth fails the run.
 
 Every run also checks that ``egN_data`` is all zeros on every snoop beat,
 which the reference model marks, and prints the number of snoop beats
@@ -1356,6 +1399,8 @@ own scripts cover what sign-off does not measure. These exist and run in CI:
 
 * a four-state reset simulation (Icarus, ``make xcheck``), in which no
   control output is unknown after both resets
+* the stagger run at a replica queue depth of 64 (Verilator,
+  ``make stagger-deep``), which takes case C
 * a floorplan and scan check on the placed design (``make check-floorplan``)
   of utilization against the core less the keep-out, the keep-out, pin edges,
   macro orientation and channels, routing layers and the chains, with a

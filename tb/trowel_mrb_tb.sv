@@ -192,6 +192,14 @@ module trowel_mrb_tb;
   int rate_min;
   bit measure_starved;
   logic [PORTS-1:0] measure_ports;
+  int block_rate [PORTS+1];
+
+  // source of the stall cases
+  bit feeding;
+  int feed_snoop_percent;
+  int feed_cursor;
+  int tag_uses [64];
+  longint tag_freed [64];
 
   // ring master
   bit ring_listening;
@@ -291,6 +299,11 @@ module trowel_mrb_tb;
       inject_queue[p].delete();
       credit_stall_until[p] = 0;
       total_spurious += model.spurious_count[p];
+    end
+    feeding = 0;
+    for (int t = 0; t < 64; t++) begin
+      tag_uses[t] = 0;
+      tag_freed[t] = -100;
     end
     total_messages += model.msg_count;
     total_malformed += model.malformed_count;
@@ -403,6 +416,10 @@ module trowel_mrb_tb;
         end
         completions_seen++;
         completions_error += cpl_error;
+        if (tag_uses[cpl_tag] > 0) begin
+          tag_uses[cpl_tag]--;
+        end
+        tag_freed[cpl_tag] = cycle;
         cpl_waiting = 0;
         cpl_waited = 0;
       end else begin
@@ -530,6 +547,7 @@ module trowel_mrb_tb;
         if ((i == PORTS || measure_ports[i]) && block_beats[i] < rate_min) begin
           rate_min = block_beats[i];
         end
+        block_rate[i] = block_beats[i];
         block_beats[i] = 0;
       end
       measure_cycles = 0;
@@ -2280,6 +2298,96 @@ module trowel_mrb_tb;
     end
   endtask
 
+  // next tag in round-robin order among those whose completion was accepted two or more cycles ago, or with every
+  // tag outstanding the next in plain order, which then waits on the tag hold
+  function automatic logic [5:0] round_robin_tag();
+    logic [5:0] tag;
+    for (int i = 0; i < 64; i++) begin
+      tag = 6'(feed_cursor + i);
+      if (tag_uses[tag] == 0 && cycle - tag_freed[tag] >= 2) begin
+        feed_cursor = int'(tag) + 1;
+        tag_uses[tag]++;
+        return tag;
+      end
+    end
+    tag = 6'(feed_cursor);
+    feed_cursor++;
+    tag_uses[tag]++;
+    return tag;
+  endfunction
+
+  // broadcast source that keeps a beat on offer in every cycle and picks each tag at most two beats ahead
+  task automatic feed_ingress();
+    while (feeding) begin
+      while (ingress_queue.size() < 2) begin
+        if (chance(feed_snoop_percent)) begin
+          push_snoop(4'b1111, round_robin_tag());
+        end else begin
+          push_write(4'b1111, round_robin_tag());
+        end
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // full-rate broadcast on adapters of depth 64 that return each credit 2 cycles after its beat, then one port
+  // holds its credits for a while, and the rate is taken 2,000 to 3,000 cycles after the stall
+  task automatic stall_case(string name, int snoop_percent, int ack_delay, int port, int stall, inout int worst);
+    int rate_before;
+    int rate_after;
+    int backlog;
+    set_adapters(64, 2, 2, ack_delay, ack_delay);
+    core_reset(RESET_NS);
+    wait_links_up();
+    load_depths();
+    feed_snoop_percent = snoop_percent;
+    feed_cursor = 0;
+    feeding = 1;
+    fork
+      feed_ingress();
+    join_none
+    wait_cycles(50);
+    measure_rate(1, rate_before);
+
+    // stall
+    backlog = 0;
+    credit_hold[port] = 1;
+    repeat (stall) begin
+      @(posedge core_clk);
+      if (model.copies_waiting(port) > backlog) begin
+        backlog = model.copies_waiting(port);
+      end
+    end
+    credit_hold[port] = 0;
+    wait_cycles(1999);
+    measure_rate(1, rate_after);
+    $display("stagger case %s: queue depth %0d, %0d-cycle stall on port %0d (backlog %0d copies): %0d beats per 1,000 cycles before, after it ingress %0d, ports %0d %0d %0d %0d, worst %0d",
+             name, queue_depth, stall, port, backlog, rate_before, block_rate[PORTS], block_rate[0], block_rate[1], block_rate[2],
+             block_rate[3], rate_after);
+    $display("stagger case %s: at the end of the window %0d messages open, copies waiting per port %0d %0d %0d %0d", name,
+             model.open_messages(), model.copies_waiting(0), model.copies_waiting(1), model.copies_waiting(2),
+             model.copies_waiting(3));
+
+    // the stalled port's backlog shows which hold bound the stall, the queue-full hold at depth 32 or the tag hold
+    // near 64, and so the depth of the queues
+    if ((queue_depth == 64) != (backlog > 40)) begin
+      fail($sformatf("stagger case %s: the stalled port's backlog reached %0d copies, which does not fit a queue depth of %0d",
+                     name, backlog, queue_depth));
+    end
+    if (rate_before < 1000) begin
+      fail($sformatf("stagger case %s moved %0d beats per 1,000 cycles before its stall", name, rate_before));
+    end
+    if (rate_after < 1000) begin
+      fail($sformatf("stagger case %s moved %0d beats per 1,000 cycles from 2,000 to 3,000 cycles after a %0d-cycle stall on port %0d",
+                     name, rate_after, stall, port));
+    end
+    worst = rate_before < worst ? rate_before : worst;
+    worst = rate_after < worst ? rate_after : worst;
+    feeding = 0;
+    wait_drained(8000, $sformatf("stagger case %s", name));
+    check_counters();
+  endtask
+
   task automatic test_stagger();
     int rate;
     int worst_rate;
@@ -2329,11 +2437,21 @@ module trowel_mrb_tb;
       worst_rate = rate < worst_rate ? rate : worst_rate;
       wait_drained(8000, "staggered stalls");
     end
-    $display("FIGURE stagger_flits_per_kcycle %0d", worst_rate);
     if (worst_rate < 1000) begin
       fail($sformatf("after staggered credit stalls the rate stayed at %0d beats per 1,000 cycles", worst_rate));
     end
     check_counters();
+
+    // one long stall, where the queue-full hold binds at depth 32 and the tag hold at depth 64
+    if (queue_depth == 64) begin
+      $display("stagger cases A and B: not run at a queue depth of 64, they need 32");
+      stall_case("C", 0, 1, 0, 250, worst_rate);
+    end else begin
+      stall_case("A", 25, 1, 2, 126, worst_rate);
+      stall_case("B", 0, 57, 1, 210, worst_rate);
+      $display("stagger case C: not run at a queue depth of %0d, it needs 64", queue_depth);
+    end
+    $display("FIGURE stagger_flits_per_kcycle %0d", worst_rate);
     finish_test();
   endtask
 
@@ -2533,6 +2651,14 @@ module trowel_mrb_tb;
     end
     for (int i = 0; i <= PORTS; i++) begin
       block_beats[i] = 0;
+      block_rate[i] = 0;
+    end
+    feeding = 0;
+    feed_snoop_percent = 0;
+    feed_cursor = 0;
+    for (int t = 0; t < 64; t++) begin
+      tag_uses[t] = 0;
+      tag_freed[t] = -100;
     end
     core_rst_n = 0;
     ring_rst_n = 0;
