@@ -8,8 +8,10 @@ Rows O, L and B are the first review (ordinary operation, limits and mode
 changes, budgets), and rows R are the second. Decisions D1 to D8 are listed
 in the specification, section Decisions. Rows S are a review of the
 snoop-zero change, worked from the statement of work, the changed sections
-of the interface manual (Ports and Egress framing) and the RTL diff. Every
-case it was asked to work has a row, including those that hold.
+of the interface manual (Ports and Egress framing) and the RTL diff. Rows P
+are a review of the bank rule (specification, section Pipeline, rule 1),
+worked from the same kinds of source with its own runs. Every case that
+these two reviews worked has a row, including those that hold.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +167,52 @@ case it was asked to work has a row, including those that hold.
      - minor
      - None in the design. A simulation that sends snoops must use the corrected model, as the line check does.
      - four-state snoop run with the kit model (8 errors) and with the corrected one (pass)
+
+   * - P1
+     - Deadlock under the bank rule: flit 1 of a line with that line at the heads, a header held on a tag whose earlier message reads the bank it would write, four ports at heads of one bank, credits returned only after beats leave.
+     - none
+     - Holds. A head of the line being filled never wants its odd bank, a held header reserves nothing, a head without credit wants nothing, and every cycle in which the write waits grants a read on its bank while no commit adds one.
+     - tag_reuse run (held header on its own bank); a pipeline model run with the rule
+   * - P2
+     - Uncontended latency with the write waiting for reads: flit 1 after 0 to 8 idle cycles, snoop then write, write then snoop, a snoop on port 0 then a write to ports 1 to 3.
+     - none
+     - Holds. Every such beat left every port six cycles after acceptance, since only an earlier message's read can hold a write.
+     - broadcast run (uncontended_latency_cycles 6) and directed latency runs of the review
+   * - P3
+     - A write and a read meet in one bank or descriptor command register, or slot_wanted is formed from other terms than the grants.
+     - none
+     - Holds. slot_wanted uses the grants' own want terms, and the age order is strict and total, so a wanted bank always has a grant and the write is gated by exactly that. A descriptor macro is written only with bank 2k of its parity and read only with it.
+     - a monitor of bank commands over 315 bench runs of the review (no meeting); the pipeline model's command-register assertion
+   * - P4
+     - Ingress starvation. Port 0 builds a backlog of 32 single-port snoops on even lines while port 1 runs; when its credits return, the next even header waits for all of them.
+     - minor
+     - The write waited 32 consecutive cycles at depth 32 and 56 at depth 64, against 14 and 51 before the change, with ing_ready low one cycle after the held beat as the interface manual states. The wait is bounded by the reads queued on that bank, so by the 64 tags. No change: the beats behind are contended.
+     - starvation run of the review
+   * - P5
+     - Malformed headers, extra beats of a write, the error set and the counters while flit 1 waits on the bank hold.
+     - none
+     - Holds. The error is set once, when flit 1 is written, the extra beats always issue and are counted once, and a malformed header writes nothing.
+     - malformed run and its seeds 4 to 7
+   * - P6
+     - Core reset during a bank hold, and shift mode.
+     - none
+     - Holds. The change removes a flop and adds combinational logic only, and slot_wanted is low in reset because no head is valid. No clock gate or scan path is new.
+     - core_reset run and seeds 4 to 7, shift run, make xcheck
+   * - P7
+     - Full rate after a credit stall: writes, snoops and mixes, broadcast, stalls of 126 to 250 cycles on port 0 or 2, acknowledgments 1 or 57 cycles after the last beat, depth 32 and 64.
+     - none
+     - Holds. All reach 1,000 beats per 1,000 cycles on ingress and every port. Snoops with 57-cycle acknowledgments give 970 without any stall, because the 64 tags then bound the rate, which the statement of work allows.
+     - stagger run cases A and B, make stagger-deep (case C), a matrix of 96 recovery runs of the review
+   * - P8
+     - The pipeline model and its chapter still modelled the held register and the scheduler's slot exclusion, so make model no longer checked the RTL's rule.
+     - minor
+     - The pipeline model follows the bank rule (Protocol models, section Pipeline model).
+     - make model
+   * - P9
+     - The specification's section Scheduler and credits still said that wanted banks equal to slot_bank are left out.
+     - minor
+     - Corrected.
+     - this review
 
 The bench runs named in rows O to R exist and pass. The runs snoop_reset,
 snoop_reuse and snoop_credit and the four-state snoop run of rows S pass on

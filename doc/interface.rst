@@ -295,8 +295,8 @@ it:
   (bank hold).
 
 The bank hold also holds the second beat of a write. A read has its bank
-before a write, so a port that lags after a credit stall catches up with the
-others and full rate returns. The bank hold lasts only while reads of
+before a write, so a port that lags after a credit stall keeps every cycle
+that it gains on ingress, and full rate returns. The bank hold lasts only while reads of
 earlier messages want that bank, so it never holds an uncontended beat (see
 Latency).
 

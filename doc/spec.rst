@@ -156,16 +156,19 @@ These rules hold the pipeline together:
 After a credit stall the read streams lag the write stream, and a port can
 send no faster than ingress accepts, so a lag closes only in cycles in which
 the read advances and the write does not. Such cycles come from the holds,
-from an idle source and from rule 1 itself. When the write waited for a read
-in the previous cycle, or ingress wrote nothing, the next write may fall on
-the bank that the lagging stream wants next; rule 1 gives that bank to the
+from an idle source and from rule 1 itself. When ingress wrote nothing in the
+previous cycle, or its write waited for a read, the next write may fall on the
+bank that the lagging stream wants next, and rule 1 gives that bank to the
 read, so every cycle gained is kept. Had the write kept its bank, each gap
 would be taken back in the following cycle, the streams would stay at a
-fixed offset, and the queue or tag hold would keep firing below full rate. Between the read streams, rule 3 gives the lagging port the
-contested bank over younger reads, so it reaches the leading ports, and the
-streams then share each (line, flit) and are read once again, so full rate
-returns. Round-robin between ports would not recover, because it can keep
-two read streams apart indefinitely.
+fixed offset, and the queue or tag hold would keep firing below full rate.
+The lag therefore shrinks while a hold fires, until the holds stop firing.
+From then on ingress and every port run at full rate, with the lagging port
+either level with the others, where its stream shares each (line, flit)
+with theirs, or a fixed distance behind them that the queues and tags can
+carry. Between the read streams, rule 3 gives the lagging port a contested
+bank over younger reads. Round-robin between ports would not recover,
+because it can keep two read streams apart indefinitely.
 
 The live queue heads can lie more than 64 messages apart, although at most 64
 messages are outstanding. A port that is long without credit keeps an old
@@ -199,9 +202,9 @@ section Egress framing). The egress port reads flit 0 of the snoop's line like
 that of a write, so the zero is written there: every write command of the
 ingress now writes the data bank, and the payload buffer's write data is zero
 when the ingress has no flit to write (``wr_data_en`` low), which is the case
-exactly for a snoop's command (decision D8). The bank slot of that command was
-already reserved for the snoop's header, so reads, credits and the rate are
-unchanged. Without the zero, a snoop beat carried the flit 0 of the last write
+exactly for a snoop's command (decision D8). That command already takes the
+bank and descriptor macro for the snoop's header, so reads, credits and the
+rate are unchanged. Without the zero, a snoop beat carried the flit 0 of the last write
 that had used the line, which need not have gone to that port.
 
 The zero could also be made at the crossbar, by a select that drives no bank,
@@ -299,8 +302,8 @@ Scheduler and credits
 A port wants a read when its queue head is valid, its credit counter is not
 zero, and the head is not flit 1 of the line still being filled. The bank it
 wants is {line[0], flit position}, where the flit position is 0 after a pop
-and 1 after the grant of a write's flit 0. Wanted banks equal to slot_bank
-are left out, and the grants then follow rule 3. Each granted bank gets a
+and 1 after the grant of a write's flit 0. The grants follow rule 3 from
+the heads alone, and slot_wanted tells ingress that a head wants slot_bank. Each granted bank gets a
 read command with the word of the granted line, and the grant travels with
 the beat down the egress port's pipeline to select the crossbar input in c5.
 
