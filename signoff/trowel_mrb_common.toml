@@ -52,7 +52,6 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.2, 2.0]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -60,7 +59,6 @@ load_ff = 10
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -68,7 +66,6 @@ load_ff = 10
 name = "scan_phase*"
 modes = ["shift"]
 output_ns = [0.0, 1.0]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
