@@ -28,21 +28,28 @@ acknowledgment input registers, and the completion table with its output
 register. A grant in cycle t puts the beat on the port in cycle t + 4, as in
 the pipeline table of the specification.
 
-The bank slot and the age order follow rules 1 and 3 of the specification
-(section Pipeline) as mrb_ingress and mrb_fanout_sched implement them. The
-ingress register has the held register of mrb_ingress. A header claims the
-slot of bank {parity, 0} in its first held cycle, gives it up while the held
-register is set, and claims it again in the cycle in which it issues, which
-is the cycle after the holds clear. The slot is formed from registers only
-(the valid bit of the ingress register, the ingress state, the parity, the
-line being filled and the held register). Each queue entry carries its sequence
-number, and the scheduler orders the heads by that number measured from the
-base register (a head below the base has wrapped and is younger than every
-head that has not, the lower number is older on the same side, and the port
-index breaks a tie). A head loses its bank only to an older head of another
-line, and the base register is loaded every cycle with the number of the
-oldest valid head, or kept when no head is valid. The formula is the RTL's with the sequence width cut from
-7 bits to 2.
+The bank rule and the age order are those of mrb_ingress and
+mrb_fanout_sched. Reads have a bank before the ingress write. A port wants
+the bank of its head when the head is valid, the port has a credit and the
+head is not flit 1 of the line being filled. The write of a header uses bank
+{parity, 0} and that of flit 1 bank {fill_line[0], 1} (slot_bank), and the
+write waits in every cycle in which a port wants that bank (slot_wanted). A
+header therefore issues in the first cycle in which it is free of the tag,
+queue and prefetch holds and slot_wanted is low. A malformed header writes
+nothing and does not wait. While the write waits, the beat behind it fills
+the skid register and the source stops, as it does when ing_ready falls.
+
+Every write command of the ingress writes the data bank. The commands of a
+write carry the tokens of its two flits, and that of a snoop writes a zero
+token into flit 0 of its line, which every beat of the snoop must carry.
+
+Each queue entry carries its sequence number, and the scheduler orders the
+heads by that number measured from the base register (a head below the base
+has wrapped and is younger than every head that has not, the lower number is
+older on the same side, and the port index breaks a tie). A head loses its
+bank only to an older head of another line, and the base register is loaded
+every cycle with the number of the oldest valid head, or kept when no head is
+valid. The formula is the RTL's with the sequence width cut from 7 bits to 2.
 
 Each cycle the environment chooses one ingress beat or none, a returned credit
 on each port whose adapter holds a beat, and at most one acknowledgment of a
@@ -145,6 +152,9 @@ Properties
        of a generation bit per tag, erased when the line is released)
      - yes
      - yes
+   * - a snoop's beat carries zero data, written into flit 0 by its command
+     - yes
+     -
    * - each port sends the copies of its mask in ingress order, two beats
        for a write and one for a snoop, with egN_last on the last
      - yes
@@ -156,12 +166,12 @@ Properties
    * - no beat without a credit, and credits conserved per port
      - yes
      - yes
-   * - one (line, flit) per bank and no read in a bank or descriptor macro
-       that ingress writes in the same cycle
+   * - one (line, flit) per bank, and never a read and a write in one bank
+       or descriptor command register
      - yes
      -
-   * - a write command only in the slot claimed for it, and no hold in the
-       cycle between the clearing of the holds and the issue
+   * - an ingress write waits only in a cycle in which a read is granted on
+       its bank
      - yes
      -
    * - every acknowledgment of a received copy is taken, every spurious or
@@ -187,8 +197,8 @@ Results
 -------
 
 The figures below are from ``make model`` (rumur v2025.02.02, four threads,
-verifier compiled with ``cc -O2 -mcx16``). All three use the RTL's slot and
-age rules.
+verifier compiled with ``cc -O2 -mcx16``). The pipeline models use the RTL's
+bank and age rules.
 
 .. list-table::
    :header-rows: 1
@@ -199,33 +209,41 @@ age rules.
      - time
      - result
    * - mrb_pipeline
-     - 3,826,529
-     - 22,893,774
-     - 162 s
+     - 2,769,575
+     - 16,994,424
+     - 128 s
      - no error
    * - mrb_pipeline_wrap
-     - 2,468,131
-     - 16,961,218
-     - 114 s
+     - 1,864,691
+     - 11,459,442
+     - 91 s
      - no error
    * - mrb_messages
      - 22,826,276
      - 146,718,340
-     - 183 s
+     - 195 s
      - no error
 
 From the directed start no deadlock is found and two lines are never
 granted on one bank. Cover properties show that the run reaches the cases
-that broke the draft rule. The heads of two lines with credit on one bank
-with equal numbers (128 apart in the RTL) were seen in 666 states, the same
-heads 2 apart (64 in the RTL) in 2,254 states, and heads on both sides of the
-base in 12,540 states. A header released from a hold was seen in 85,230
-states of the normal run and 140,460 of the directed one. The first three
-covers are written to hold trivially outside the directed start, because
-rumur fails on a cover that is not hit, so their counts in the normal run
-mean nothing. A run of the normal start with the covers unguarded (same
-state count) hit none of the three, so only the directed start checks the age
-rule across the wrap.
+that broke the draft rules. The heads of two lines with credit on one bank
+with equal numbers (128 apart in the RTL) were seen in 468 states, the same
+heads 2 apart (64 in the RTL) in 1,660 states, and heads on both sides of the
+base in 9,424 states. A header free of every hold waits for a read on its
+bank in 2,720 states. The covers are written to hold trivially outside the
+start that reaches them, because rumur fails on a cover that is not hit, so
+their counts elsewhere mean nothing. A run of the normal start with the
+covers unguarded (same state count) hit none of them. With tags in turn, the
+only earlier line of a header's parity that can still be queued belongs to
+the previous message with the same tag, and the header is held on that tag
+until the message has completed. Only the directed start therefore checks the
+age rule across the wrap and the wait of a header.
+
+The directed start sends only snoops, so flit 1 never waits in ``make
+model``. With WRAP_WRITES set as well, the directed start also sends writes to
+one port, four messages in all. That run (``make model-trace
+MODEL_SET="DIRECTED_WRAP WRAP_WRITES"``) finds no error in 3,450,587 states, and
+flit 1 waits for a read on its bank in 1,314 states and a header in 1,360.
 
 Counterexamples
 ---------------
@@ -233,54 +251,65 @@ Counterexamples
 Each draft rule is a constant at the top of its model. The
 counterexamples are reproduced with ``make model-trace MODEL_SET="..."``,
 which sets the named constants to true and writes the trace to
-build/model/trace.
+build/model/trace. The figures below are from one thread
+(MODEL_THREADS=1), with which the search is breadth first and the trace is
+a shortest one. With four threads the trace and the state count vary from
+run to run. A step is one cycle in the pipeline model and one rule in the
+message model.
 
 .. list-table::
    :header-rows: 1
 
    * - draft rule
      - MODEL_SET
-     - cycles
+     - steps
      - states
      - bench run
-   * - write slot reserved by a held header
-     - SLOT_WHILE_HELD DIRECTED_WRAP
-     - 5
-     - 3,631
+   * - write bank kept for a held header
+     - WRITE_KEEPS_BANK DIRECTED_WRAP
+     - 4
+     - 8,296
      - tag_reuse
    * - sequence numbers compared modulo 128
      - GRANT_BY_SEQ_DIFFERENCE DIRECTED_WRAP
-     - 25
-     - 258,989
+     - 14
+     - 241,025
      - stagger
    * - acknowledgment from before a core reset (message model, with
        MODEL_TRACE=mrb_messages)
      - STALE_ACK_ANY_TIME
-     - 17
-     - 29,073
+     - 6
+     - 36,052
      - core_reset
 
-Write slot reserved by a held header
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Write bank kept for a held header
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-If slot_valid is asserted for every header in the ingress register, a header
-held on its tag keeps the scheduler off bank {parity, 0} for as long as it is
-held. When that bank holds flit 0 of the message that owns the tag, the
-message is never read, never acknowledged and the header is never issued.
-The trace starts with port 0 without credit:
+If the write keeps slot_bank whenever the ingress register holds a header or
+flit 1, and the scheduler leaves that bank out, a header held on its tag keeps
+the scheduler off bank {parity, 0} for as long as it is held. When that bank
+holds flit 0 of the message that owns the tag, the message is never read,
+never acknowledged and the header is never issued. The trace starts with
+port 0 without credit:
 
 #. snoop, tag 0, port 0, line 0;
-#. snoop, tag 1, port 0, line 1;
-#. credits return on port 0;
+#. snoop, tag 1, port 0, line 1, while credits return on port 0;
 #. snoop, tag 0, port 0, held on its tag with parity 0, so bank 0 is left
-   out, and the port 0 head (line 0, bank 0) is never granted.
+   out, and the port 0 head (line 0, bank 0) is never granted. A fourth
+   snoop fills the skid register.
 
 From the full-credit start with tags in turn the draft rule passes
-(2,769,575 states), because the head is sent before the third header
-arrives. The RTL keeps the slot only in the first held cycle and in the
-issue cycle. The tag_reuse run covers the case (a write with tag 0 and a
-snoop with tag 1 to port 0, another write with tag 0, then the EG0_DEPTH
-write, after which all three completions must arrive).
+(2,769,575 states), because the head is sent before the third header arrives.
+Under the RTL's rule no bank is ever left out for the write. The write waits
+while a head wants its bank, and in every cycle in which it waits a read is
+granted on that bank, which the model asserts. Both starts then pass
+(section Results). A rule in which the write keeps its bank except while a
+header is held, giving it up after the first held cycle and taking it back in
+the cycle after the holds clear, also passes both starts (3,826,529 and
+2,468,131 states). Its loss of rate after a credit stall is not visible to
+the model. The tag_reuse run covers the case (a write with tag 0 and a snoop
+with tag 1 to port 0, another write with tag 0, then the EG0_DEPTH write,
+after which all three completions must arrive).
 
 Sequence numbers compared modulo 128
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,18 +318,17 @@ Under the draft rule a wanting port loses its bank to any other wanting port
 that is strictly older by the difference of sequence numbers modulo 128. Once
 one head lags 64 commits behind another, each is older than the other, and
 when they lag 128 the numbers are equal and both ports are granted with
-different lines. The trace starts from base 2:
+different lines. The trace starts from base 0:
 
-#. snoop, tag 0, port 0, line 0, sequence 0, and snoop, tag 1, port 0,
-   line 1, sequence 1;
-#. one credit returns on port 0 and line 0 is sent, after which port 0 has
-   no credit and its head is line 1 (bank 2);
-#. tag 0 is acknowledged and reused by a snoop to port 1 (line 2, sequence
-   2), which is sent, acknowledged and completed;
-#. tag 0 is reused again by a snoop to port 1 (line 3, sequence 3, bank 2);
-#. credits return on port 0; both heads want bank 2, 1 and 3 lie exactly
+#. snoop, tag 0, port 0, line 0, sequence 0, which port 0 cannot send
+   without credit;
+#. snoop, tag 1, port 1, line 1, sequence 1, which is sent with port 1's
+   credit, acknowledged and completed;
+#. tag 1 is reused by a snoop to port 1 (line 2, sequence 2, bank 0);
+#. credits return on both ports; both heads want bank 0, 0 and 2 lie exactly
    half the sequence space apart, each is older than the other, and neither
-   port is granted again.
+   port is granted again. Two snoops with tag 0 wait in the ingress and skid
+   registers.
 
 The stagger run covers the case with heads 64 and 128 commits apart on one
 bank, in both port orders, and the oldest-first order across the wrap of the
@@ -319,8 +347,7 @@ rule. A stale acknowledgment that arrives before the copy leaves is refused
 and counted, which the model checks. The core_reset run covers it with
 adapter models that drop such acknowledgments, plus one stale acknowledgment
 injected before the first copy after the reset, which must raise
-EGN_SPURIOUS_ACK by one. This trace was not rerun, and its figures are from
-the earlier run.
+EGN_SPURIOUS_ACK by one.
 
 Decisions taken in the models
 -----------------------------
@@ -329,12 +356,14 @@ Decisions taken in the models
   the base register together so that the counter is 0. The age rule orders
   the heads by their distance from the base modulo the sequence size, so the
   shift changes no grant.
-* A ghost bit records the cycle in which the holds of a held header clear,
-  and the next cycle asserts that no hold has returned.
+* The bank and descriptor command registers keep the scheduler's read
+  request beside the ingress write. In the RTL a write overrules a read in
+  the same register, so the model keeps both to check that they never meet.
 * The completion register is loaded, when empty, with the lowest complete
   tag. The order of completions is not specified, so any choice is allowed.
 * A released line's data and header are replaced by an empty token, so a
-  read of a freed line cannot pass the data check by chance.
+  read of a freed line cannot pass the data check by chance. The zero data
+  of a snoop is a token of its own for the same reason.
 * In the pipeline model the credit counters start at the adapter depth, as
   after the first write of EGN_DEPTH. The message model includes the load.
 * In the message model ingress holds a header in the channel while its tag
@@ -352,10 +381,14 @@ than one acknowledgment per cycle, and a third egress port. In the default
 run tags are used in turn and every burst starts from a quiescent bridge with
 full credits. The directed start has free tags and held credits but sends
 only snoops, each to one port. With two-port masks it did not finish in five
-minutes at five messages, nor with writes and two-port masks at six. Eight
-single-port snoops were not tried. At this size, as at a queue depth of 64, the queue-full hold
-cannot occur, and neither can the prefetch hold, so the slot rule is checked
-against the tag hold only. The throughput claim of decision D2, the latency
+minutes at five messages, nor with writes and two-port masks at six, nor
+with single-port writes at seven, so WRAP_WRITES runs four messages and is
+left out of ``make model``. Eight single-port snoops were not tried. At this
+size the queue depth equals the number of tags, as a depth of 64 would in
+the RTL, so the queue-full hold cannot occur, although it can at the RTL's
+depth of 32. The prefetch hold cannot occur either, so the write's wait for a
+read is checked together with the tag hold only. The throughput claim of
+decision D2, with the return to full rate after a credit stall, the latency
 figures and the register ring are not modelled.
 
 The message model has no cycle timing, so it says nothing about the

@@ -9,18 +9,26 @@ const
   MALFORMED: false;
   MESSAGES: 3;
 
-  -- Setting SLOT_WHILE_HELD true keeps the write slot reserved while a header
-  -- is held, and setting GRANT_BY_SEQ_DIFFERENCE true grants by the modular
-  -- sequence difference. Both reproduce counterexamples of the draft rules.
-  SLOT_WHILE_HELD: false;
+  -- Setting WRITE_KEEPS_BANK true gives the ingress write its bank whenever
+  -- it has one to write, with the scheduler leaving that bank out, and setting
+  -- GRANT_BY_SEQ_DIFFERENCE true grants by the modular sequence difference.
+  -- Both reproduce counterexamples of the draft rules.
+  WRITE_KEEPS_BANK: false;
   GRANT_BY_SEQ_DIFFERENCE: false;
 
   -- Setting DIRECTED_WRAP true starts port 0 without credit and port 1 with
   -- one, from every age base, and sends WRAP_MESSAGES snoops, each to one
   -- port with either tag, enough to wrap the sequence numbers behind a
-  -- stalled head.
+  -- stalled head. Setting WRAP_WRITES true as well lets the source send
+  -- writes to one port too, and four messages are then enough for flit 1 to
+  -- wait for a read. Seven with writes do not finish in five minutes.
   DIRECTED_WRAP: false;
-  WRAP_MESSAGES: 7;
+  WRAP_WRITES: false;
+  WRAP_MESSAGES: WRAP_WRITES ? 4 : 7;
+
+  -- data token of a snoop's flit 0 of zeros, kept apart from the empty token
+  -- (0) of a released line
+  ZERO_DATA: TAGS * GENERATIONS * 2 + 1;
 
 type
   port_t: 0..PORTS-1;
@@ -35,7 +43,7 @@ type
   count_t: 0..PORTS;
   credit_t: 0..ADAPTER_DEPTH;
   generation_t: 0..GENERATIONS-1;
-  data_t: 0..TAGS*GENERATIONS*2;
+  data_t: 0..ZERO_DATA;
   header_t: 0..TAGS*GENERATIONS;
 
   op_t: enum { WRITE, SNOOP, RESERVED };
@@ -68,15 +76,17 @@ type
     line: line_t;
   end;
 
+  -- read is the scheduler's request, which a write in the same cycle
+  -- overrules in the rtl
   bank_command_t: record
-    valid: boolean;
+    read: boolean;
     write: boolean;
     word: word_t;
     data: data_t;
   end;
 
   descriptor_command_t: record
-    valid: boolean;
+    read: boolean;
     write: boolean;
     word: word_t;
     header: header_t;
@@ -141,8 +151,6 @@ type
     parity: parity_t;
     source_tag: tag_t;
     messages_left: 0..(DIRECTED_WRAP ? WRAP_MESSAGES : MESSAGES);
-    held: boolean;
-    released: boolean;
     seq: seq_t;
 
     -- allocator and counts
@@ -269,6 +277,39 @@ begin
   order.count := order.count - 1;
 end;
 
+function head_bank(p: port_t): bank_t;
+begin
+  return bank_of(s.queue[p].entry[0].line, s.flit[p]);
+end;
+
+-- head valid, a credit, and not flit 1 of the line being filled
+function wants(p: port_t): boolean;
+begin
+  if s.queue[p].count = 0 | s.credit[p] = 0 then
+    return false;
+  end;
+  return !(s.ingress_state = FLIT1 & s.queue[p].entry[0].line = s.fill_line & s.flit[p] = 1);
+end;
+
+function slot_bank(): bank_t;
+begin
+  if s.ingress_state = FLIT1 then
+    return bank_of(s.fill_line, 1);
+  end;
+  return s.parity * 2;
+end;
+
+function slot_wanted(): boolean;
+begin
+  return exists p: port_t do wants(p) & head_bank(p) = slot_bank() end;
+end;
+
+function header_hold(): boolean;
+begin
+  return s.tag_table[s.ingress.tag].busy | !s.prefetch[s.parity].valid |
+    exists p: port_t do s.ingress.mask[p] & s.queue[p].count = QUEUE_DEPTH end;
+end;
+
 function quiescent(): boolean;
 begin
   return !s.ingress.valid & !s.skid.valid & !s.completion.valid &
@@ -277,7 +318,7 @@ begin
       s.credit[p] = ADAPTER_DEPTH & s.adapter_fill[p] = 0 & !s.ack_in[p].valid &
       forall i: 1..3 do !s.stage[p][i].valid end & !s.egress[p].valid
     end &
-    forall b: bank_t do !s.bank_command[b].valid & !s.bank_out[b].valid & !s.bank_read[b].valid end &
+    forall b: bank_t do !s.bank_command[b].read & !s.bank_command[b].write & !s.bank_out[b].valid & !s.bank_read[b].valid end &
     forall k: parity_t do s.prefetch[k].valid end;
 end;
 
@@ -286,8 +327,9 @@ var
   n: state_t;
   consumed: boolean;
   hold: boolean;
-  slot_valid: boolean;
-  slot_bank: bank_t;
+  pending: boolean;
+  wanted: boolean;
+  waiting: boolean;
   write_valid: boolean;
   write_bank: bank_t;
   write_word: word_t;
@@ -311,15 +353,30 @@ var
   restart: boolean;
 begin
   n := s;
-  slot_valid := false;
-  undefine slot_bank;
   write_valid := false;
   write_header_valid := false;
   consumed := false;
-  n.held := false;
-  n.released := false;
+  waiting := false;
 
-  -- issue stage
+  -- scheduler requests
+  pending := s.ingress.valid & ((s.ingress_state = HEAD & s.ingress.op != RESERVED) | s.ingress_state = FLIT1);
+  wanted := false;
+  for p: port_t do
+    grant[p] := false;
+    undefine bank[p];
+    if s.queue[p].count > 0 then
+      bank[p] := head_bank(p);
+    end;
+    want[p] := wants(p);
+    if WRITE_KEEPS_BANK & pending & want[p] & bank[p] = slot_bank() then
+      want[p] := false;
+    end;
+    if want[p] & bank[p] = slot_bank() then
+      wanted := true;
+    end;
+  end;
+
+  -- issue stage, where a write waits while a head wants its bank
   if s.ingress.valid then
     switch s.ingress_state
     case HEAD:
@@ -339,25 +396,9 @@ begin
           n.kind[tag] := RESERVED;
         end;
       else
-        hold := s.tag_table[tag].busy | !s.prefetch[s.parity].valid;
-        for p: port_t do
-          if s.ingress.mask[p] & s.queue[p].count = QUEUE_DEPTH then
-            hold := true;
-          end;
-        end;
-        assert !(s.released & hold) "hold returned in the cycle before issue";
-
-        -- the slot is claimed in the first held cycle and in the issue cycle
-        if SLOT_WHILE_HELD then
-          slot_valid := true;
-        else
-          slot_valid := !s.held;
-          n.held := hold;
-          n.released := s.held & !hold;
-        end;
-        slot_bank := s.parity * 2;
-
-        if !hold & (SLOT_WHILE_HELD | !s.held) then
+        hold := header_hold();
+        waiting := !hold & wanted;
+        if !hold & !wanted then
           consumed := true;
           line := s.prefetch[s.parity].line;
           assert s.count[line] = 0 "line allocated while a port still has to send it";
@@ -383,14 +424,15 @@ begin
           n.kind[tag] := s.ingress.op;
           n.expect_error[tag] := false;
 
-          write_bank := bank_of(line, 0);
+          -- a snoop writes a flit 0 of zeros
+          write_valid := true;
+          write_bank := slot_bank();
           write_word := line / 2;
+          write_data := ZERO_DATA;
           write_header_valid := true;
           write_header := header_token(tag, n.generation[tag]);
-          assert slot_valid & slot_bank = write_bank "write outside the claimed slot";
           n.seq := (s.seq + 1) % SEQ_SIZE;
           if s.ingress.op = WRITE then
-            write_valid := true;
             write_data := data_token(tag, n.generation[tag], 0);
             n.ingress_state := FLIT1;
             n.fill_line := line;
@@ -400,25 +442,26 @@ begin
       end;
 
     case FLIT1:
-      consumed := true;
-      line := s.fill_line;
-      tag := s.fill_tag;
-      write_valid := true;
-      write_bank := bank_of(line, 1);
-      write_word := line / 2;
-      write_data := data_token(tag, s.generation[tag], 1);
-      slot_valid := true;
-      slot_bank := write_bank;
-      if s.ingress.last then
-        n.ingress_state := HEAD;
-        undefine n.fill_line;
-        undefine n.fill_tag;
-      else
-        n.tag_table[tag].cpl_error := true;
-        n.expect_error[tag] := true;
-        n.ingress_state := DROP_EXTRA;
-        undefine n.fill_line;
-        undefine n.fill_tag;
+      waiting := wanted;
+      if !wanted then
+        consumed := true;
+        line := s.fill_line;
+        tag := s.fill_tag;
+        write_valid := true;
+        write_bank := slot_bank();
+        write_word := line / 2;
+        write_data := data_token(tag, s.generation[tag], 1);
+        if s.ingress.last then
+          n.ingress_state := HEAD;
+          undefine n.fill_line;
+          undefine n.fill_tag;
+        else
+          n.tag_table[tag].cpl_error := true;
+          n.expect_error[tag] := true;
+          n.ingress_state := DROP_EXTRA;
+          undefine n.fill_line;
+          undefine n.fill_tag;
+        end;
       end;
 
     case DROP_EXTRA:
@@ -472,24 +515,7 @@ begin
     end;
   end;
 
-  -- scheduler
-  for p: port_t do
-    want[p] := false;
-    grant[p] := false;
-    undefine bank[p];
-    if s.queue[p].count > 0 then
-      head := s.queue[p].entry[0];
-      bank[p] := bank_of(head.line, s.flit[p]);
-      want[p] := s.credit[p] > 0;
-      if s.ingress_state = FLIT1 & head.line = s.fill_line & s.flit[p] = 1 then
-        want[p] := false;
-      end;
-      if slot_valid & bank[p] = slot_bank then
-        want[p] := false;
-      end;
-    end;
-  end;
-
+  -- grants
   if GRANT_BY_SEQ_DIFFERENCE then
     for p: port_t do
       if want[p] then
@@ -547,6 +573,7 @@ begin
       read_line[bank[p]] := head.line;
     end;
   end;
+  assert !waiting | read_valid[slot_bank()] "write waits without a read on its bank";
 
   -- credits and queue pops
   for p: port_t do
@@ -600,32 +627,26 @@ begin
   -- bank and descriptor command registers
   for b: bank_t do
     undefine n.bank_command[b];
-    n.bank_command[b].valid := false;
+    n.bank_command[b].read := read_valid[b];
+    n.bank_command[b].write := false;
     if read_valid[b] then
-      n.bank_command[b].valid := true;
-      n.bank_command[b].write := false;
       n.bank_command[b].word := read_line[b] / 2;
     end;
   end;
   for k: parity_t do
     undefine n.descriptor_command[k];
-    n.descriptor_command[k].valid := false;
+    n.descriptor_command[k].read := read_valid[k * 2];
+    n.descriptor_command[k].write := false;
     if read_valid[k * 2] then
-      n.descriptor_command[k].valid := true;
-      n.descriptor_command[k].write := false;
       n.descriptor_command[k].word := read_line[k * 2] / 2;
     end;
   end;
   if write_valid then
-    assert !read_valid[write_bank] "read and write on one bank";
-    n.bank_command[write_bank].valid := true;
     n.bank_command[write_bank].write := true;
     n.bank_command[write_bank].word := write_word;
     n.bank_command[write_bank].data := write_data;
   end;
   if write_header_valid then
-    assert !read_valid[write_bank] "read and write on one descriptor macro";
-    n.descriptor_command[write_bank / 2].valid := true;
     n.descriptor_command[write_bank / 2].write := true;
     n.descriptor_command[write_bank / 2].word := write_word;
     n.descriptor_command[write_bank / 2].header := write_header;
@@ -635,26 +656,22 @@ begin
   for b: bank_t do
     undefine n.bank_out[b];
     n.bank_out[b].valid := false;
-    if s.bank_command[b].valid then
-      if s.bank_command[b].write then
-        n.bank_memory[b][s.bank_command[b].word] := s.bank_command[b].data;
-      else
-        n.bank_out[b].valid := true;
-        n.bank_out[b].data := s.bank_memory[b][s.bank_command[b].word];
-      end;
+    if s.bank_command[b].write then
+      n.bank_memory[b][s.bank_command[b].word] := s.bank_command[b].data;
+    elsif s.bank_command[b].read then
+      n.bank_out[b].valid := true;
+      n.bank_out[b].data := s.bank_memory[b][s.bank_command[b].word];
     end;
     n.bank_read[b] := s.bank_out[b];
   end;
   for k: parity_t do
     undefine n.descriptor_out[k];
     n.descriptor_out[k].valid := false;
-    if s.descriptor_command[k].valid then
-      if s.descriptor_command[k].write then
-        n.descriptor_memory[k][s.descriptor_command[k].word] := s.descriptor_command[k].header;
-      else
-        n.descriptor_out[k].valid := true;
-        n.descriptor_out[k].header := s.descriptor_memory[k][s.descriptor_command[k].word];
-      end;
+    if s.descriptor_command[k].write then
+      n.descriptor_memory[k][s.descriptor_command[k].word] := s.descriptor_command[k].header;
+    elsif s.descriptor_command[k].read then
+      n.descriptor_out[k].valid := true;
+      n.descriptor_out[k].header := s.descriptor_memory[k][s.descriptor_command[k].word];
     end;
     n.descriptor_read[k] := s.descriptor_out[k];
   end;
@@ -696,6 +713,7 @@ begin
         assert out.data = data_token(expected, s.generation[expected], s.next_flit[p]) "data of another message or flit";
         assert out.last = (s.next_flit[p] = 1) "egN_last on the wrong beat of a write";
       else
+        assert out.data = ZERO_DATA "snoop beat with data other than zero";
         assert out.last & s.next_flit[p] = 0 "snoop copy of more than one beat";
       end;
       assert s.adapter_fill[p] < ADAPTER_DEPTH "beat sent without a credit";
@@ -810,8 +828,6 @@ begin
   s.parity := 0;
   s.source_tag := 0;
   s.messages_left := MESSAGES;
-  s.held := false;
-  s.released := false;
   s.seq := 0;
   s.base := base;
   for l: line_t do
@@ -820,7 +836,8 @@ begin
   end;
   for k: parity_t do
     s.prefetch[k].valid := false;
-    s.descriptor_command[k].valid := false;
+    s.descriptor_command[k].read := false;
+    s.descriptor_command[k].write := false;
     s.descriptor_out[k].valid := false;
     s.descriptor_read[k].valid := false;
     for w: word_t do
@@ -828,7 +845,8 @@ begin
     end;
   end;
   for b: bank_t do
-    s.bank_command[b].valid := false;
+    s.bank_command[b].read := false;
+    s.bank_command[b].write := false;
     s.bank_out[b].valid := false;
     s.bank_read[b].valid := false;
     for w: word_t do
@@ -934,7 +952,7 @@ begin
   switch s.source
   case SOURCE_HEAD:
     if DIRECTED_WRAP then
-      return s.messages_left > 0 & choice >= 7 & choice <= 10;
+      return s.messages_left > 0 & ((choice >= 7 & choice <= 10) | (WRAP_WRITES & choice <= 4));
     end;
     return s.messages_left > 0 & ((choice <= 12 & choice % 2 = 1) | (MALFORMED & choice = 13));
   case SOURCE_FLIT1:
@@ -993,6 +1011,13 @@ invariant "owned line is neither free nor prefetched"
     s.count[l] > 0 -> (!s.free[l] & forall k: parity_t do !(s.prefetch[k].valid & s.prefetch[k].line = l) end)
   end;
 
+-- a write overrules a read in the rtl, so the two must never meet
+invariant "no read and write in one bank command register"
+  forall b: bank_t do !(s.bank_command[b].read & s.bank_command[b].write) end;
+
+invariant "no read and write in one descriptor command register"
+  forall k: parity_t do !(s.descriptor_command[k].read & s.descriptor_command[k].write) end;
+
 -- credits are conserved
 invariant "credits conserved"
   forall p: port_t do
@@ -1000,26 +1025,31 @@ invariant "credits conserved"
     (s.stage[p][1].valid ? 1 : 0) + (s.stage[p][2].valid ? 1 : 0) + (s.stage[p][3].valid ? 1 : 0) = ADAPTER_DEPTH
   end;
 
--- Reach of the age rule. Only the directed start can reach the first three,
--- and rumur fails on a cover that is not hit, so they are vacuous otherwise.
+-- Reach of the age rule and of the write's wait. Rumur fails on a cover that
+-- is not hit, so each is vacuous outside the start that reaches it.
 cover "two lines on one bank with equal sequence numbers, both with credit"
-  !DIRECTED_WRAP |
+  !DIRECTED_WRAP | WRAP_WRITES |
   forall p: port_t do s.queue[p].count > 0 & s.credit[p] > 0 end &
   s.queue[0].entry[0].line != s.queue[1].entry[0].line &
   bank_of(s.queue[0].entry[0].line, s.flit[0]) = bank_of(s.queue[1].entry[0].line, s.flit[1]) &
   s.queue[0].entry[0].seq = s.queue[1].entry[0].seq;
 
 cover "two lines on one bank half the sequence space apart, both with credit"
-  !DIRECTED_WRAP |
+  !DIRECTED_WRAP | WRAP_WRITES |
   forall p: port_t do s.queue[p].count > 0 & s.credit[p] > 0 end &
   s.queue[0].entry[0].line != s.queue[1].entry[0].line &
   bank_of(s.queue[0].entry[0].line, s.flit[0]) = bank_of(s.queue[1].entry[0].line, s.flit[1]) &
   (s.queue[0].entry[0].seq - s.queue[1].entry[0].seq + SEQ_SIZE) % SEQ_SIZE = SEQ_SIZE / 2;
 
 cover "heads on both sides of the base"
-  !DIRECTED_WRAP |
+  !DIRECTED_WRAP | WRAP_WRITES |
   forall p: port_t do s.queue[p].count > 0 end &
   (s.queue[0].entry[0].seq < s.base) != (s.queue[1].entry[0].seq < s.base);
 
-cover "header released from a hold"
-  s.released;
+cover "header waits for a read on its bank"
+  !DIRECTED_WRAP |
+  s.ingress.valid & s.ingress_state = HEAD & s.ingress.op != RESERVED & !header_hold() & slot_wanted();
+
+cover "flit 1 waits for a read on its bank"
+  !(DIRECTED_WRAP & WRAP_WRITES) |
+  s.ingress.valid & s.ingress_state = FLIT1 & slot_wanted();
