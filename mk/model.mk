@@ -37,7 +37,7 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_WORK)/%.verifier
 	@echo "model: $* passed, $$(cat $(MODEL_WORK)/$*.pass | sed 's/^[[:space:]]*//')"
 
 # counterexample of a draft rule, for example
-# make model-trace MODEL_TRACE=mrb_pipeline MODEL_SET="SLOT_WHILE_HELD"
+# make model-trace MODEL_TRACE=mrb_pipeline MODEL_SET="WRITE_KEEPS_BANK DIRECTED_WRAP"
 MODEL_TRACE ?= mrb_pipeline
 MODEL_SET ?=
 MODEL_TRACE_WORK := $(MODEL_WORK)/trace
