@@ -953,7 +953,7 @@ logic on the paths between the queue heads and the write commands.
      - A snoop beat carried the stale flit 0 of the line that the snoop took, the data of an earlier write whose mask need not include the port, so one die's data could reach another and 256 link wires toggled on every snoop. The failing case is a write with mask 0001 on even line L, then a snoop with mask 0010 that takes L after it returns.
      - rtl/trowel_mrb.sv, decision D8, section Snoop data
    * - bank rule
-     - Full rate did not return after a credit stall while ingress stayed busy. The read streams followed the write stream's bank order at a fixed offset, and the write after each cycle without one took the bank that the lagging stream wanted next, so every cycle gained was lost again. Failing cases are the stagger run's cases A to C, writes and snoops with acknowledgments 1 or 57 cycles after the last beat, at queue depths 32 and 64.
+     - Full rate did not return after a credit stall while ingress stayed busy. The read streams followed the write stream's bank order at a fixed offset, and the write after each cycle without one took the bank that the lagging stream wanted next, so every cycle gained was lost again. The stagger run's case A (writes and snoops, a 126-cycle stall on port 2) gives 912 beats per 1,000 cycles on the earlier RTL and 1,000 after the change. Its cases B and C (writes only, at depths 32 and 64) give 1,000 on both RTLs in the bench's set-up, so they do not show the fault.
      - rtl/mrb_fanout_sched.sv and rtl/mrb_ingress.sv, decision D2, section Pipeline, rule 1
 
 The RTL is frozen again at commit 135b02e.
@@ -1371,7 +1371,10 @@ sign-off runs on the RTL and in gatesim take cases A and B. Case C runs in
 ``make stagger-deep`` on a copy of the RTL whose default depth is 64, with
 ``+queue_depth=64`` for the reference model. The stalled port's backlog shows
 whether the queue-full hold or the tag hold bound the stall, and a backlog
-that does not fit the stated depth fails the run.
+that does not fit the stated depth fails the run. On the RTL before the bank
+rule (section RTL freeze) case A gives 912, while cases B and C give 1,000,
+because there each hold cost the lagging port less than it cost ingress and
+the holds died out, so only case A shows that fault.
 
 Every run also checks that ``egN_data`` is all zeros on every snoop beat,
 which the reference model marks, and prints the number of snoop beats

@@ -81,7 +81,7 @@ netlist.
 |---|---|---|---|
 | broadcast throughput | 1,000 beats per 1,000 cycles | 1,000 | sign-off bench |
 | uncontended latency | at most 8 cycles | 6 | sign-off bench |
-| full rate after staggered credit stalls | 1,000 beats per 1,000 cycles, on ingress and every port | 1,000 in the Release 1.1 run, whose stagger run had only the short staggered stalls; in the long-stall cases of the stagger run, 912 in case A on Release 1.1's RTL and 1,000 in cases A to C on the next release's RTL (bench of commit e0f4159, case C in `make stagger-deep`) | sign-off bench |
+| full rate after staggered credit stalls | 1,000 beats per 1,000 cycles, on ingress and every port | 1,000 in the Release 1.1 run, whose stagger run had only the short staggered stalls; in the long-stall cases of the stagger run, 912 in case A on Release 1.1's RTL (cases B and C give 1,000 there too, so only A shows the fault) and 1,000 in cases A to C on the next release's RTL (bench of commit e0f4159, case C in `make stagger-deep`) | sign-off bench |
 | synthesized cells | about 50,000 planned (the locked size setting is a ceiling of 100,000) | 57,959, 16% over the plan (sign-off size, synth_cells); the synthesis report gives 57,969 because it counts the ten macros, and 53,512 without buffers and ties | sign-off size; synthesis report |
 | outline | aspect ratio at most 1.2 at 53%; die at most 41,343 um2 | 220 x 187.92 um die (41,342 um2), core 1.17 | floorplan |
 | utilization of the core less the keep-out, final | 53% (window 50% to 60%) | 54.7% | `make check-final` |
