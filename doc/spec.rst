@@ -856,7 +856,7 @@ that edge.
    * - west
      - ing, cpl
      - 783
-     - 5.4 um
+     - 7.2 um
      - full height
    * - east
      - eg0, eg1
@@ -885,6 +885,11 @@ after that. The ring's data pins and scan_phase are placed west of the macro
 row. Every port register must lie within its band and within 50 um of the
 nearest of its pins, and the floorplan check holds both on the placed and on
 the final layout.
+
+The west band holds three registers a row. At two a row it filled 108 um of
+the edge once the completion table's tag_busy and above registers (115 in
+all) fell within three cells of cpl_ready, and the last of them sat up to
+52 um from that pin.
 
 The move lengthens the crossbar's paths to the egress registers. The
 farthest, from bank 0's read register to an egress 3 register near the
@@ -1212,20 +1217,22 @@ source.
      - 0.7%
    * - scan inputs
      - 32
-     - shift clock insertion from the test_clk port of up to 690 ps at SS plus 8 ps, less the 0.2 ns minimum input delay and the port buffer, about 470 ps, met by about ten HB4xp67
-     - 33
-     - 0.4%
+     - shift clock insertion from the test_clk port of up to 690 ps at SS plus 8 ps, less the 0.2 ns minimum input delay and the port buffer, about 470 ps, met by eight HB4xp67 that the scan stitch places on each input (about 520 ps at SS and 280 ps at FF)
+     - 26
+     - 0.3%
    * - total
      -
      -
-     - 623
-     - 7.1%
+     - 616
+     - 7.0%
 
-The total is under the limit of 8% of cell area (about 710 um2) with 87 um2
+The total is under the limit of 8% of cell area (about 710 um2) with 94 um2
 to spare (estimate). The scan inputs are timed from the test_clk edge at the
 port, and their minimum input delay of 0.2 ns is less than the shift clock
 insertion delay (374 to 406 ps at FF, 598 to 690 ps at SS), so each needs hold
-buffers, which the repairs after the clock tree add at both corners.
+delay. The scan stitch puts it in before the clock tree, because the hold
+repair after the tree did not converge on these 32 single-load nets (about
+380 ps short at SS after 1,330 rounds), and the later repairs add any rest.
 
 IR drop
 ~~~~~~~

@@ -20,8 +20,10 @@ set dbu [$block getDbUnitsPerMicron]
 # tie cells count as standard cells, while taps, fill, decap and end caps are
 # physical only and are left out with the macros
 # hold repair names its buffers hold<N> at placement and at the clock tree
-# alike, so they are found by name. An HB cell under another name, or a
-# hold<N> that is no buffer, fails the check, since it could be either
+# alike, and the scan stitch names the delay cells of the scan inputs
+# scan_in_delay_<chain>_<stage>, so they are found by name. An HB cell under
+# another name, or a hold<N> that is no buffer, fails the check, since it
+# could be either
 set flavor_of {L LVT SL SLVT R RVT}
 set count {LVT 0 SLVT 0 RVT 0}
 set cells 0
@@ -55,7 +57,7 @@ foreach inst [$block getInsts] {
   incr cells
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set cell_area [expr {$cell_area + $area}]
-  set hold_name [regexp {^hold\d+$} [$inst getName]]
+  set hold_name [regexp {^(hold\d+|scan_in_delay_\d+_\d+)$} [$inst getName]]
   set hold_cell [string match HB* $name]
   if {$hold_name && [regexp {^(BUF|HB)} $name]} {
     incr hold_buffers

@@ -178,7 +178,7 @@ if {[llength $wrong] == 0} {
 # every register on a port path lies in the band along its pins' edge, and
 # within the given distance of the nearest of its pins
 source [file join [file dirname [info script]] port_registers.tcl]
-set band_depth {west 5.4 east 8.64 north 5.4 south 10.8}
+set band_depth {west 7.2 east 8.64 north 5.4 south 10.8}
 set pin_distance_um 50.0
 set far {}
 set deep {}

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 # them, and before the full placement they go to their own pins; the south
 # band is the corner west of the macro row; as {box, pitch along the
 # edge (a row where the band stands upright), pitch inward}
-set depth {west 5.4 east 8.64 north 5.4 south 10.8}
+set depth {west 7.2 east 8.64 north 5.4 south 10.8}
 dict for {edge um} $depth {
   dict set depth $edge [expr {round($um * $dbu)}]
 }

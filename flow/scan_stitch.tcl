@@ -304,6 +304,21 @@ for {set group 0} {$group < 4} {incr group} {
     lassign [scan_center [lindex $elements 0]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # scan input delay
+    # the tester changes scan_in 0.2 ns after the test_clk edge at the port,
+    # and the shift clock reaches the chain's first flop up to 690 ps after
+    # that edge at SS, so the input gets eight HB4xp67 (about 520 ps at SS and
+    # 280 ps at FF) ahead of the hold repairs, which did not converge on these
+    # 32 single-load nets after the clock tree
+    for {set stage 0} {$stage < 8} {incr stage} {
+      set delay [odb::dbInst_create $block [$db findMaster HB4xp67_ASAP7_75t_L] "scan_in_delay_${chain}_$stage"]
+      [$delay findITerm A] connect $previous_net
+      set previous_net [odb::dbNet_create $block "scan_in_${chain}_delay_$stage"]
+      [$delay findITerm Y] connect $previous_net
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+    }
     set previous_tree [dict get $tree_of [lindex $elements 0]]
     set previous_inst NULL
     set parity 0
