@@ -6,6 +6,7 @@ module mrb_descriptor_store
   input  logic scan_en,
 
   input  logic wr_valid,
+  input  logic wr_request,
   input  logic wr_parity,
   input  logic [WORD_W-1:0] wr_word,
   input  logic [HDR_W-1:0] wr_hdr,
@@ -17,6 +18,7 @@ module mrb_descriptor_store
 
   for (genvar k = 0; k < 2; k++) begin : g_macro
     logic write_here;
+    logic load_here;
     logic command_ce;
     logic command_we;
     logic [WORD_W-1:0] command_word;
@@ -28,6 +30,10 @@ module mrb_descriptor_store
     logic [HDR_W-1:0] read_data;
 
     assign write_here = wr_valid && wr_parity == 1'(k);
+
+    // loaded whenever the ingress header asks for this macro, as in the
+    // payload buffer
+    assign load_here = wr_request && wr_parity == 1'(k);
 
     // command register
     always_ff @(posedge clk) begin
@@ -50,7 +56,7 @@ module mrb_descriptor_store
 
     mrb_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (write_here),
+      .enable      (load_here),
       .test_enable (scan_en),
       .gclk        (write_clk)
     );

@@ -25,6 +25,7 @@ module mrb_ingress
   output logic err_set_valid,
   output logic [TAG_W-1:0] err_set_tag,
   output logic wr_valid,
+  output logic wr_request,
   output logic [1:0] wr_bank,
   output logic [WORD_W-1:0] wr_word,
   output logic wr_data_en,
@@ -133,6 +134,7 @@ module mrb_ingress
 
   // write command
   assign wr_valid = commit_valid || flit_write;
+  assign wr_request = (at_head && !beat_malformed) || (beat_valid && state == FLIT1);
   assign wr_bank = slot_bank;
   assign wr_word = state == FLIT1 ? fill_line[LINE_W-1:1] : commit_line[LINE_W-1:1];
   assign wr_data_en = state == FLIT1 || beat_write;

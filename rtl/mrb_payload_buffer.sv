@@ -6,6 +6,7 @@ module mrb_payload_buffer
   input  logic scan_en,
 
   input  logic wr_valid,
+  input  logic wr_request,
   input  logic [1:0] wr_bank,
   input  logic [WORD_W-1:0] wr_word,
   input  logic [FLIT_W-1:0] wr_data,
@@ -19,6 +20,7 @@ module mrb_payload_buffer
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic write_here;
+    logic load_here;
     logic command_ce;
     logic command_we;
     logic [WORD_W-1:0] command_word;
@@ -30,6 +32,10 @@ module mrb_payload_buffer
     logic [FLIT_W-1:0] read_data;
 
     assign write_here = wr_valid && wr_bank == 2'(b);
+
+    // the data register loads whenever the ingress beat asks for this bank,
+    // written or not, so that the bank hold stays off the clock gate enable
+    assign load_here = wr_request && wr_bank == 2'(b);
 
     // command register
     always_ff @(posedge clk) begin
@@ -52,7 +58,7 @@ module mrb_payload_buffer
 
     mrb_clock_gate u_write_gate (
       .clk         (clk),
-      .enable      (write_here),
+      .enable      (load_here),
       .test_enable (scan_en),
       .gclk        (write_clk)
     );

@@ -142,6 +142,7 @@ module trowel_mrb
 
   // ingress write command
   logic wr_valid;
+  logic wr_request;
   logic [1:0] wr_bank;
   logic [WORD_W-1:0] wr_word;
   logic wr_data_en;
@@ -189,6 +190,7 @@ module trowel_mrb
     .err_set_valid    (err_set_valid),
     .err_set_tag      (err_set_tag),
     .wr_valid         (wr_valid),
+    .wr_request       (wr_request),
     .wr_bank          (wr_bank),
     .wr_word          (wr_word),
     .wr_data_en       (wr_data_en),
@@ -311,6 +313,7 @@ module trowel_mrb
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .wr_valid   (wr_valid),
+    .wr_request (wr_request),
     .wr_bank    (wr_bank),
     .wr_word    (wr_word),
     .wr_data    (bank_wr_data),
@@ -324,6 +327,7 @@ module trowel_mrb
     .rst_n      (rst_n),
     .scan_en    (scan_en),
     .wr_valid   (wr_valid & wr_desc_en),
+    .wr_request (wr_request & wr_desc_en),
     .wr_parity  (wr_bank[1]),
     .wr_word    (wr_word),
     .wr_hdr     (wr_hdr),
