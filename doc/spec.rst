@@ -960,8 +960,11 @@ logic on the paths between the queue heads and the write commands.
    * - bank rule
      - Full rate did not return after a credit stall while ingress stayed busy. The read streams followed the write stream's bank order at a fixed offset, and the write after each cycle without one took the bank that the lagging stream wanted next, so every cycle gained was lost again. The stagger run's case A (writes and snoops, a 126-cycle stall on port 2) gives 912 beats per 1,000 cycles on the earlier RTL and 1,000 after the change. Its cases B and C (writes only, at depths 32 and 64) give 1,000 on both RTLs in the bench's set-up, so they do not show the fault.
      - rtl/mrb_fanout_sched.sv and rtl/mrb_ingress.sv, decision D2, section Pipeline, rule 1
+   * - write data gate
+     - With the bank rule, the bank hold reached the enables of the write data registers' clock gates, the worst setup endpoints after the clock tree in the first trial of the layout (-56.8 ps before repair). The gates now open whenever the ingress beat asks for the bank, and the SRAM is written only with the write command.
+     - rtl/mrb_payload_buffer.sv, rtl/mrb_descriptor_store.sv, rtl/mrb_ingress.sv
 
-The RTL is frozen again at commit 135b02e.
+The RTL is frozen again at commit 7ab39ed.
 
 Sizes and margins
 -----------------

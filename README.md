@@ -109,7 +109,7 @@ The run records in `runs/` give the reports behind each figure.
 
 Closed: the specification, interface manual, review table and integration
 manual (`doc/`), the Murphi protocol models (`make model`), the RTL (`rtl/`,
-frozen at commit 37c334d for Release 1.1 and at 135b02e for the next
+frozen at commit 37c334d for Release 1.1 and at 7ab39ed for the next
 release), the self-checking testbench with its reference
 model and occupancy assertion (`tb/`), the four-state reset simulation
 (`make xcheck`), the constraints of both modes with a clock-path slew limit
@@ -167,7 +167,7 @@ stages up to the routed base layout gave the first attempt's databases.
 ![clock trees by group, ECO layout of the Release 1.1 run](runs/img/release-1.1-clock.png)
 
 RTL freeze: the RTL of Release 1.1 is frozen at commit 37c334d, and that of
-the next release at commit 135b02e. A later RTL change needs a reason from a
+the next release at commit 7ab39ed. A later RTL change needs a reason from a
 report, a review finding or a failing test, and is listed in the
 specification's section RTL freeze.
 
