@@ -280,3 +280,13 @@ views are estimates.
      - 0 router markers in both routes, sign-off routing and drc pass
      - 66,007 cells, 54.7% of the core less the keep-out
      - Release 1.2 ECO trial
+   * - trial-aba51f3
+     - aba51f3, clean clone
+     - clock tree, stopped in its hold repair (scan inputs 380 ps short at SS after 2,262 buffers)
+     - +26.2 / +749.3 at placement; +1.3 (func) after the tree's setup repair
+     - 0 after the tree's setup repair
+     - -379.8 (shift SS, scan_in[2]) in the tree's hold repair
+     - not routed
+     - not routed
+     - not measured
+     - Trials for the next release
