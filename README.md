@@ -54,7 +54,10 @@ is laid out in one new run from synthesis:
 
 No run of that layout has reached sign-off yet, so Release 1.1 stays the
 hand-off and every figure below is Release 1.1's unless its row says
-otherwise. The snoop-zero change was first tried as an ECO on Release 1.1's
+otherwise. Trials of the flow with these changes found three more, which
+are in: eight hold delay cells on each scan input, a west port band of three
+registers a row, and write data clock gates that open on the ingress beat's
+request (run record "Trials for the next release"). The snoop-zero change was first tried as an ECO on Release 1.1's
 layout (run record "Release 1.2 ECO trial"). That ECO's make files, scripts,
 patches and sign-off configuration stay in `eco/` and `eco/snoop_zero/`,
 outside the build and CI, and run at commit f5293fb (`make snoop-zero`,
