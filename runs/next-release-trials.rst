@@ -50,7 +50,12 @@ with uncontended latency 6 cycles, broadcast, mixed and stagger at 1,000,
 ``make xcheck`` passes, and the CI rehearsal at f9b0ac6 gave coverage 3 of 3
 and mutants 22 of 30 (open, the same eight survivors as Release 1.1) with
 15 of 20 in the control draw (16 in Release 1.1's run), so the control draw
-moved by one mutant.
+moved by one mutant. The CI rehearsal at 7daa5bd, with an empty HOME, passed
+in 32.1 min: bench, coverage and the depth-64 stagger run pass, mutants 22 of
+30 (one mutant set aside by sign-off's rule and redrawn, the eight survivors
+of the same kinds as before) and 15 of 20 in control, and the flow half
+(placement, floorplan check at 48.5 um farthest from a pin, early sign-off)
+passes.
 
 Model and review
 ----------------
