@@ -36,7 +36,10 @@ override the depth and the netlist has none.
      - 1,000
      - 1,000 (port 0 stays 62 copies behind, 64 messages open)
 
-Only case A shows the fault on the earlier RTL. The defect report gives 986
+The depth-64 build of ``make stagger-deep`` told a depth of 32
+(``+queue_depth=32``) fails, as it should: cases A and B report backlogs of
+41 and 65 copies that do not fit a depth of 32, and the run ends with BENCH
+FAIL. Only case A shows the fault on the earlier RTL. The defect report gives 986
 for B and 923 for C there. In the bench's set-up the lagging port gains a
 little in each of the first holds after the stall and the holds then stop,
 so the rate returns at a fixed lag. Tag reuse exactly 2 cycles after the
