@@ -57,7 +57,11 @@ hand-off and every figure below is Release 1.1's unless its row says
 otherwise. Trials of the flow with these changes found three more, which
 are in: eight hold delay cells on each scan input, a west port band of three
 registers a row, and write data clock gates that open on the ingress beat's
-request (run record "Trials for the next release"). The snoop-zero change was first tried as an ECO on Release 1.1's
+request (run record "Trials for the next release"). With the scan ports
+timed from the port, sign-off's sdc check fails their input and output
+delays, because the locked limits leave it to judge the scan ports' entries
+against the mean register arrival, and only the locked file may change that.
+Those two items stand in `signoff/pending` beside the mutant score. The snoop-zero change was first tried as an ECO on Release 1.1's
 layout (run record "Release 1.2 ECO trial"). That ECO's make files, scripts,
 patches and sign-off configuration stay in `eco/` and `eco/snoop_zero/`,
 outside the build and CI, and run at commit f5293fb (`make snoop-zero`,
