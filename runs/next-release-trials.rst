@@ -160,7 +160,24 @@ their enables (7ab39ed).
 Trial at 7daa5bd
 ----------------
 
-Not run to the end in this session.
+``make place``, ``make check-floorplan``, ``make cts`` and ``make route``
+from a clean clone of 7daa5bd (RTL of 7ab39ed), with CI rehearsals beside
+the placement and the clock tree.
+
+* Placement, ideal clocks: func setup +27.0 ps, hold -0.3 ps; shift setup
+  +727.7 ps, hold +1.8 ps. The floorplan check passes: utilization 53.0%,
+  2,137 port registers in their bands (7.2, 8.64, 5.4 and 10.8 um deep),
+  farthest 48.5 um from its pins (g_egress[3].u_egress.eg_data[26]), 32
+  chains of 302 to 303 flops.
+* Clock tree (44.9 min at 12 threads with a CI run beside it, 5.9 GB): core
+  group means 529.7 to 535.0 ps at SS and 331.3 to 336.6 ps at FF before
+  routing. Setup repair: 856 endpoints, worst -58.8 ps at
+  u_refcount.g_line[6].count[1]/D (the commit's count set, now the worst
+  path of the bank hold), repaired to +3.3 ps with 11 buffers and 7 resized
+  cells. Hold repair: 2,244 endpoints, worst -47.7 ps at
+  u_ring_node.rx_count[0]/D, repaired to +10.0 ps (the margin) with 1,573
+  buffers; the scan inputs no longer show among the misses. After both, the
+  stage's report gives setup -11.2 ps (TNS -136.5 ps) and hold +3.0 ps.
 
 What was not run
 ----------------
