@@ -58,7 +58,8 @@ in 32.1 min: bench, coverage and the depth-64 stagger run pass, mutants 22 of
 30 (one mutant set aside by sign-off's rule and redrawn, the eight survivors
 of the same kinds as before) and 15 of 20 in control, and the flow half
 (placement, floorplan check at 48.5 um farthest from a pin, early sign-off)
-passes.
+passes. The rehearsal at 4c6a89e, after the bench builds outside sign-off
+were merged into one make macro, passed in 29.1 min with the same figures.
 
 Model and review
 ----------------
