@@ -179,6 +179,13 @@ the placement and the clock tree.
   u_ring_node.rx_count[0]/D, repaired to +10.0 ps (the margin) with 1,573
   buffers; the scan inputs no longer show among the misses. After both, the
   stage's report gives setup -11.2 ps (TNS -136.5 ps) and hold +3.0 ps.
+* Global route (29.9 min, 6.9 GB): no overflow, 848,776 um of wire. Setup
+  repair: 101 endpoints, worst -22.7 ps at u_ingress.wr_data[255]/D, then
+  skid data registers, whose load enables come from the write's issue and
+  so from the bank hold; repaired to +0.3 ps with 11 buffers and 12 resized
+  cells. Hold repair: 286 endpoints, repaired with 299 buffers. The stage
+  ends at setup +0.25 ps and hold +6.7 ps, with 1,872 hold buffers from the
+  tree and global route (Release 1.1: 3,029).
 
 What was not run
 ----------------
