@@ -61,8 +61,10 @@ request (run record "Trials for the next release"). With the scan ports
 timed from the port, sign-off's sdc check fails their input and output
 delays, because the locked limits leave it to judge the scan ports' entries
 against the mean register arrival, and only the locked file may change that.
-Those two items stand in `signoff/pending` beside the mutant score. The snoop-zero change was first tried as an ECO on Release 1.1's
-layout (run record "Release 1.2 ECO trial"). That ECO's make files, scripts,
+Those two items stand in `signoff/pending` beside the mutant score.
+
+The snoop-zero change was first tried as an ECO on Release 1.1's layout
+(run record "Release 1.2 ECO trial"). That ECO's make files, scripts,
 patches and sign-off configuration stay in `eco/` and `eco/snoop_zero/`,
 outside the build and CI, and run at commit f5293fb (`make snoop-zero`,
 `make release-1.1`).
