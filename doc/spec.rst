@@ -133,7 +133,10 @@ These rules hold the pipeline together:
    being filled for flit 1), and it waits in every cycle in which a queue
    head wants that bank (slot_wanted). The scheduler grants from the heads
    alone, so a grant is never overruled and a credit is never taken twice,
-   and a write and a read never meet in a bank command register. A held
+   and a write and a read never meet in a bank command register. The write
+   data register of a bank or descriptor macro loads in every cycle in which
+   the beat asks for it, written or not, so that slot_wanted stays off its
+   clock gate's enable, and only the write command writes the SRAM. A held
    header reserves no bank, so it cannot block the read of the line whose
    completion its hold waits for, and it issues in the first cycle in which
    no hold remains and its bank is not wanted. Because consecutive writes
