@@ -296,14 +296,14 @@ it:
 
 The bank hold also holds the second beat of a write. A read has its bank
 before a write, so a port that lags after a credit stall keeps every cycle
-that it gains on ingress, and full rate returns. The bank hold lasts only while reads of
-earlier messages want that bank, so it never holds an uncontended beat (see
-Latency).
+that it gains on ingress, and full rate returns. The bank hold lasts only
+while reads of earlier messages want that bank, so it never holds an
+uncontended beat (see Latency).
 
 The tag hold applies to malformed messages too, and the queue and bank holds
-do not, since they take no queue entry and write no bank. The queues hold 32 entries,
-so a destination that withholds credits fills its queue, and the queue hold
-then stops ingress before the 64 tags run out. Two messages with one tag in consecutive
+do not, since they take no queue entry and write no bank. The queues hold 32
+entries, so a destination that withholds credits fills its queue, and the
+queue hold then stops ingress before the 64 tags run out. Two messages with one tag in consecutive
 cycles therefore produce two completions, the second only after the first
 has been accepted.
 
