@@ -290,3 +290,13 @@ views are estimates.
      - not routed
      - not measured
      - Trials for the next release
+   * - trial-7daa5bd
+     - 7daa5bd, clean clone
+     - detailed route of the base layout (no ECO stage, no sign-off)
+     - +27.0 / +727.7 at placement; +0.25 (func) after global route repair
+     - 0 after global route repair
+     - +6.7 after global route repair
+     - 0
+     - 0 router violations
+     - 1,872 hold buffers at tree and global route
+     - Trials for the next release

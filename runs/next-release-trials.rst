@@ -186,11 +186,15 @@ the placement and the clock tree.
   cells. Hold repair: 286 endpoints, repaired with 299 buffers. The stage
   ends at setup +0.25 ps and hold +6.7 ps, with 1,872 hold buffers from the
   tree and global route (Release 1.1: 3,029).
+* Detailed route (38.3 min at 12 threads, 30.6 GB): 0 violations after the
+  last iteration (37, then 11 before it), 731,435 um of wire, no antenna
+  violation.
 
 What was not run
 ----------------
 
-No layout of the next release reached detailed routing, the ECO stage,
-sign-off, the project's checks of the final layout, the staggered shift
-simulation on a final netlist, or ``make handoff``. The README's tables stay
+The trial at 7daa5bd was routed, but no layout of the next release went
+through the ECO stage, sign-off, the project's checks of the final layout,
+the staggered shift simulation or gate-level runs on a final netlist, or
+``make handoff``. The README's tables stay
 those of Release 1.1.
