@@ -58,6 +58,9 @@ set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
+# the clock arrival helpers, which the flow's clock reports read in this mode too
+source /opt/signoff/sdc.tcl
+
 # scan ports
 # chain c belongs to group c / 8 and is timed against that group's shift clock
 # at the test_clk port, and scan_phase against test_clk at its port
