@@ -189,6 +189,16 @@ the placement and the clock tree.
 * Detailed route (38.3 min at 12 threads, 30.6 GB): 0 violations after the
   last iteration (37, then 11 before it), 731,435 um of wire, no antenna
   violation.
+* Final report and timing of the routed base layout, before the ECO stage
+  (extracted, one corner a session): func setup -18.3 ps at SS (TNS
+  -121.1 ps), worst from the ing_valid port into the load enables of
+  u_ingress.skid_data and skid_hdr (the port's 376 ps input delay and a
+  320-bit fanout, not a path of the bank hold); func hold +3.0 ps at SS and
+  -0.5 ps at FF (TNS -1.1 ps, ing_data ports into skid_data); shift setup
+  +724.4 ps at SS, hold +3.0 ps at SS and +0.2 ps at FF. These are the
+  misses that the ECO stage repairs, which was not run. The shift-mode
+  timing session first stopped on a missing SDC helper (mended in
+  e544325, after which it was run again).
 
 What was not run
 ----------------
