@@ -198,7 +198,13 @@ the placement and the clock tree.
   +724.4 ps at SS, hold +3.0 ps at SS and +0.2 ps at FF. These are the
   misses that the ECO stage repairs, which was not run. The shift-mode
   timing session first stopped on a missing SDC helper (mended in
-  e544325, after which it was run again).
+  e544325); run again with the mend, ``make final`` passed through.
+
+.. figure:: img/next-release-trial-units.png
+
+   Standard cells by unit, routed base layout of the trial at 7daa5bd
+   (66,069 cells; ``flow/image_dump.tcl`` and ``flow/image_units.py``, as
+   ``make images`` runs them).
 
 What was not run
 ----------------
