@@ -292,10 +292,10 @@ views are estimates.
      - Trials for the next release
    * - trial-7daa5bd
      - 7daa5bd, clean clone
-     - detailed route of the base layout (no ECO stage, no sign-off)
-     - +27.0 / +727.7 at placement; +0.25 (func) after global route repair
-     - 0 after global route repair
-     - +6.7 after global route repair
+     - detailed route of the base layout and sign-off slack on it; ECO stage stopped in its route (DRT-1231, then out of memory)
+     - +27.0 / +727.7 at placement; -18.5 / +724.4 on the routed base layout (sign-off slack)
+     - -123.3 (func, routed base layout)
+     - -0.4 (func FF, routed base layout)
      - 0
      - 0 router violations
      - 1,872 hold buffers at tree and global route

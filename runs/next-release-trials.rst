@@ -206,11 +206,41 @@ the placement and the clock tree.
    (66,069 cells; ``flow/image_dump.tcl`` and ``flow/image_units.py``, as
    ``make images`` runs them).
 
+Sign-off slack and ECO stage on the trial's layout
+--------------------------------------------------
+
+``signoff run signoff/trowel_mrb.toml -D layout=base --only slack -j 2`` on
+the trial's routed base layout (with the shift-mode SDC mend of e544325)
+ended with SIGNOFF FAIL on slack and agrees with the flow's figures: func
+setup -18.477 ps at SS (ing_valid into u_ingress.skid_data[174]/D, 17 of
+21,102 endpoints, TNS -123.3 ps), func hold -0.412 ps at FF (ing_data[232]
+into skid_data[232], 3 endpoints, TNS -0.888 ps); every shift-mode item
+passes (worst hold +0.6 ps at FF, u_csr counters into skid_data scan
+inputs). These are the misses that the ECO stage is there to repair.
+
+``make signoff MRB_LATE_CORES=4`` then ran the ECO stage on that layout at
+four threads, beside the first start of the Release 1.2 run (run record
+"Release 1.2 run"):
+
+* timing of the routed base layout (four sessions): func setup -18.5 ps at
+  SS (TNS -123.3 ps), output setup +11.5 ps; func hold -0.4 ps at FF; shift
+  setup +724.4 ps at SS and +795.9 ps at FF, hold +3.0 ps at SS and +0.6 ps
+  at FF; 48 data pins over the slew limit at SS and 37 at FF;
+* setup session at SS (6.1 min, 4.8 GB): -19.4 ps in its own reading to
+  +17.7 ps, 77 cells added and 8 resized, one pin left over the slew limit;
+* hold session at FF (3.1 min, 4.0 GB): -5.1 ps in the flow SDC's reading
+  to -0.8 ps with 164 cells added, where it stopped with RSZ-0064 on the
+  scan input u_descriptor_store.g_macro[0].read_data[36]/SI (a path that
+  func mode does not time);
+* route, try 1: 10,495 nets (487 touched, 10,008 neighbours), stopped on
+  DRT-1231 (no access point) on net15376 after 19 min at 25 GB; try 2 was
+  ended by the kernel's out-of-memory killer when the Release 1.2 run's
+  detailed route started beside it. The trial's ECO stage was not run again.
+
 What was not run
 ----------------
 
-The trial at 7daa5bd was routed, but no layout of the next release went
-through the ECO stage, sign-off, the project's checks of the final layout,
-the staggered shift simulation or gate-level runs on a final netlist, or
-``make handoff``. The README's tables stay
-those of Release 1.1.
+No layout of the trial went through the ECO stage to its end, sign-off's
+other checks, the project's checks of the final layout, the staggered
+shift simulation or gate-level runs on a final netlist, or ``make
+handoff``.
