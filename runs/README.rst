@@ -300,3 +300,13 @@ views are estimates.
      - 0 router violations
      - 1,872 hold buffers at tree and global route
      - Trials for the next release
+   * - release-1.2
+     - 3e8be5c, clean clone
+     - ECO layout and sign-off (SIGNOFF FAIL on slack; mutants open)
+     - -5.0 / +713.5 (ECO layout, SS)
+     - -23.4 (func)
+     - +7.1 (FF, both modes)
+     - 0
+     - 0 router markers; sign-off routing and drc pass
+     - not measured
+     - Release 1.2 run

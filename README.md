@@ -52,9 +52,16 @@ is laid out in one new run from synthesis:
 - The SRAMs' setup and hold times take the 10% derate, which reached only
   their clock-to-output arcs.
 
-No run of that layout has reached sign-off yet, so Release 1.1 stays the
-hand-off and every figure below is Release 1.1's unless its row says
-otherwise. Trials of the flow with these changes found three more, which
+The release run of that layout, one `make signoff` from a clean clone of
+commit 3e8be5c started on 2026-12-29 at 02:53 (run record "Release 1.2
+run"), is not signed off: sign-off's slack check fails on func setup at SS,
+-4.971 ps on 11 of 21,102 endpoints (the ing_valid port into the load
+enables of u_ingress.skid_hdr and skid_data), and mutants stays open on its
+pending row. Hold is met in both modes (+7.1 ps at FF), the staggered shift
+simulation passes on 32 of 32 chains of its final netlist, and the
+project's clock-path slew check finds one shift-clock pin at 63.4 ps against
+60 ps at SS. So Release 1.1 stays the hand-off, and every figure below is
+Release 1.1's unless its row says otherwise. Trials of the flow with these changes found three more, which
 are in: eight hold delay cells on each scan input, a west port band of three
 registers a row, and write data clock gates that open on the ingress beat's
 request (run record "Trials for the next release"). With the scan ports
