@@ -158,3 +158,18 @@ Open
   README, the specification and the integration manual still describe
   Release 1.1.
 
+
+Pictures
+--------
+
+.. image:: img/release-1.2-units.png
+   :alt: standard cells by unit on the ECO layout of the Release 1.2 run
+
+.. image:: img/release-1.2-clock.png
+   :alt: clock trees by group on the ECO layout of the Release 1.2 run
+
+.. image:: img/release-1.2-drop.png
+   :alt: static drop map of the broadcast workload on the ECO layout of the Release 1.2 run
+
+The pictures were drawn by ``make images`` in the release clone (08:19)
+from its ECO layout and sign-off's drop report.
