@@ -302,7 +302,7 @@ views are estimates.
      - Trials for the next release
    * - release-1.2
      - 3e8be5c, clean clone
-     - ECO layout and sign-off (SIGNOFF FAIL on slack; mutants open)
+     - ECO layout and sign-off (SIGNOFF FAIL on slack; mutants and sdc open)
      - -5.0 / +713.5 (ECO layout, SS)
      - -23.4 (func)
      - +7.1 (FF, both modes)

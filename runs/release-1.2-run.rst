@@ -4,8 +4,7 @@ Release 1.2 run
 Release 1.2 is commit 3e8be5c. Its release run was one
 ``make signoff MRB_SIGNOFF_RECORD=1`` from a clean clone of that commit
 with an empty build folder, started on 2026-12-29 at 02:53 and run through
-without a stop; this record was written at 08:35 while its sign-off was still
-running, from the checks that had ended by then. A first start of the same run at 00:42 was ended at 02:48,
+without a stop to the end of its sign-off at 08:31 (5 h 38 min). A first start of the same run at 00:42 was ended at 02:48,
 in detailed routing, when the machine it ran on was stopped; nothing of it
 was kept, and the run was started again from an empty build folder. Beside
 its sign-off, in the same clone and on the same layout, ran
@@ -24,8 +23,11 @@ Release 1.1.
 The ECO layout of this run is not signed off, and Release 1.1 stays the
 hand-off. Sign-off's slack check fails: func setup at SS is -4.971 ps
 (ing_valid into u_ingress.skid_hdr[46]/D, 11 of 21,102 endpoints, TNS
--23.4 ps); mutants is open on its pending row (22 of 30 against 26). Every
-other check that had ended by 08:35 passes: placement, size, structure,
+-23.4 ps); mutants is open on its pending row (22 of 30 against 26). Sign-off ended with SIGNOFF FAIL: 24 checks pass, slack fails, and
+mutants and sdc are open on their pending rows (the scan ports' input and
+output delays, judged against the mean register arrival: scan_in -0.412 to
+1.388 ns, scan_out 0.612 to 2.612 ns at SS). Clocks passes (25 of 25
+items), and so do placement, size, structure,
 design, grid, equiv, crossings, lvs, electrical, parasitics, corners,
 macros, bench, coverage, power, ir, gatesim, routing, rtl and drc, and the
 shift power case (power, ir). Of the project's checks of the final layout,
@@ -77,7 +79,7 @@ was written.
      - 38 min (12): setup session 4.5 min at 4.6 GB, hold session 3.3 min at 4.0 GB, route 20.7 min at 30.6 GB, extraction and timing 4.7 min, GDS 0.5 min
      - 41 min
    * - sign-off, with the shift power case and ``make signoff-checks`` beside it
-     - from 07:46 (8 jobs; 4 for the shift case), with the release verdict (6 jobs) and ``make handoff`` beside it
+     - 45 min, 07:46 to 08:31 (8 jobs; 4 for the shift case), with the release verdict (6 jobs) and ``make handoff`` beside it
      - 42 min
 
 ECO stage
@@ -153,10 +155,19 @@ Open
 * One shift-clock pin over 60 ps at SS (wire16645/A, 63.4 ps); it needs a
   buffer on its long wire, which a session on read parasitics cannot add.
 * The mutant score (22 of 30 against 26), on its pending row.
-* The release verdict, ``make handoff``, ``make images`` and the integration
-  tables of this layout had not ended when this record was written; the
-  README, the specification and the integration manual still describe
-  Release 1.1.
+* The release verdict (``--release``, 6 jobs) had not ended when this
+  record was written, and the integration tables of this layout were not
+  copied to the manual; the README, the specification and the integration
+  manual still describe Release 1.1. ``make handoff`` wrote the views of
+  this layout and read each one back (``handoff-check: all views read
+  back``, 07:46 to 08:14); they are not the hand-off, since the layout is
+  not signed off.
+* The recording run wrote this layout's 20 figures to the clone's
+  ``runs/signoff.csv``; the committed file keeps Release 1.1's, the figures
+  of the hand-off.
+* ``make signoff-checks`` ended with ``failed: check-clock-slew``; eco-bad,
+  scan-sim, scan-sim-bad, check-final, check-final-bad and
+  check-clock-slew-bad pass.
 
 
 Pictures

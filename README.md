@@ -57,7 +57,7 @@ commit 3e8be5c started on 2026-12-29 at 02:53 (run record "Release 1.2
 run"), is not signed off: sign-off's slack check fails on func setup at SS,
 -4.971 ps on 11 of 21,102 endpoints (the ing_valid port into the load
 enables of u_ingress.skid_hdr and skid_data), and mutants stays open on its
-pending row. Hold is met in both modes (+7.1 ps at FF), the staggered shift
+pending row, as do the scan ports' sdc items (SIGNOFF FAIL). Hold is met in both modes (+7.1 ps at FF), the staggered shift
 simulation passes on 32 of 32 chains of its final netlist, and the
 project's clock-path slew check finds one shift-clock pin at 63.4 ps against
 60 ps at SS. So Release 1.1 stays the hand-off, and every figure below is
