@@ -50,16 +50,18 @@ proc clock_pin_centre {pins dbu} {
   list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-# each tree cell that drives a pin over the limit is sized up one step; where
-# its driver is at the largest size or is no buffer or gate, the pins over the
-# limit are split into groups at most 30 um across, each taken over by a
-# buffer halfway between the driver and the group; with insert at 0 the
-# repair only sizes, for a session whose parasitics were read from a SPEF,
-# where a new net has none
-proc clock_slew_repair {limit update {insert 1}} {
+# each tree cell that drives a pin over the limit is sized up one step of its
+# family's ladder; where its driver is at the largest size or off the ladder,
+# or is no buffer or gate, the pins over the limit are split into groups at
+# most 30 um across, each taken over by a buffer halfway between the driver
+# and the group; with insert at 0 the repair only sizes, for a session whose
+# parasitics were read from a SPEF, where a new net has none
+# the default ladder is the tree stage's, which has no BUFx3, x4f, x5, x6f,
+# x10 or x12f, so a driver of those sizes is never sized
+proc clock_slew_repair {limit update {insert 1} {buffer_sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set ladders {BUF {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24} ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}}
+  set ladders [list BUF $buffer_sizes ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}]
   for {set pass 0} {$pass < 10} {incr pass} {
     set misses [clock_slew_misses $limit]
     if {![dict size $misses]} {

@@ -42,7 +42,9 @@ if {[llength $earlier_nets]} {
 
 # clock-path slew on the extracted parasitics
 # drivers of leaf wires that came out longer after routing are sized up before
-# the data repair sees the new clock arrivals
+# the data repair sees the new clock arrivals, to the SDC's limit less a
+# margin (MRB_ECO_CLOCK_SLEW_MARGIN, ps), along the tree stage's buffer
+# ladder or the one that MRB_ECO_CLOCK_SIZES gives
 # no buffer is inserted, because a net split here would keep the whole wire of
 # its SPEF, and insert_buffer stops with EST-0104 after a swap in a session
 # whose parasitics were read
@@ -61,7 +63,15 @@ if {$check eq "setup"} {
   }
   close $sdc
   source [file join $::env(MRB_ROOT) flow clock_slew.tcl]
-  if {[catch {clock_slew_repair $slew_limit_ps {} 0} message]} {
+  set sizes {BUFx2 BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
+  if {[info exists ::env(MRB_ECO_CLOCK_SIZES)] && $::env(MRB_ECO_CLOCK_SIZES) ne ""} {
+    set sizes $::env(MRB_ECO_CLOCK_SIZES)
+  }
+  set clock_margin_ps 0
+  if {[info exists ::env(MRB_ECO_CLOCK_SLEW_MARGIN)] && $::env(MRB_ECO_CLOCK_SLEW_MARGIN) ne ""} {
+    set clock_margin_ps $::env(MRB_ECO_CLOCK_SLEW_MARGIN)
+  }
+  if {[catch {clock_slew_repair [expr {$slew_limit_ps - $clock_margin_ps}] {} 0 $sizes} message]} {
     utl::warn FLW 848 "clock-path slew repair stopped: $message"
   }
 }

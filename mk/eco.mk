@@ -15,6 +15,19 @@ MRB_ECO_LAST_SLEW_MARGIN ?= 5
 MRB_ECO_LAST_SETUP_MARGIN ?= 5
 MRB_ECO_LAST_HOLD_MARGIN ?= 5
 
+# the third pass, on the second pass's route: the second pass's repair read
+# +6.5 ps of setup at SS and its route of 468 touched and nearby nets left
+# -5.0 ps on the ing_valid load-enable fanout (Release 1.2 run), so the third
+# asks for 20 ps; its clock-path slew sizing steps through every buffer size
+# to the SDC's limit less 5 ps, since the drivers of the shift clocks' long
+# root wires that the route's repair buffered are BUFx6f, off the tree
+# stage's ladder, and one of their loads read 63.4 ps at SS in shift mode
+MRB_ECO_THIRD_SLEW_MARGIN ?= 5
+MRB_ECO_THIRD_SETUP_MARGIN ?= 20
+MRB_ECO_THIRD_HOLD_MARGIN ?= 5
+MRB_ECO_THIRD_CLOCK_SLEW_MARGIN ?= 5
+MRB_ECO_THIRD_CLOCK_SIZES ?= BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+
 # passes of repair and route: the first repairs on the routed base layout's
 # parasitics and routes again; the second repairs on the parasitics of the
 # first pass's route and routes again. With one pass and the route of every
@@ -25,8 +38,9 @@ MRB_ECO_LAST_HOLD_MARGIN ?= 5
 # setup held (+15.3 ps at SS) but one neighbour's new wire took its data pins
 # from 271.6 ps to 328.6 ps (attempt at c0fbea9). With auto, the second pass
 # runs only when the first pass's route leaves a miss: negative setup or hold
-# slack, or a pin over its slew limit, in any mode at SS or FF; 1 and 2 run
-# one or both passes whatever the figures
+# slack, or a pin over its slew limit, in any mode at SS or FF, and the third
+# only when the second pass's route leaves one; 1, 2 and 3 run that many
+# passes whatever the figures
 MRB_ECO_PASSES ?= auto
 
 # nets routed again, all or touched, the touched ones with every net that has
@@ -52,12 +66,14 @@ define mrb_eco_timing
 endef
 
 # repair session: stem, check, the pass's earlier session, database, SPEF,
-# then the slew, setup and hold margins
+# then the slew, setup and hold margins, and the clock-path slew margin and
+# buffer sizes (empty: none and the tree stage's ladder)
 define mrb_eco_repair
 	$(MRB_ECO_TIME)/$(1).time $(ORFS_ECO) run RUN_SCRIPT=$(MRB_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) \
 	  CORNERS=$(if $(filter setup,$(2)),slow,fast) MRB_ECO_CHECK=$(2) MRB_ECO_STEM=$(1) MRB_ECO_EARLIER=$(3) \
 	  MRB_ECO_ODB=$(4) MRB_ECO_SPEF=$(5) \
-	  MRB_ECO_SLEW_MARGIN=$(6) MRB_ECO_SETUP_MARGIN=$(7) MRB_ECO_HOLD_MARGIN=$(8)
+	  MRB_ECO_SLEW_MARGIN=$(6) MRB_ECO_SETUP_MARGIN=$(7) MRB_ECO_HOLD_MARGIN=$(8) \
+	  MRB_ECO_CLOCK_SLEW_MARGIN="$(9)" MRB_ECO_CLOCK_SIZES="$(10)"
 	test -s $(MRB_ECO_RESULTS)/$(1).odb
 endef
 
@@ -88,7 +104,7 @@ define mrb_eco_extract
 	cp -p $(MRB_ECO_LOGS)/6_report.log $(MRB_ECO_LOGS)/$(1)_report.log
 endef
 
-.PHONY: eco eco-second-pass
+.PHONY: eco eco-second-pass eco-third-pass eco-third-auto eco-finish
 
 # a miss in the figures of the sessions named, as the second pass's condition:
 # negative setup, output setup or hold slack, or a pin over its slew limit
@@ -99,8 +115,9 @@ define mrb_eco_missed
 endef
 
 # setup repair at SS and hold repair at FF on the extracted parasitics of the
-# routed base layout, a route and extraction, and a second pass of the same
-# on the first pass's route (MRB_ECO_PASSES); then timing by mode and GDS
+# routed base layout, a route and extraction, and a second and a third pass
+# of the same on the route before (MRB_ECO_PASSES); then timing by mode and
+# GDS
 eco: final
 	mkdir -p $(MRB_ECO_RESULTS) $(MRB_ECO_REPORTS) $(MRB_ECO_LOGS)
 	rm -f $(MRB_ECO_REPORTS)/mrb_eco_* $(MRB_ECO_RESULTS)/5_* $(MRB_ECO_RESULTS)/6_* $(MRB_ECO_LOGS)/5_* $(MRB_ECO_LOGS)/*.time
@@ -112,19 +129,26 @@ eco: final
 	case '$(MRB_ECO_PASSES)' in \
 	  1) echo "eco: one pass (MRB_ECO_PASSES=1)" ;; \
 	  2) echo "eco: second pass (MRB_ECO_PASSES=2)" && $(SUBMAKE) -C $(MRB_ROOT) eco-second-pass ;; \
+	  3) echo "eco: second and third pass (MRB_ECO_PASSES=3)" && $(SUBMAKE) -C $(MRB_ROOT) eco-second-pass && \
+	    $(SUBMAKE) -C $(MRB_ROOT) eco-third-pass ;; \
 	  auto) $(call mrb_eco_timing,first,$(MRB_ECO_RESULTS)) ; \
 	    if $(call mrb_eco_missed,$(MRB_ECO_REPORTS)/mrb_eco_first_*.figures) ; then \
-	      echo "eco: second pass, the first pass's route left a miss" && $(SUBMAKE) -C $(MRB_ROOT) eco-second-pass ; \
+	      echo "eco: second pass, the first pass's route left a miss" && $(SUBMAKE) -C $(MRB_ROOT) eco-second-pass && \
+	      $(SUBMAKE) -C $(MRB_ROOT) eco-third-auto ; \
 	    else echo "eco: no second pass, the first pass's route left no miss" ; fi ;; \
-	  *) echo "eco: MRB_ECO_PASSES is $(MRB_ECO_PASSES), not 1, 2 or auto" ; exit 1 ;; \
+	  *) echo "eco: MRB_ECO_PASSES is $(MRB_ECO_PASSES), not 1, 2, 3 or auto" ; exit 1 ;; \
 	esac
+	$(SUBMAKE) -C $(MRB_ROOT) eco-finish
+
+# timing by mode after the last pass, GDS and the summary
+eco-finish:
 	test -s $(MRB_ECO_RESULTS)/6_final.spef
 	cp -p $(MRB_RESULTS)/scan_chains.txt $(MRB_ECO_RESULTS)/scan_chains.txt
 	$(call mrb_eco_timing,after,$(MRB_ECO_RESULTS))
 	$(MRB_ECO_TIME)/6_gds.time $(ORFS_ECO) do-gds
 	{ printf '%-36s %10s %10s\n' figure before after && \
 	  cat $(foreach mode,func shift,$(foreach corner,slow fast,$(MRB_ECO_REPORTS)/mrb_eco_$(mode)_$(corner).summary)) && \
-	  grep -o -E 'FLW-08(19|4[0-3]|4[68]|5[68]|6[12])\].*' $(MRB_ECO_LOGS)/5_[4-9]_eco_*.log | sed 's|^.*/||' && \
+	  grep -o -E 'FLW-08(1[79]|4[0-3]|4[68]|5[68]|6[12])\].*' $$(ls -v $(MRB_ECO_LOGS)/5_*_eco_*.log) | sed 's|^.*/||' && \
 	  for step in $(MRB_ECO_LOGS)/*.time ; do echo "$$(basename $$step .time): $$(tr '\n' ' ' < $$step)" ; done ; } \
 	  > $(MRB_ECO_REPORTS)/mrb_eco.summary
 	cat $(MRB_ECO_REPORTS)/mrb_eco.summary
@@ -136,6 +160,21 @@ eco-second-pass:
 	$(call mrb_eco_repair,5_8_eco_hold,hold,5_7_eco_setup,$(MRB_ECO_RESULTS)/5_7_eco_setup.odb,$(MRB_ECO_RESULTS)/5_6_eco_route.spef,$(MRB_ECO_LAST_SLEW_MARGIN),$(MRB_ECO_LAST_SETUP_MARGIN),$(MRB_ECO_LAST_HOLD_MARGIN))
 	$(call mrb_eco_route,5_9_eco_route,5_8_eco_hold,$(MRB_ECO_LAST_ROUTE))
 	$(call mrb_eco_extract,5_9_eco_route,5_8_eco_hold)
+
+# the third pass when the second pass's route left a miss
+eco-third-auto:
+	$(call mrb_eco_timing,second,$(MRB_ECO_RESULTS))
+	if $(call mrb_eco_missed,$(MRB_ECO_REPORTS)/mrb_eco_second_*.figures) ; then \
+	  echo "eco: third pass, the second pass's route left a miss" && $(SUBMAKE) -C $(MRB_ROOT) eco-third-pass ; \
+	else echo "eco: no third pass, the second pass's route left no miss" ; fi
+
+# the third pass, on the second pass's route and its parasitics
+eco-third-pass:
+	test -s $(MRB_ECO_RESULTS)/5_9_eco_route.spef
+	$(call mrb_eco_repair,5_10_eco_setup,setup,,$(MRB_ECO_RESULTS)/5_9_eco_route.odb,$(MRB_ECO_RESULTS)/5_9_eco_route.spef,$(MRB_ECO_THIRD_SLEW_MARGIN),$(MRB_ECO_THIRD_SETUP_MARGIN),$(MRB_ECO_THIRD_HOLD_MARGIN),$(MRB_ECO_THIRD_CLOCK_SLEW_MARGIN),$(MRB_ECO_THIRD_CLOCK_SIZES))
+	$(call mrb_eco_repair,5_11_eco_hold,hold,5_10_eco_setup,$(MRB_ECO_RESULTS)/5_10_eco_setup.odb,$(MRB_ECO_RESULTS)/5_9_eco_route.spef,$(MRB_ECO_THIRD_SLEW_MARGIN),$(MRB_ECO_THIRD_SETUP_MARGIN),$(MRB_ECO_THIRD_HOLD_MARGIN))
+	$(call mrb_eco_route,5_12_eco_route,5_11_eco_hold,$(MRB_ECO_LAST_ROUTE))
+	$(call mrb_eco_extract,5_12_eco_route,5_11_eco_hold)
 
 # passes only when the timing read-back refuses both corners in one session
 # and a line of the figures before the ECO that it cannot read, and the repair

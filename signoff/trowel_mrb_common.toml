@@ -46,29 +46,6 @@ driver = "BUFx2_ASAP7_75t_L"
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_L"
 
-# the scan ports count from the test_clk edge at the port, as the tester
-# drives and samples them, not from the mean register arrival
-[[timing.port]]
-name = "scan_in*"
-modes = ["shift"]
-input_ns = [0.2, 2.0]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "scan_phase*"
-modes = ["shift"]
-output_ns = [0.0, 1.0]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 10
-
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
