@@ -172,3 +172,41 @@ check-clock-slew-bad: | $(CHECK_WORK)
 	  > $(CHECK_WORK)/clock_slew_nolimit.log 2>&1
 	grep -q 'FLW-0970' $(CHECK_WORK)/clock_slew_nolimit.log
 	@echo "check-clock-slew-bad: both faults caught"
+
+# scan port delays against the test_clk edge at the port: the shift mode's
+# constraints as the timer reads them on the final layout, held to the locked
+# budgets of the scan ports (flow/check_scan_ports.py); it stands in for
+# sign-off's sdc items of the scan ports, which count from the shift clocks'
+# gate outputs inside the block (signoff/pending)
+SCAN_PORT_RUN = $(ORFS_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/scan_port_sdc.tcl CORNERS=slow \
+  MRB_SCAN_PORT_ODB=$(abspath $(FINAL_ODB))
+# the SDC is in ps (ASAP7's Liberty time unit)
+SCAN_PORT_CHECK = python3 flow/check_scan_ports.py --limits signoff/trowel_mrb.limits.toml --mode shift --unit-ns 0.001
+
+.PHONY: check-scan-ports check-scan-ports-bad
+
+check-scan-ports: | $(CHECK_WORK)
+	$(SCAN_PORT_RUN) MRB_SCAN_PORT_SDC=$(CURDIR)/constraints/shift.sdc \
+	  MRB_SCAN_PORT_OUT=$(abspath $(CHECK_WORK))/scan_ports RUN_LOG_NAME_STEM=7_scan_ports \
+	  > $(CHECK_WORK)/scan_ports.log 2>&1 || { tail -20 $(CHECK_WORK)/scan_ports.log ; exit 1 ; }
+	$(SCAN_PORT_CHECK) --sdc $(CHECK_WORK)/scan_ports.sdc --ports $(CHECK_WORK)/scan_ports.ports
+
+# passes only when the check catches both faults: the scan ports timed from
+# the shift clocks' mean register arrival, and a scan_in minimum of 0.3 ns
+check-scan-ports-bad: | $(CHECK_WORK)
+	sed 's/-clock $$port_clock /{*}[at_mean_arrival shift_clk$$group] /' constraints/shift.sdc \
+	  > $(CHECK_WORK)/shift_mean.sdc
+	grep -q 'at_mean_arrival shift_clk$$group\] -min 200' $(CHECK_WORK)/shift_mean.sdc
+	sed 's/-min 200 /-min 300 /' constraints/shift.sdc > $(CHECK_WORK)/shift_min.sdc
+	grep -q -- '-min 300 ' $(CHECK_WORK)/shift_min.sdc
+	for fault in mean min ; do \
+	  $(SCAN_PORT_RUN) MRB_SCAN_PORT_SDC=$(abspath $(CHECK_WORK))/shift_$$fault.sdc \
+	    MRB_SCAN_PORT_OUT=$(abspath $(CHECK_WORK))/scan_ports_$$fault RUN_LOG_NAME_STEM=7_scan_ports_$$fault \
+	    > $(CHECK_WORK)/scan_ports_$$fault.log 2>&1 || exit 1 ; \
+	  ! $(SCAN_PORT_CHECK) --sdc $(CHECK_WORK)/scan_ports_$$fault.sdc --ports $(CHECK_WORK)/scan_ports_$$fault.ports \
+	    > $(CHECK_WORK)/scan_ports_$$fault.txt || exit 1 ; \
+	done
+	grep -q '^MISS .*scan_in.*-reference_pin.*generated inside the block' $(CHECK_WORK)/scan_ports_mean.txt
+	grep -q '^MISS .*scan_out.*generated inside the block' $(CHECK_WORK)/scan_ports_mean.txt
+	grep -q "^MISS .*scan_in.*-min 0.3 ns over the budget's 0.2 ns" $(CHECK_WORK)/scan_ports_min.txt
+	@echo "check-scan-ports-bad: both faults caught"

@@ -91,7 +91,7 @@ MRB_SIGNOFF_RECORD ?=
 # each target is made on its own, so that a check that fails does not stop
 # the bad-input target after it
 MRB_SIGNOFF_CHECKS ?= eco-bad scan-sim scan-sim-bad check-final check-final-bad \
-  check-clock-slew check-clock-slew-bad
+  check-clock-slew check-clock-slew-bad check-scan-ports check-scan-ports-bad
 
 # every script and every check runs even when another fails, so that a run
 # measures every miss, and the exit status fails when any of them failed;

@@ -217,6 +217,7 @@ the list in `MRB_SIGNOFF_CHECKS`:
 | `make check-final`, `make check-final-bad` | utilization, keep-out, pins, macros, routing layers and chains on the final layout, SLVT share and hold-buffer area, and two planted faults caught |
 | `make eco-bad` | the ECO stage's timing session refuses two corners loaded at once and a before-figure that its own report does not give; its repair session refuses two corners loaded at once and a SPEF that ends inside a net it drops |
 | `make check-clock-slew`, `make check-clock-slew-bad` | slew at every pin that a clock reaches on the final layout, each mode at SS, TT and FF in a session of its own, against the SDC's clock-path limit of 60 ps, and a 20 ps limit and a missing limit caught |
+| `make check-scan-ports`, `make check-scan-ports-bad` | the scan ports' delays in the shift constraints as the timer reads them on the final layout, against the test_clk edge at the port and the locked budgets (it stands in for sign-off's two scan-port sdc items; see "What is closed and what is open"), and the ports timed from the shift clocks' mean arrival and a scan_in minimum of 0.3 ns caught |
 
 Other targets: `make handoff` builds the hand-off views (GDS, netlist, LEF
 abstract, Liberty of func at SS and FF, SPEF, SDC of both modes, chain
