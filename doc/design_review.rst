@@ -261,7 +261,7 @@ ASAP7 Liberty and the extraction values.
    * - C4
      - With the port delays counted from the clock at the port, a far egress 3 output misses setup by about 120 ps at SS.
      - serious
-     - None in the design, since both SDCs count the port delays from the mean register arrival. The section now states it.
+     - None in the design, since both SDCs count the functional port delays from the mean register arrival (the scan ports count from the test_clk edge at the port). The section now states it.
      - sign-off slack, output setup at SS
    * - C5
      - An SRAM's BUFx12 on the same net as the lifted gate is clocked no earlier than the gate, so its inputs miss hold at FF by about 17 ps and need about 1,250 hold cells.

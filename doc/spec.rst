@@ -10,11 +10,11 @@ into one completion per transaction. The bridge accepts one flit per cycle
 and sends it on all four ports in the same cycle when credits allow, so a
 64-byte broadcast leaves every two cycles.
 
-The block is the single flat level ``trowel_mrb`` in ASAP7, with about 58,000
+The block is the single flat level ``trowel_mrb`` in ASAP7, with about 57,500
 standard cells and ten SRAM macros, clocked at 1.0625 GHz. The statement of
 work estimated about 50,000 cells. The planned size is now the measured one,
-57,959 cells at a replica queue depth of 32 (sign-off's synth_cells in the
-Release 1.1 run), 16% over that estimate with the sizing parameter at the
+57,526 cells at a replica queue depth of 32 (sign-off's synth_cells in the
+Release 1.2 run), 15% over that estimate with the sizing parameter at the
 floor of its range. Sign-off's cell ceiling stays as locked. Everything that is
 visible at the ports and in the registers is defined in the interface manual,
 and this specification does not repeat it. Decisions D1 to D8 below are part
@@ -919,26 +919,29 @@ bump lies over the keep-out.
 Release
 -------
 
-This specification describes Release 1.1 of Trowel-MRB, commit 8beca17.
-Its release run is one ``make signoff`` from a clean checkout of that
-commit, with ``make handoff`` and the verdict of ``signoff run
-signoff/trowel_mrb.toml -D layout=eco --release`` on that run's layout; the
-run record "Release 1.1 run" gives what it measured and what stays open.
-The hand-off views and the integration manual describe that run's layout.
-Release 1.0 (commit 78a91f5, run record "Release 1.0 run") had the same RTL
-and constraints, with the stock clock tree and its repair, the port
-registers where the placer left them, and the ECO stage of that commit.
+This specification describes Release 1.2 of Trowel-MRB, commit e660504.
+Its layout comes from the release run of commit 3e8be5c, one ``make
+signoff`` from a clean checkout, whose ECO stage got a third pass at commit
+7250420 on the same build (run records "Release 1.2 run" and "Release 1.2
+run, third ECO pass"). ``make signoff`` at e660504 runs the same stages
+and then that third pass, since the first two passes keep their settings; a
+rebuild from an empty build folder at e660504 has not been run. Sign-off, ``make handoff`` and the
+verdict of ``signoff run signoff/trowel_mrb.toml -D layout=eco --release``
+ran on that layout. The hand-off views and the integration manual describe
+it. Release 1.2 is laid out anew from synthesis, not as an ECO on Release
+1.1's layout, because the bank rule changes logic from the queue heads to
+the write commands and the constraints add hold buffers on every scan input
+and SRAM input.
 
-The next release is made from the RTL of section RTL freeze, with the
-snoop-zero change and the bank rule, and from the constraints of section
-Clocks, resets and modes, in one new run from synthesis to sign-off with the
-flow of Release 1.1 (``make signoff``). Its layout is not made as an ECO on
-Release 1.1's, because the bank rule changes logic from the queue heads to
-the write commands and the constraints now add hold buffers on every scan
-input and SRAM input. The snoop-zero ECO that was tried on Release 1.1's
-layout (run record "Release 1.2 ECO trial") runs at commit f5293fb, and its
-make files, scripts, patches and sign-off configuration stay in eco/ and
-eco/snoop_zero/, outside the build.
+Release 1.1 (commit 8beca17, run record "Release 1.1 run") had the RTL frozen
+at commit 37c334d and the constraints before the changes of sections Clocks,
+resets and modes and Hold buffers; Release 1.0 (commit 78a91f5, run record
+"Release 1.0 run") had the same RTL and constraints as Release 1.1, with the
+stock clock tree and its repair, the port registers where the placer left
+them, and the ECO stage of that commit. The snoop-zero ECO that was tried on
+Release 1.1's layout (run record "Release 1.2 ECO trial") runs at commit
+f5293fb, and its make files, scripts, patches and sign-off configuration stay
+in eco/ and eco/snoop_zero/, outside the build.
 
 RTL freeze
 ----------

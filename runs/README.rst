@@ -310,3 +310,13 @@ views are estimates.
      - 0 router markers; sign-off routing and drc pass
      - not measured
      - Release 1.2 run
+   * - release-1.2-third-pass
+     - 7250420 (third ECO pass) and e660504 (sign-off), on the release-1.2 build
+     - third ECO pass on the second pass's route, sign-off (SIGNOFF OPEN: mutants and sdc on pending rows), hand-off
+     - +11.2 / +713.5 (sign-off slack)
+     - 0
+     - +7.0 (FF, both modes)
+     - 0
+     - 0 router markers; sign-off routing, drc and lvs pass
+     - 9,000.7 standard cells
+     - Release 1.2 run, third ECO pass

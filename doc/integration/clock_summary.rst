@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
 .. list-table:: core_clk group means and port registers against the core_clk mean
    :header-rows: 1
@@ -12,18 +12,18 @@
      - outside 5% of the period
      - worst register clock-pin slew
    * - SS
-     - 453.0 to 462.7 (9.7 apart)
-     - 2,103
-     - 457.1
-     - -22.1 to +20.8
+     - 564.6 to 573.6 (9.0 apart)
+     - 2,104
+     - 569.9
+     - -36.2 to +18.5
      - 0
-     - 46.1 ps at u_shift_clock.count[1]$_DFF_PN0_/CLK
+     - 51.0 ps at u_refcount.g_line[108].count[0]$_SDFFE_PN0P_/CLK
    * - FF
-     - 273.9 to 282.5 (8.6 apart)
-     - 2,103
-     - 277.8
-     - -12.2 to +11.4
+     - 354.6 to 362.9 (8.3 apart)
+     - 2,104
+     - 359.2
+     - -23.3 to +10.7
      - 0
-     - 47.8 ps at u_shift_clock.count[1]$_DFF_PN0_/CLK
+     - 50.4 ps at u_shift_clock.count[1]$_DFF_PN0_/CLK
 
-Longest leaf net: clknet_1_1__leaf_clock_tap_net_0_0_regs, 1 registers over 84.6 um of half perimeter.
+Longest leaf net: clknet_1_0__leaf_clock_tap_net_3_5_regs, 8 registers over 59.7 um of half perimeter.

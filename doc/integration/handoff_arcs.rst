@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
 .. list-table:: Port arcs of the Liberty views, rising edges, against the clock edge at the port (ps, copied from make handoff-check)
    :header-rows: 1
@@ -12,49 +12,49 @@
      - source
    * - ing_valid
      - setup, hold
-     - -20.1, 347.4
-     - -5.5, 222.0
+     - -83.6, 467.4
+     - -25.4, 307.8
      - 0.8
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:46
    * - ing_data[0]
      - setup, hold
-     - -206.5, 331.4
-     - -141.8, 211.3
+     - -307.6, 457.8
+     - -217.2, 301.2
      - 0.9
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:50
    * - eg2_credit
      - setup, hold
-     - -238.1, 326.4
-     - -157.3, 207.6
+     - -347.5, 449.8
+     - -235.4, 296.1
      - 0.6
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:54
    * - ring_rx_valid
      - setup, hold
-     - 276.9, 346.0
-     - 146.1, 221.9
+     - 195.6, 448.6
+     - 83.9, 297.6
      - 0.6
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:58
    * - ing_ready
      - clock-to-output
-     - 666.1
-     - 336.9
-     - 1.2
+     - 750.0
+     - 395.4
+     - 1.0
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:62
    * - eg1_valid
      - clock-to-output
-     - 640.0
-     - 326.7
-     - 0.8
+     - 855.4
+     - 445.3
+     - 2.0
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:64
    * - eg3_data[255]
      - clock-to-output
-     - 592.0
-     - 304.1
-     - 0.6
+     - 723.9
+     - 387.1
+     - 0.8
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:66
    * - ring_tx_valid
      - clock-to-output
-     - 602.0
-     - 312.4
-     - 0.7
+     - 713.3
+     - 382.5
+     - 0.5
      - build/handoff-work/orfs/logs/asap7/trowel_mrb/base/handoff_check_liberty_ss.log:68

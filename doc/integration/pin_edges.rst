@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
 .. list-table:: Signal pins by edge (centres along the edge from the die origin, um)
    :header-rows: 1
@@ -13,7 +13,7 @@
    * - west
      - M4
      - 332
-     - 67.500 to 122.892
+     - 70.476 to 128.556
      - 0.096
      - 0.024 x 0.084
    * - east
@@ -31,7 +31,7 @@
    * - south
      - M5
      - 91
-     - 0.780 to 83.532
+     - 0.780 to 204.012
      - 0.096
      - 0.024 x 0.084
    * - all

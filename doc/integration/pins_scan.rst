@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
 .. list-table:: Scan ports by opening of the south edge (um)
    :header-rows: 1
@@ -12,30 +12,30 @@
    * - west end
      - 0.780 to 13.356
      - 0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31
-     - 0, 1, 4, 5, 6, 7, 8, 9, 10, 11, 12, 14, 15, 16, 17, 19, 20, 21, 22, 23, 24, 25, 26, 27, 29, 30, 31
-     - ring_rx_data, ring_rx_valid, ring_tx_data, ring_tx_valid, scan_en, scan_phase
+     - 0, 2, 3, 5, 7, 8, 9, 10, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24, 26, 27, 28, 29, 31
+     - ring_rx_data, ring_rx_valid, ring_tx_data, ring_tx_valid, scan_en, scan_phase, test_clk
    * - bank 0
-     - 30.156 to 30.732
+     - 30.156 to 30.828
      - none
-     - 2, 3, 13, 18, 28
-     - scan_mode, test_clk
+     - 1, 4, 6, 11, 12, 25, 30
+     - scan_mode
    * - bank 1
-     - 83.244 to 83.532
+     - no pin
      - none
      - none
-     - core_clk, core_rst_n, ring_clk, ring_rst_n
+     - none
    * - bank 2
      - no pin
      - none
      - none
      - none
    * - bank 3
-     - no pin
+     - 160.524 to 160.620
      - none
      - none
-     - none
+     - core_rst_n, ring_rst_n
    * - east channel
-     - no pin
+     - 203.916 to 204.012
      - none
      - none
-     - none
+     - core_clk, ring_clk

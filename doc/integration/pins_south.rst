@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
 .. list-table:: Pins of the south edge, centres in x (um)
    :header-rows: 1
@@ -12,34 +12,34 @@
      - 2.028
    * - ring_rx_data
      - 8
-     - 9.036 to 11.340
+     - 9.036 to 10.956
    * - scan_phase
      - 2
      - 9.132 to 9.228
    * - ring_tx_valid
      - 1
-     - 9.420
+     - 9.324
    * - ring_tx_data
      - 8
-     - 9.516 to 10.284
-   * - ring_rx_valid
-     - 1
-     - 10.380
-   * - scan_mode
-     - 1
-     - 30.636
+     - 9.420 to 10.188
    * - test_clk
      - 1
-     - 30.732
-   * - core_clk
+     - 9.996
+   * - ring_rx_valid
      - 1
-     - 83.244
+     - 10.284
+   * - scan_mode
+     - 1
+     - 30.828
    * - ring_rst_n
      - 1
-     - 83.340
-   * - ring_clk
-     - 1
-     - 83.436
+     - 160.524
    * - core_rst_n
      - 1
-     - 83.532
+     - 160.620
+   * - ring_clk
+     - 1
+     - 203.916
+   * - core_clk
+     - 1
+     - 204.012

@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
 .. list-table:: Pins of the west edge, centres in y (um)
    :header-rows: 1
@@ -7,30 +7,30 @@
    * - port
      - bits
      - span (um)
-   * - ing_hdr
-     - 64
-     - 67.500 to 109.164
    * - ing_data
      - 256
-     - 72.300 to 98.988
-   * - ing_last
-     - 1
-     - 97.740
+     - 70.476 to 113.580
+   * - ing_hdr
+     - 64
+     - 70.668 to 114.732
    * - ing_valid
      - 1
-     - 110.508
+     - 113.676
    * - ing_ready
      - 1
-     - 111.180
-   * - cpl_valid
+     - 113.964
+   * - ing_last
      - 1
-     - 118.092
+     - 116.076
    * - cpl_tag
      - 6
-     - 118.380 to 122.892
+     - 123.276 to 128.556
+   * - cpl_valid
+     - 1
+     - 124.524
    * - cpl_error
      - 1
-     - 118.956
+     - 127.884
    * - cpl_ready
      - 1
-     - 119.916
+     - 127.980

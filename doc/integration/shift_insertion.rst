@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
 .. list-table:: Shift-clock insertion delays from the test_clk edge at the port
    :header-rows: 1
@@ -11,32 +11,32 @@
      - SS mean, min to max (ps)
      - FF mean, min to max (ps)
    * - shift_clk0
-     - 2,432 (2,332 core, 100 ring)
-     - 2,436
+     - 2,431 (2,331 core, 100 ring)
+     - 2,435
      - 4
-     - 625.3, 606.6 to 690.0
-     - 387.6, 374.0 to 406.0
+     - 609.5, 591.7 to 696.1
+     - 381.6, 370.1 to 429.9
    * - shift_clk1
      - 2,423
      - 2,423
      - 0
-     - 617.2, 605.7 to 622.6
-     - 381.7, 376.3 to 387.2
+     - 607.2, 576.4 to 614.8
+     - 375.9, 357.2 to 380.0
    * - shift_clk2
-     - 2,423
-     - 2,429
+     - 2,424
+     - 2,430
      - 6
-     - 627.5, 598.4 to 648.5
-     - 390.3, 376.0 to 405.8
+     - 611.3, 582.2 to 637.1
+     - 385.6, 368.6 to 406.4
    * - shift_clk3
-     - 2,423
-     - 2,423
+     - 2,424
+     - 2,424
      - 0
-     - 625.4, 606.4 to 636.3
-     - 386.8, 377.6 to 395.4
+     - 619.1, 601.0 to 637.1
+     - 386.2, 375.6 to 398.7
    * - test_clk, phase counter
      - 2
      - 2
      - 0
-     - 147.6, 147.5 to 147.6
-     - 100.7, 100.7 to 100.8
+     - 150.6, 150.5 to 150.6
+     - 102.8, 102.8 to 102.9

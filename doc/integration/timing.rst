@@ -1,5 +1,5 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
 .. list-table:: Worst slack by mode and corner, one corner a session on the extracted parasitics
    :header-rows: 1
@@ -13,29 +13,29 @@
      - slew misses
    * - func
      - SS
-     - 15.0 ps, TNS 0.0 ps, 0 endpoints, worst u_payload_buffer.g_bank[0].u_write_gate.u_cell_leaf7/ENA
-     - 11.7 ps, TNS 0.0 ps, 0 endpoints, worst u_ingress.wr_data[90]$_DFFE_PP_/SI
-     - 30.7 ps, 0 ports, worst eg0_hdr[4]
-     - 38.4 ps, 0 ports, worst ing_data[181]
+     - 11.2 ps, TNS 0.0 ps, 0 endpoints, worst u_completion.sent[0][34]$_SDFFCE_PN0P_/D
+     - 11.1 ps, TNS 0.0 ps, 0 endpoints, worst u_ingress.skid_data[226]$_DFFE_PP_/SI
+     - 38.9 ps, 0 ports, worst eg0_hdr[7]
+     - 32.6 ps, 0 ports, worst ing_valid
      - 0
    * - func
      - FF
-     - 178.8 ps, TNS 0.0 ps, 0 endpoints, worst eg0_hdr[8]
-     - 7.2 ps, TNS 0.0 ps, 0 endpoints, worst g_egress[0].u_egress.eg_hdr[20]$_DFF_P_/SI
-     - 178.8 ps, 0 ports, worst eg0_hdr[8]
-     - 14.5 ps, 0 ports, worst ing_data[181]
+     - 166.6 ps, TNS 0.0 ps, 0 endpoints, worst u_ingress.skid_data[174]$_DFFE_PP_/D
+     - 7.0 ps, TNS 0.0 ps, 0 endpoints, worst g_egress[3].u_egress.eg_hdr[9]$_DFF_P_/SI
+     - 189.4 ps, 0 ports, worst eg0_hdr[7]
+     - 7.6 ps, 0 ports, worst ing_data[149]
      - 0
    * - shift
      - SS
-     - 797.0 ps, TNS 0.0 ps, 0 endpoints, worst u_core_rst_sync.meta_n$_DFF_P_/D
-     - 11.7 ps, TNS 0.0 ps, 0 endpoints, worst u_ingress.wr_data[90]$_DFFE_PP_/SI
-     - 1275.8 ps, 0 ports, worst scan_phase[0]
-     - 145.9 ps, 0 ports, worst scan_in[0]
+     - 713.5 ps, TNS 0.0 ps, 0 endpoints, worst u_core_rst_ring_sync.meta_n$_DFF_P_/D
+     - 11.1 ps, TNS 0.0 ps, 0 endpoints, worst u_ingress.skid_data[226]$_DFFE_PP_/SI
+     - 1111.0 ps, 0 ports, worst scan_phase[0]
+     - 48.9 ps, 0 ports, worst scan_in[16]
      - 0
    * - shift
      - FF
-     - 857.9 ps, TNS 0.0 ps, 0 endpoints, worst u_core_rst_sync.meta_n$_DFF_P_/D
-     - 7.2 ps, TNS 0.0 ps, 0 endpoints, worst g_egress[0].u_egress.eg_hdr[20]$_DFF_P_/SI
-     - 1369.5 ps, 0 ports, worst scan_phase[0]
-     - 169.1 ps, 0 ports, worst scan_in[0]
+     - 787.7 ps, TNS 0.0 ps, 0 endpoints, worst u_core_rst_ring_sync.meta_n$_DFF_P_/D
+     - 7.0 ps, TNS 0.0 ps, 0 endpoints, worst g_egress[3].u_egress.eg_hdr[9]$_DFF_P_/SI
+     - 1257.0 ps, 0 ports, worst scan_phase[0]
+     - 69.9 ps, 0 ports, worst scan_in[16]
      - 0

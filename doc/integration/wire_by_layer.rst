@@ -1,7 +1,7 @@
 .. written by flow/integration_tables.py (make integration-figures)
-.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 d7eaa59a0913b4464cba6e803dbc95473b5ac20e1ca3dc5ac488bf5d2e8334d2)
+.. from build/flow/results/asap7/trowel_mrb/eco (6_final.odb sha256 f67899a4eab72f5720de379991a4a3608031070885909e94bdcde0defad5c994)
 
-.. list-table:: Routed wire by layer (mm), 1,668 clock nets and 65,705 other signal nets
+.. list-table:: Routed wire by layer (mm), 1,614 clock nets and 66,115 other signal nets
    :header-rows: 1
 
    * - layer
@@ -9,30 +9,30 @@
      - clock nets
      - share of the clock wire
    * - M2
-     - 125.0
-     - 6.0
+     - 120.0
+     - 5.9
      - 28%
    * - M3
-     - 225.4
-     - 6.5
-     - 30%
+     - 214.6
+     - 6.3
+     - 29%
    * - M4
-     - 140.5
-     - 4.1
-     - 19%
-   * - M5
-     - 100.9
+     - 136.2
      - 4.3
      - 20%
+   * - M5
+     - 104.2
+     - 4.5
+     - 21%
    * - M6
-     - 88.6
-     - 0.4
+     - 97.8
+     - 0.5
      - 2%
    * - M7
-     - 33.0
+     - 36.3
      - 0.2
      - 1%
    * - all
-     - 713.6
-     - 21.4
+     - 709.1
+     - 21.6
      - 100%
