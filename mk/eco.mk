@@ -19,9 +19,9 @@ MRB_ECO_LAST_HOLD_MARGIN ?= 5
 # +6.5 ps of setup at SS and its route of 468 touched and nearby nets left
 # -5.0 ps on the ing_valid load-enable fanout (Release 1.2 run), so the third
 # asks for 20 ps; its clock-path slew sizing steps through every buffer size
-# to the SDC's limit less 5 ps, since the drivers of the shift clocks' long
-# root wires that the route's repair buffered are BUFx6f, off the tree
-# stage's ladder, and one of their loads read 63.4 ps at SS in shift mode
+# to the SDC's limit less 5 ps, since the clock tree stage's long-wire
+# buffers on the shift clocks' root wires are BUFx6f, off the tree stage's
+# ladder, and one of their loads read 63.4 ps at SS in shift mode
 MRB_ECO_THIRD_SLEW_MARGIN ?= 5
 MRB_ECO_THIRD_SETUP_MARGIN ?= 20
 MRB_ECO_THIRD_HOLD_MARGIN ?= 5

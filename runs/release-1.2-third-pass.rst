@@ -25,9 +25,9 @@ The second pass's route left func setup at SS of -5.0 ps (TNS -23.4 ps, the
 ing_valid port into the load enables of u_ingress.skid_hdr and skid_data)
 and one shift-clock pin at 63.4 ps at SS against the SDC's clock-path limit
 of 60 ps (wire16645/A). Both passes' clock-path slew sizing had left that
-pin alone: its driver, wire16646, is a BUFx6f that the route's repair put on
-the shift clocks' root wire from the test_clk trunk, and the tree stage's
-buffer ladder, which the ECO sessions used, has no BUFx6f. The third pass
+pin alone: its driver, wire16646, is a BUFx6f long-wire buffer of the clock
+tree stage on a root wire of the shift clocks, and the tree stage's buffer
+ladder, which the ECO sessions used, has no BUFx6f. The third pass
 asks its setup session for 20 ps of margin (5 ps in the second pass) and
 sizes the clock drivers along every buffer size to 55 ps.
 
@@ -39,9 +39,11 @@ From ``mrb_eco.summary`` and the stage's logs:
   rounds (3, 3, 1 and 1 drivers: wire16643 and wire16649 from BUFx6f to
   BUFx10, wire16646 from BUFx6f to BUFx12f), 0 nets left over 55 ps; setup
   -5.5 ps (TNS -28.8 ps) read in the flow SDC, +25.2 ps after the repair
-  (40 cells resized, 37 of them to SLVT; 72 nets touched);
+  (40 cells changed in all, the three clock drivers among them, none added;
+  the resizer's own report gives 3 sized up and 37 changed in Vt; 72 nets
+  touched);
 * hold session at FF, 3.5 min, 4.0 GB: -5.6 ps read before and +6.3 ps
-  after, with no cell added or changed (RSZ reported nothing to insert);
+  after, with no cell added or changed;
 * route of 1,738 nets (72 touched, 1,666 with a pin within 1.5 um of a
   changed cell): the first try stopped on DRT-1231 after 26.2 min (no access
   point on g_queue[0].u_queue.tail[26][3]/SI, net _003206_), the second,
