@@ -29,6 +29,7 @@ help:
 	@echo "make model       Murphi protocol models"
 	@echo "make xcheck      four-state reset simulation"
 	@echo "make stagger-deep  stagger run at a replica queue depth of 64"
+	@echo "make rtl-faults  ring run on copies of the RTL with one-line faults, each must fail"
 	@echo "make synth | floorplan | place"
 	@echo "make signoff     full rebuild and sign-off"
 
@@ -54,6 +55,7 @@ early: | $(BUILD)
 ci-flow: | $(BUILD)
 	$(SUBMAKE) xcheck
 	$(SUBMAKE) stagger-deep
+	$(SUBMAKE) rtl-faults
 	$(SUBMAKE) place
 	$(SUBMAKE) check-floorplan check-floorplan-bad
 	$(SUBMAKE) check-constraints-bad

@@ -1336,7 +1336,7 @@ loads the EGN_DEPTH registers through the ring after reset.
    * - acks
      - duplicate, early, unknown-tag and wrong-port acknowledgments
    * - ring
-     - every register through the ring, forwarding, refused accesses, and a depth other than the default
+     - every register through the ring, forwarding, refused accesses, a frame broken by a gap, frames that start while the node performs an access or sends its response (a request for this node, a request for a node further on and a response, each of which must be neither performed nor forwarded while the first request's response leaves unchanged), and a depth other than the default
    * - core_reset
      - first the snoop cases (a snoop to every port on a line never written since power-up, then a snoop with mask 0010 on the even line that a write with mask 0001 left on port 0, and a snoop to every port on the line of a broadcast write), then core reset alone and with the ring reset, in mid-traffic, in each cycle of a ring access, with remote models that answer late, and an access in the first cycle after
    * - ring_reset
@@ -1404,6 +1404,11 @@ own scripts cover what sign-off does not measure. These exist and run in CI:
   control output is unknown after both resets
 * the stagger run at a replica queue depth of 64 (Verilator,
   ``make stagger-deep``), which takes case C
+* the ring run on copies of the RTL with one-line faults (Verilator,
+  ``make rtl-faults``), which passes when the run passes on the RTL as it is
+  and fails on each copy. The one fault so far lets a frame that starts while
+  the ring node is busy take the previous frame's mode instead of being
+  dropped
 * a floorplan and scan check on the placed design (``make check-floorplan``)
   of utilization against the core less the keep-out, the keep-out, pin edges,
   macro orientation and channels, routing layers and the chains, with a

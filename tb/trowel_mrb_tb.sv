@@ -1585,6 +1585,76 @@ module trowel_mrb_tb;
     finish_test();
   endtask
 
+  // a frame that starts while the node performs an access or sends its
+  // response is lost whole: the node sends only the first request's response
+  // and neither forwards nor performs the second frame
+  task automatic ring_busy_case(int kind, bit during_response);
+    logic [7:0] request [6];
+    logic [7:0] second [6];
+    logic [7:0] expected [6];
+    logic [7:0] seen [$];
+    logic [31:0] value;
+    string phase;
+    int start;
+    phase = "access";
+    if (during_response) begin
+      phase = "response";
+    end
+    value = rand32();
+    request[0] = 8'h20;
+    request[1] = REG_SCRATCH;
+    for (int i = 0; i < 4; i++) begin
+      request[2+i] = value[8*i +: 8];
+      second[2+i] = ~value[8*i +: 8];
+      expected[2+i] = value[8*i +: 8];
+    end
+    case (kind)
+      0: second[0] = 8'h20;
+      1: second[0] = 8'h22;
+      default: second[0] = 8'hA0;
+    endcase
+    second[1] = REG_SCRATCH;
+    expected[0] = 8'hA0;
+    expected[1] = REG_SCRATCH;
+
+    // second frame back to back with the request, or from the response's first byte
+    start = during_response ? -1 : 6;
+    wait_ring_cycles(10);
+    ring_listening = 1;
+    for (int t = 0; t < 60; t++) begin
+      @(negedge ring_clk);
+      if (ring_tx_valid) begin
+        seen.push_back(ring_tx_data);
+        if (start < 0) begin
+          start = t;
+        end
+      end
+      if (t < 6) begin
+        ring_rx_valid = 1;
+        ring_rx_data = request[t];
+      end else if (start >= 0 && t >= start && t < start + 6) begin
+        ring_rx_valid = 1;
+        ring_rx_data = second[t-start];
+      end else begin
+        ring_rx_valid = 0;
+        ring_rx_data = 8'(rand32());
+      end
+    end
+    ring_listening = 0;
+
+    if (seen.size() != 6) begin
+      fail($sformatf("frame %h during the %s: %0d ring bytes sent, expected the 6 of one response",
+                     second[0], phase, seen.size()));
+    end
+    for (int i = 0; i < 6 && i < seen.size(); i++) begin
+      if (seen[i] != expected[i]) begin
+        fail($sformatf("frame %h during the %s: response byte %0d is %h, expected %h",
+                       second[0], phase, i, seen[i], expected[i]));
+      end
+    end
+    reg_expect(REG_SCRATCH, value, "SCRATCH after a frame sent while the node was busy");
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     bit answered;
@@ -1681,6 +1751,12 @@ module trowel_mrb_tb;
     ring_rx_valid = 0;
     wait_ring_cycles(30);
     reg_expect(REG_SCRATCH, 32'h0123A5C3, "SCRATCH after a broken frame");
+
+    // frames while the node is busy
+    for (int kind = 0; kind < 3; kind++) begin
+      ring_busy_case(kind, 0);
+      ring_busy_case(kind, 1);
+    end
 
     // a depth that is no default, loaded as the first write after a core reset
     adapter_depth[2] = 7;

@@ -242,7 +242,10 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs `signoff run signoff/trowel_mrb.toml --only lock,design,bench,coverage,mutants`,
-the four-state reset simulation, the flow through placement (which fails on an
+the four-state reset simulation, the stagger run at a replica queue depth of
+64 (`make stagger-deep`), the ring run on copies of the RTL with one-line
+faults, each of which the run must fail (`make rtl-faults`), the flow through
+placement (which fails on an
 unconstrained endpoint in any mode, an unmatched constraint, an illegal macro
 or a floating supply), the floorplan, port-band and scan check with its
 bad-input counterpart, the constraint check's bad-input counterpart
