@@ -134,6 +134,13 @@ Open:
   (36.2 ps at SS), and the core group means within 9.0 ps of each other.
 - The data slew's worst pin, scan_out_buffer_8/Y, is 319.5 ps at SS
   against 320 ps.
+- The ring run's case of frames that start while the ring node is busy came
+  after the Release 1.2 sign-off, so that sign-off's bench and gate-level
+  runs did not have it. It passes in `make bench` on the RTL, and sign-off's
+  gatesim (`--only gatesim`) passed it with every other run, 24 of 24, on
+  the synthesized and placed netlists of a CI run of commit ec378bc, with the
+  placed database standing in for the final one. On the Release 1.2 final
+  netlist it has not been run.
 
 ## From Release 1.1 to Release 1.2
 
